@@ -51,7 +51,17 @@
   "data": [],
   "seconds": 20,
   "plusargs": [
-   "+test=smoke"
+   "+test=workload +seed=1",
+   "+test=lane_rate +seed=2",
+   "+test=latency +seed=3",
+   "+test=parity +seed=4",
+   "+test=core_reset +seed=5",
+   "+test=ring_reset +seed=6",
+   "+test=dup_wrap +seed=7",
+   "+test=registers +seed=8",
+   "+test=idle +seed=9",
+   "+test=random +seed=10",
+   "+test=random +seed=11"
   ]
  },
  "spec": "doc/specification.rst",

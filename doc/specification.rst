@@ -129,8 +129,8 @@ Overlap filter
 
 ``mrg_overlap_filter`` drops a hit that overlaps one of the last eight hits
 that it passed, and keeps the earlier one. Entries expire when the minimum of
-the four slice progress keys at the top has passed their flow, as in the
-duplicate filter.
+the four slice heads at the top (each the oldest hit in its FIFO, else the
+slice's progress key) has passed their flow, as in the duplicate filter.
 
 Rule check
 ----------

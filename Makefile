@@ -1,0 +1,98 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+MAKEFLAGS += --no-builtin-rules
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+export FLOW_HOME
+
+OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
+
+# The platform's list plus DFFHQx4, which has no scan twin. It is given on
+# ORFS's command line because the platform's config overwrites it.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+.PHONY: all synth-slice floorplan-slice place-slice check-slice early-slice ci clean-slice FORCE
+all: place-slice
+
+# CONTENT STAMPS
+# A stage reruns when the hash of its inputs changes, not their dates. Each
+# stamp holds the hash of its files, its settings and the previous stamp, so
+# a change reruns its own stage and every stage after it.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "$(subst ",,$(subst ',,$(2)))"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SLICE SYNTHESIS
+SLICE := build/mrg_slice
+STAMPS := $(SLICE)/stamps
+SLICE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/mrg_slice.json"))["files"]))')
+SLICE_ORFS := $(CURDIR)/$(SLICE)/orfs
+
+$(STAMPS)/mrg_slice_synth.sha: FORCE
+	$(call stamp,$(SLICE_RTL) flow/mrg_slice/config.mk designs/mrg_slice.json,$(DONT_USE_CELLS))
+
+$(SLICE)/synth.v: $(STAMPS)/mrg_slice_synth.sha
+	mkdir -p $(SLICE)/logs
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/mrg_slice/config.mk \
+	  WORK_HOME=$(SLICE_ORFS) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	  do-yosys-canonicalize do-yosys > $(SLICE)/logs/0_synth.log 2>&1
+	cp $(SLICE_ORFS)/results/asap7/mrg_slice/base/1_2_yosys.v $@
+	cp $(SLICE_ORFS)/reports/asap7/mrg_slice/base/synth_stat.txt $(SLICE)/synth_stat.txt
+
+synth-slice: $(SLICE)/synth.v
+
+# SLICE STAGES
+# Each stage reads the previous database and writes its own. The settings
+# below reach the Tcl scripts through the environment.
+SLICE_PLACE_SETTINGS := DONT_USE_CELLS='$(DONT_USE_CELLS)' PLACE_DENSITY=0.68
+SLICE_SCAN_SETTINGS := SCAN_CORE_CHAINS='0 1 2 3 4 5 6 7' SCAN_RING_CHAIN=8
+SLICE_ENV := MACROS=fakeregfile_128x64 SDC=constraints/mrg_slice_func.sdc \
+  NETLIST=$(SLICE)/synth.v CHAINS=$(SLICE)/scan_chains.txt \
+  $(SLICE_PLACE_SETTINGS) $(SLICE_SCAN_SETTINGS)
+SLICE_SDC := constraints/mrg_slice_func.sdc
+
+# $(1) stage, $(2) previous stage, $(3) script, $(4) other inputs, $(5) settings
+define slice_stage
+$(STAMPS)/mrg_slice_$(1).sha: $(STAMPS)/mrg_slice_$(2).sha FORCE
+	$$(call stamp,$(3) $(4) flow/common/setup.tcl $(STAMPS)/mrg_slice_$(2).sha,$(5))
+
+$(SLICE)/$(1).odb: $(STAMPS)/mrg_slice_$(1).sha $(if $(filter synth,$(2)),$(SLICE)/synth.v,$(SLICE)/$(2).odb)
+	mkdir -p $(SLICE)/logs
+	$(SLICE_ENV) INPUT=$(SLICE)/$(2).odb OUTPUT=$$@ $(OPENROAD) $(3) 2>&1 | tee $(SLICE)/logs/$(1).log > /dev/null
+endef
+
+$(eval $(call slice_stage,1_floorplan,synth,flow/mrg_slice/floorplan.tcl))
+$(eval $(call slice_stage,2_pins,1_floorplan,flow/mrg_slice/pins.tcl))
+$(eval $(call slice_stage,3_macros,2_pins,flow/mrg_slice/macros.tcl))
+$(eval $(call slice_stage,4_pdn,3_macros,flow/mrg_slice/pdn.tcl))
+$(eval $(call slice_stage,5_scan_swap,4_pdn,flow/common/scan_swap.tcl))
+$(eval $(call slice_stage,6_global_place,5_scan_swap,flow/common/global_place.tcl,$(SLICE_SDC),$(SLICE_PLACE_SETTINGS)))
+$(eval $(call slice_stage,7_scan_stitch,6_global_place,flow/common/scan_stitch.tcl,,$(SLICE_SCAN_SETTINGS)))
+$(eval $(call slice_stage,8_place,7_scan_stitch,flow/common/place.tcl,$(SLICE_SDC),$(SLICE_PLACE_SETTINGS)))
+
+floorplan-slice: $(SLICE)/4_pdn.odb
+
+# The placed database passes only with the flow's own checks, which fail on
+# an unconstrained endpoint, a constraint that matches nothing, an illegal
+# macro or an unconnected supply.
+$(SLICE)/placed.odb: $(SLICE)/8_place.odb scripts/check_flow.tcl $(SLICE_SDC)
+	$(SLICE_ENV) INPUT=$< $(OPENROAD) scripts/check_flow.tcl 2>&1 | tee $(SLICE)/logs/check_flow.log
+	cp $< $@
+
+place-slice: $(SLICE)/placed.odb
+
+# CHECKS
+check-slice: $(SLICE)/placed.odb
+	$(SLICE_ENV) INPUT=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(SLICE)/logs/check_floorplan.log
+
+early-slice: $(SLICE)/placed.odb
+	signoff run signoff/mrg_slice.toml --early $<
+
+ci: check-slice early-slice
+
+clean-slice:
+	rm -rf $(SLICE)

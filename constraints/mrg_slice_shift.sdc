@@ -1,0 +1,62 @@
+# UNITS
+# Times in ps and loads in fF, as in the ASAP7 libraries.
+
+# CLOCKS
+# Both clocks come from the tester at 100 MHz during shift.
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+  set_clock_latency 230 [get_clocks clk]
+}
+
+# VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The register files have only a typical view, so they take 10%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# SCAN
+# Every scan flop takes its scan input and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# PORT BUDGETS
+# Every port keeps 40% of the shift period on each side.
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set ring_clock [at_mean_arrival ring_clk]
+
+# Scan ports (chains 0 to 7 on clk, chain 8 on ring_clk)
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$core_clock -max 4000 $core_scan_in
+set_input_delay {*}$core_clock -min 0 $core_scan_in
+set_output_delay {*}$core_clock -max 4000 $core_scan_out
+set_output_delay {*}$core_clock -min 0 $core_scan_out
+set_input_delay {*}$ring_clock -max 4000 [get_ports {scan_in[8]}]
+set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[8]}]
+set_output_delay {*}$ring_clock -max 4000 [get_ports {scan_out[8]}]
+set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[8]}]
+
+# Functional ports
+set core_inputs [get_ports {lane_valid* lane_event* out_credit rst_n}]
+set core_outputs [get_ports {lane_credit* out_valid out_event*}]
+set_input_delay {*}$core_clock -max 4000 $core_inputs
+set_input_delay {*}$core_clock -min 0 $core_inputs
+set_output_delay {*}$core_clock -max 4000 $core_outputs
+set_output_delay {*}$core_clock -min 0 $core_outputs
+set_input_delay {*}$ring_clock -max 4000 [get_ports {ring_in* ring_rst_n}]
+set_input_delay {*}$ring_clock -min 0 [get_ports {ring_in* ring_rst_n}]
+set_output_delay {*}$ring_clock -max 4000 [get_ports ring_out*]
+set_output_delay {*}$ring_clock -min 0 [get_ports ring_out*]

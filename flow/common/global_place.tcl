@@ -1,0 +1,11 @@
+source flow/common/setup.tcl
+load_stage $::env(INPUT)
+
+set_dont_use $::env(DONT_USE_CELLS)
+
+# GLOBAL PLACEMENT
+# The cells sit where the timing and the congestion estimate want them,
+# before the scan chains are stitched by location.
+global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven -skip_io
+
+write_db $::env(OUTPUT)
