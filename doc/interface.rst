@@ -94,9 +94,9 @@ Lane link
 
 A lane sends one event in a cycle by raising ``lane_valid`` with the event on
 ``lane_event``. Each event, hit or marker, good or bad, takes one credit. A lane
-holds no credit after the core reset. 8 cycles after the slice leaves reset it
-grants each lane three credits, by ``lane_credit`` pulses on three consecutive
-cycles. A lane must never send without a credit, and it must send nothing while
+holds no credit after the core reset. Taking P0 as the first ``clk`` edge that
+samples ``rst_n`` high at the pin, the slice grants each lane three credits by
+``lane_credit`` pulses sampled high at P10, P11 and P12. A lane must never send without a credit, and it must send nothing while
 ``rst_n`` is asserted.
 
 Credits come back as follows.
@@ -112,6 +112,10 @@ Credits come back as follows.
 one cycle, the later one is held and sent in the next free cycle. A lane whose
 hits keep being popped can send an event in every cycle.
 
+A marker on ``out_event`` has bit 62 set, its key in bits 35:0, every other
+field 0 and correct parity. Markers inside the merge trees carry no parity and
+never leave a level.
+
 Each lane must send its events in non-decreasing key order, markers included.
 A marker carries the lowest key that the lane may still send. A hit may carry
 the same key as the marker before it.
@@ -121,9 +125,11 @@ Slice to top link
 
 The slice sends one event a cycle at most by raising ``out_valid``. Every
 event, hit or marker, takes one of eight credits. The top grants the eight
-credits by ``out_credit`` pulses 8 cycles after its own reset ends, and returns a
-credit for each hit that it takes from its input FIFO and for each marker in
-the cycle after the marker lands. Hits leave the slice in key order. A marker is
+credits by ``out_credit`` pulses on eight consecutive cycles, starting 8 cycles
+after its own reset ends. It returns a credit two cycles after each hit that it
+takes from its input FIFO, and one in the cycle after each marker lands. When
+two fall due together one waits, and ``out_credit`` carries at most one pulse
+a cycle. Hits leave the slice in key order. A marker is
 sent only when no hit is inside the slice beyond the skid buffers, and carries
 a key at or below every hit that the slice can still send, so it never passes a
 hit.
@@ -196,14 +202,29 @@ of its request, when the ring access meets no wait for a pipeline slot (see
 the rule table below).
 
 The refused bit is set when the core domain was in reset for the access. A
-refused access has no effect and a refused read returns 0.
+refused access has no effect and a refused read returns 0. An access whose
+core cycle ended before the core reset reached the node is answered normally
+and its effect stands, so an answered access always has its effect and a
+refused one never has.
+
+A claimed packet is taken as the header and the next six cycles, without a
+look at their valid bits. Hop counts count down modulo 64. A valid flit that is
+not a first flit and reaches an idle node is forwarded unchanged.
+
+The ring reset reaches a node through its two-flop synchronizer, two
+``ring_clk`` cycles after the pin. So that a request whose first flit arrives
+in the first cycle after ``ring_rst_n`` rises at the pin is served, the node
+keeps the last three flits that arrive before its own reset ends and handles
+them afterwards. It then runs up to three cycles late until ``ring_in`` falls
+idle. Flits that arrive earlier in the reset are discarded.
 
 Slice registers
 ---------------
 
 Word addresses, 32-bit data. Counters wrap, are cleared by the core reset and
 are cleared by a write of any value. An address not listed reads 0 and ignores
-writes.
+writes. A write to a counter in the same cycle as a count event wins, so the
+counter reads 0 afterwards.
 
 ================  ======  ======  ==============================================
 address           name    access  content
@@ -283,8 +304,7 @@ of all 39 stored bits.
 =========  =============  ================================================
 
 The corrected entry is not written back. A hit whose rule entry has an
-uncorrectable error is dropped and counted in ECC_UNCORRECTABLE only. A ring
-read of such an entry returns the data bits as stored.
+uncorrectable error is dropped and counted in ECC_UNCORRECTABLE only.
 
 With ECC_TEST set, every rule write (ring or fill) stores the check bits and
 parity XORed with ECC_TEST_MASK (bit 8 of CONTROL flips ``c0``, bit 14 the
@@ -308,8 +328,16 @@ and the counts. They are ordered as follows.
   acts between the hits before and after its slot: a hit after a COUNT clear
   counts from 0, and a hit after a RULE write uses the new entry.
 * An INIT sweep holds all hits from the cycle after the write until it ends.
-  A clear takes 128 cycles, a fill 2048; with both set, the fill and clear run
-  together. Ring accesses to RULE and COUNT wait for the sweep's end.
+  It starts once the hits already in the count pipeline have written their
+  counts, so a clear takes 128 to 131 cycles and a fill 2048 to 2051. With both
+  bits set, the fill and clear run together. A write to INIT while a sweep runs
+  is ignored. Ring accesses to RULE and COUNT wait for the sweep's end, and the
+  16 cycles of waiting count from the start of the access.
+* ECC_CORRECTED and ECC_UNCORRECTABLE count every read of the rule table, by a
+  hit or by the ring, but not the writes of a fill. A single error whose
+  syndrome names a check or parity bit counts as corrected with the data
+  unchanged. A ring read of RULE returns the corrected data, or the stored data
+  bits when the error is uncorrectable.
 
 Result queue
 ------------

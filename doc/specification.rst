@@ -88,9 +88,11 @@ and since, the minimum is a lower bound on every hit that the slice can still
 send. ``mrg_slice_out`` then sends it to the top as a marker whenever it has
 risen above the key of the last event sent.
 
-The path's leaf gate, and the link sender's, are open while the root gate is
-open, for 8 cycles after any lane progress key is written, and for 8 cycles
-after the last hit leaves the slice. So a slice whose last hit has left sends
+The watermark path, the link sender's data and the duplicate window's valid
+bits share one leaf gate. It is open while the root gate is open and for 8
+cycles after any ``lane_valid``, after any hit leaves on ``out_valid``, and
+after an ``out_credit`` that arrives while the link holds no credit (so a marker
+held back for want of a credit still goes out). So a slice whose last hit has left sends
 its new watermark without a further marker from the lanes.
 
 Duplicate filter
@@ -100,7 +102,12 @@ Duplicate filter
 passed and drops a hit equal on bits 56:0 to a valid entry, counting it in
 DUP_DROPS. It runs in two stages at full rate. An entry becomes invalid once the
 slice watermark's flow has passed the entry's flow, because then no lane can
-still send that flow. The invalidation runs on the watermark path's gate, so
+still send that flow. It expires only while the watermark is valid, that is
+while no hit has been beyond the skid buffers since the heads were sampled,
+since a duplicate of the entry may still be inside the tree. A hit is compared
+with the valid entries and with the hit one stage ahead when that hit passes in
+the same cycle. Dropped hits do not enter the window. With DUP_ENABLE clear
+every hit passes and enters the window. The invalidation runs on the watermark path's gate, so
 it also runs while the root gate is closed. A tag used again 2^20 flows later
 is therefore never taken for a duplicate.
 
@@ -130,7 +137,12 @@ Overlap filter
 ``mrg_overlap_filter`` drops a hit that overlaps one of the last eight hits
 that it passed, and keeps the earlier one. Entries expire when the minimum of
 the four slice heads at the top (each the oldest hit in its FIFO, else the
-slice's progress key) has passed their flow, as in the duplicate filter.
+slice's progress key) has passed their flow, as in the duplicate filter. The
+minimum is taken only in cycles in which no hit sits in a top merge node or in
+the filter's compare stage, since such a hit is already past the heads and may
+still overlap an entry. With OVERLAP_ENABLE clear every hit passes and is still
+entered in the window. Between hits with equal keys from different slices the
+lower slice number goes first.
 
 Rule check
 ----------
@@ -160,11 +172,17 @@ Result queue
 banks (``mrg_ram_256x64``), 1024 entries. Reads follow the same order. When a
 read and a write fall on one bank in one cycle the read goes first and the
 write waits one cycle in a holding register, from which it goes to its bank in
-the next cycle. A read of an entry still in the holding register takes it from
-there. An output buffer of two entries drives ``result_valid`` and
-``result_event`` from registers. A bank read is issued from registered state
-alone (entries held plus reads in flight), so ``result_ready`` only pops the
-buffer and never reaches an SRAM pin in its cycle.
+the next cycle. An entry goes to the holding register only when its write meets
+a read at least four entries behind it, so a read never looks for its entry
+there. Hits are admitted while fewer than 1024 entries are reserved.
+
+An output buffer of three entries drives ``result_valid`` and ``result_event``
+from registers. A bank read is issued from registered state alone (entries held
+plus reads in flight), so ``result_ready`` only pops the buffer and never
+reaches an SRAM pin in its cycle. Because the data comes back a cycle after the
+read, a read needs room for the entries held, the reads in flight and itself.
+In steady flow one entry is held and one read is in flight, so two entries
+would give one result every other cycle and three give one a cycle.
 
 Ring node and register access
 -----------------------------
@@ -193,10 +211,13 @@ Clocking and idle
 
 A root clock gate (``mrg_clock_gate`` around the ASAP7 ICG) next to the slice's
 clock pin gates the merge tree, duplicate filter and queue. Its enable is
-registered, and is high while a hit is in a skid buffer, the tree, the filter or
-the queue, while a link transfer is pending, during a register access, during
-the core reset, and while ``scan_en`` is high. The skid entries and progress
-keys sit on leaf gates enabled by ``lane_valid``. Synchronizers, credit logic and
+registered, and is high while a hit is at a lane port (judged on bit 62 alone,
+before the parity check, so that waking costs no cycle of latency) or in a skid
+buffer, the tree, the filter or the queue, while a link transfer is pending, during a register access, during
+the core reset, and while ``scan_en`` is high. Each skid entry sits on a leaf gate of its own, opened by ``lane_valid`` for
+that write slot, and the progress keys on leaf gates enabled by ``lane_valid``.
+The slice registers sit on their own leaf gate, opened by a counter event or a
+ring access, because the root gate is closed during idle markers. Synchronizers, credit logic and
 gate control are on the ungated branch. Every pop or accept from the ungated
 side into the gated side is qualified by the gate's latched enable, so no hit is
 popped in a cycle that the gated flops do not see. Waking costs one cycle. The
