@@ -64,8 +64,20 @@
   "data": [],
   "seconds": 20,
   "plusargs": [
-   "+test=workload"
-  ]
+   "+test=workload",
+   "+test=idle",
+   "+test=latency",
+   "+test=flow",
+   "+test=random +seed=1",
+   "+test=random +seed=2",
+   "+test=random +seed=3",
+   "+test=rules",
+   "+test=resets +seed=1",
+   "+test=resets +seed=2",
+   "+test=ring",
+   "+test=wrap"
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/specification.rst",
  "model": null,

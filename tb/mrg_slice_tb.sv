@@ -39,7 +39,6 @@ module mrg_slice_tb;
 
   // Keys this far apart (64 flows) keep other lanes clear of a test's hits.
   localparam logic [35:0] FAR = 36'h0_0040_0000;
-  localparam logic [35:0] FLOW_STEP = 36'h2_0000_0000;    // 2^17 flows
 
   // CLOCKS, RESETS AND PORTS
   real period_ns = 0.889;
@@ -1406,7 +1405,7 @@ module mrg_slice_tb;
     foreach (lanes[l]) begin
       lane = lanes[l];
       for (int occupancy = 0; occupancy < SKID_DEPTH; occupancy++) begin
-        // every other lane stays at level, below the lane's hits, whatever the tree's pairing
+        // Every other lane stays below the lane's hits, whatever the tree's pairing.
         tick(10);
         key = level + 36'd1;
         for (int i = 0; i < occupancy; i++) begin
@@ -1698,6 +1697,7 @@ module mrg_slice_tb;
     logic [63:0] first_hit;
     logic [19:0] flow;
     longint drops;
+    int between;
     key = random_key();
     key[15:0] = 16'h0100;
     set_generators(key);
@@ -1723,11 +1723,16 @@ module mrg_slice_tb;
       fail($sformatf("%0d duplicates dropped, expected 2", count_dup_drops - drops));
     end
 
-    // duplicates 8 and 9 hits apart; the older one has left the window
-    for (int between = DUP_DEPTH - 1; between <= DUP_DEPTH; between++) begin
+    // Duplicates 8 hits apart, then one 9 apart that has left the window. Each
+    // trial passes 9 hits, so the older hit lands in every window slot in turn.
+    for (int trial = 0; trial <= DUP_DEPTH; trial++) begin
+      between = trial < DUP_DEPTH ? DUP_DEPTH - 1 : DUP_DEPTH;
       key = key + 36'd300;
       markers_except(3, key);
       tick(20);
+      void'(push_hit(3, key));
+      key = key + 36'd16;
+      markers_except(3, key);
       first_hit = push_hit(3, key);
       for (int i = 0; i < between; i++) begin
         push_event(3, with_rule(first_hit, int'(first_hit[56:46]) + 1 + i));
@@ -1739,8 +1744,8 @@ module mrg_slice_tb;
       push_marker(4, key + 36'd1);
       tick(30);
     end
-    if (count_dup_drops != drops + 3) begin
-      fail($sformatf("%0d duplicates dropped in the window cases, expected 3", count_dup_drops - drops));
+    if (count_dup_drops != drops + 2 + DUP_DEPTH) begin
+      fail($sformatf("%0d duplicates dropped in the window cases, expected %0d", count_dup_drops - drops, 2 + DUP_DEPTH));
     end
 
     // duplicates pass with DUP_ENABLE clear
