@@ -8,7 +8,6 @@ package mrg_ref_model_pkg;
   localparam int DUP_DEPTH = 8;
   localparam int OVERLAP_DEPTH = 8;
   localparam int RULES = 2048;
-  localparam int COUNT_LIMIT_MAX = 255;
 
   // REGISTER MAP
   localparam logic [31:0] SLICE_ID_VALUE = 32'h4D52_4701;
@@ -50,10 +49,6 @@ package mrg_ref_model_pkg;
     return make_event(key[35:16], key[15:0], 10'd0, 11'd0, lane, 1'b1);
   endfunction
 
-  function automatic key_t make_key(logic [19:0] flow, logic [15:0] offset);
-    return {flow, offset};
-  endfunction
-
   function automatic bit parity_good(event_t value);
     return (^value) == 1'b0;
   endfunction
@@ -88,8 +83,8 @@ package mrg_ref_model_pkg;
     return key_below(b, a) ? b : a;
   endfunction
 
-  // Distance of a key above a reference flow, so that keys within half the
-  // tag space of each other sort as plain numbers.
+  // Distance of a key above an origin flow, so that keys within half the tag
+  // space of each other sort as plain numbers.
   function automatic logic [35:0] key_rank(key_t key, logic [19:0] origin);
     logic [19:0] flow_rank;
     flow_rank = key[35:16] - origin;
@@ -115,8 +110,8 @@ package mrg_ref_model_pkg;
   localparam int ECC_POSITION [32] = '{3, 5, 6, 7, 9, 10, 11, 12, 13, 14, 15, 17, 18, 19, 20, 21, 22, 23, 24, 25, 26, 27,
                                        28, 29, 30, 31, 33, 34, 35, 36, 37, 38};
 
-  // The check masks follow from the bit positions; a mismatch means the model
-  // and the interface note disagree.
+  // The check masks follow from the bit positions. A mismatch means that the
+  // typed-in masks or positions are wrong.
   function automatic bit ecc_masks_consistent();
     logic [31:0] mask;
     bit consistent;
@@ -194,7 +189,7 @@ package mrg_ref_model_pkg;
   typedef struct {
     event_t value;
     int lane;
-    int position_in_lane;
+    int position;         // in its lane, then in its slice's output
     logic [35:0] rank;
   } item_t;
 
@@ -394,11 +389,10 @@ package mrg_ref_model_pkg;
       item_t rule_stage [$];
       logic [31:0] copies [logic [56:0]];
       logic [19:0] origin;
-      bit have_reference;
-      int rank_lane;
+      bit have_origin;
 
       expected.delete();
-      have_reference = 1'b0;
+      have_origin = 1'b0;
       origin = '0;
 
       // lanes
@@ -415,9 +409,9 @@ package mrg_ref_model_pkg;
             continue;
           end
           lane_hits[lane]++;
-          if (!have_reference) begin
+          if (!have_origin) begin
             origin = value[35:16] - 20'h7FFFF;
-            have_reference = 1'b1;
+            have_origin = 1'b1;
           end
           if (copies.exists(value[56:0])) begin
             copies[value[56:0]] |= 32'd1 << lane;
@@ -426,7 +420,7 @@ package mrg_ref_model_pkg;
           end
           item.value = value;
           item.lane = lane;
-          item.position_in_lane = index;
+          item.position = index;
           item.rank = key_rank(event_key(value), origin);
           slice_items[lane / LANES_PER_SLICE].push_back(item);
         end
@@ -436,9 +430,9 @@ package mrg_ref_model_pkg;
       // duplicate filters
       for (int slice = 0; slice < SLICES; slice++) begin
         if (reverse) begin
-          slice_items[slice].sort() with ({item.rank, 5'd31 - item.lane[4:0], item.position_in_lane[22:0]});
+          slice_items[slice].sort() with ({item.rank, 5'd31 - item.lane[4:0], item.position[22:0]});
         end else begin
-          slice_items[slice].sort() with ({item.rank, item.lane[4:0], item.position_in_lane[22:0]});
+          slice_items[slice].sort() with ({item.rank, item.lane[4:0], item.position[22:0]});
         end
         foreach (slice_items[slice][index]) begin
           item_t item;
@@ -463,7 +457,7 @@ package mrg_ref_model_pkg;
           if (dup_window[slice].size() > DUP_DEPTH) begin
             void'(dup_window[slice].pop_front());
           end
-          item.position_in_lane = slice_passed[slice].size();
+          item.position = slice_passed[slice].size();
           slice_passed[slice].push_back(item);
         end
       end
@@ -475,9 +469,9 @@ package mrg_ref_model_pkg;
         end
       end
       if (reverse) begin
-        merged.sort() with ({item.rank, 2'd3 - item.lane[4:3], item.position_in_lane[22:0]});
+        merged.sort() with ({item.rank, 2'd3 - item.lane[4:3], item.position[22:0]});
       end else begin
-        merged.sort() with ({item.rank, item.lane[4:3], item.position_in_lane[22:0]});
+        merged.sort() with ({item.rank, item.lane[4:3], item.position[22:0]});
       end
 
       // overlap filter
@@ -621,6 +615,24 @@ package mrg_ref_model_pkg;
       endcase
     endfunction
 
+    // A ring read of a rule entry counts its error like a hit's read.
+    function void ring_read(int hop, logic [15:0] address);
+      logic [31:0] data;
+      int rule;
+      if (hop != 0 || address < ADDR_RULE || address >= ADDR_RULE + RULES) begin
+        return;
+      end
+      rule = int'(address - ADDR_RULE);
+      if (!rule_known[rule]) begin
+        return;
+      end
+      case (ecc_decode(rule_word[rule], data))
+        ECC_CORRECTED: ecc_corrected++;
+        ECC_UNCORRECTABLE: ecc_uncorrectable++;
+        default: ;
+      endcase
+    endfunction
+
     // Returns 0 when the value cannot be predicted. The mask selects the bits
     // that the interface defines.
     function bit read_register(int hop, logic [15:0] address, output logic [31:0] value, output logic [31:0] mask);
@@ -668,20 +680,11 @@ package mrg_ref_model_pkg;
             if (!rule_known[rule]) begin
               return 1'b0;
             end
-            // A ring read returns the stored data bits for an uncorrectable
-            // entry; for a correctable one with a flipped data bit the note
-            // leaves it open, so only clean entries and uncorrectable ones
-            // are predicted.
-            case (ecc_decode(rule_word[rule], data))
-              ECC_CLEAN: value = data;
-              ECC_UNCORRECTABLE: value = rule_word[rule][31:0];
-              default: begin
-                if (data != rule_word[rule][31:0]) begin
-                  return 1'b0;
-                end
-                value = data;
-              end
-            endcase
+            if (ecc_decode(rule_word[rule], data) == ECC_UNCORRECTABLE) begin
+              value = rule_word[rule][31:0];
+            end else begin
+              value = data;
+            end
           end else if (address >= ADDR_COUNT && address < ADDR_COUNT + RULES) begin
             int rule;
             rule = int'(address - ADDR_COUNT);
@@ -736,7 +739,7 @@ package mrg_ref_model_pkg;
 
   // RESULT CHECK
   // Matches the results taken against the prediction. Order is checked as
-  // results arrive; here each result must match one predicted hit with the
+  // results arrive. Here each result must match one predicted hit with the
   // same bits 56:0, coming from a lane that sent a copy. With prefix set, the
   // results may stop early (hits lost in a reset), but none may be skipped.
   function automatic string check_results(expect_t expected [$], event_t taken [$], bit prefix);

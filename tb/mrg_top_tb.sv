@@ -9,7 +9,8 @@ module mrg_top_tb;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int RING_RESET_CYCLES = 12;
   localparam int RING_RESPONSE_LIMIT = 46;     // 40 in the node, 5 node hops, 1 sampling edge
-  localparam int CREDIT_GRANT_DELAY = 8;
+  localparam int RING_RESET_LATE = 3;          // a node runs late after its ring reset
+  localparam int CREDIT_GRANT_EDGE = 10;
   localparam int NORMAL_RULES = 1024;          // limit from the fill
   localparam int LIMITED_RULE = 1024;          // eight rules with limits 0 to 7
   localparam int UNIQUE_RULE = 1536;           // rules for equal-key groups
@@ -178,7 +179,6 @@ module mrg_top_tb;
   logic [63:0] held_event;
   bit backlog_check;
   int backlog_target;
-  longint ready_high_edges;
 
   always @(posedge clk) begin
     case (ready_mode)
@@ -211,9 +211,6 @@ module mrg_top_tb;
       if (backlog_check && result_ready === 1'b1 && taken.size() < backlog_target && result_valid !== 1'b1) begin
         fail($sformatf("result_valid low with result_ready high and %0d results queued", backlog_target - taken.size()));
       end
-    end
-    if (result_ready === 1'b1) begin
-      ready_high_edges++;
     end
     held_valid = judged && core_reset_edges == 0 && result_valid === 1'b1 && result_ready === 1'b0;
     held_event = result_event;
@@ -268,6 +265,7 @@ module mrg_top_tb;
   longint ring_last_flit_cycle;
   bit ring_sending;
   int ring_last_hop;
+  logic [9:0] lone_flits [$];
   bit bound_table_access;
 
   assign ring_in = ring_in_q;
@@ -296,10 +294,15 @@ module mrg_top_tb;
           end
           rx_first = ring_cycle;
         end else if (rx_count == 0) begin
-          fail($sformatf("ring flit %h outside a packet", ring_out));
+          if (lone_flits.size() == 0 || lone_flits[0] !== ring_out) begin
+            fail($sformatf("ring flit %h outside a packet", ring_out));
+          end
+          void'(lone_flits.pop_front());
         end
-        rx_bytes[8 * rx_count +: 8] = ring_out[7:0];
-        rx_count++;
+        if (ring_out[8] === 1'b1 || rx_count != 0) begin
+          rx_bytes[8 * rx_count +: 8] = ring_out[7:0];
+          rx_count++;
+        end
         if (rx_count == 7) begin
           ring_rx.push_back('{rx_bytes, rx_first});
           rx_count = 0;
@@ -397,7 +400,7 @@ module mrg_top_tb;
 
     // A hit, sometimes after a marker of its own key or a bad copy.
     function void queue_hit(int lane, key_t key, int rule, int length, longint not_before = 0,
-                                      bit timed = 1'b0);
+                            bit timed = 1'b0);
       event_t value;
       value = make_event(key[35:16], key[15:0], 10'(length), 11'(rule), lane, 1'b0);
       if ($urandom_range(99) < marker_percent) begin
@@ -464,8 +467,9 @@ module mrg_top_tb;
     // Random traffic with exact duplicates, overlap pairs near the window edge,
     // equal keys on rules of their own, limited rules and bad events. Equal keys
     // on one rule are left out, since their outcome depends on their order.
+    // With a heartbeat, every lane sends a marker at the last key that often.
     function void queue_random_epoch(int hits, int pace_percent, int dup_percent, int overlap_percent,
-                                               int equal_percent, logic [31:0] active);
+                                     int equal_percent, logic [31:0] active, int heartbeat = 0);
       recent_t recent [$];
       longint start;
       longint when;
@@ -478,6 +482,9 @@ module mrg_top_tb;
       void'(jump_flow(1));
       for (int index = 0; index < hits; index++) begin
         when = start + (longint'(index) * pace_percent) / 100;
+        if (heartbeat != 0 && index % heartbeat == heartbeat - 1) begin
+          queue_end_markers(cursor, when);
+        end
         if ($urandom_range(99) < 4) begin
           key = jump_flow($urandom_range(1, 3));
           key = advance_cursor($urandom_range(0, 40));
@@ -545,7 +552,7 @@ module mrg_top_tb;
       queue_end_markers(advance_cursor(1), when);
     endfunction
 
-
+    // RING ACCESS
     task ring_send(int hop, bit write, logic [15:0] address, logic [31:0] data);
       logic [7:0] bytes [7];
       logic [5:0] hop_field;
@@ -570,8 +577,8 @@ module mrg_top_tb;
     // Waits for the response to the access just sent. A ring reset loses the
     // response, so the wait ends unanswered once a reset has been seen.
     task ring_receive(int hop, bit write, logic [15:0] address, logic [31:0] data, longint resets_before,
-                                bit bounded, int timeout, output logic [31:0] value, output bit refused,
-                                output bit answered);
+                      int limit, int timeout, output logic [31:0] value, output bit refused,
+                      output bit answered);
       packet_t packet;
       int waited;
       answered = 1'b0;
@@ -607,17 +614,18 @@ module mrg_top_tb;
       if (refused && value !== '0 && !write) begin
         fail($sformatf("refused ring read returns %h", value));
       end
-      if (bounded && packet.first_cycle - ring_last_flit_cycle > RING_RESPONSE_LIMIT) begin
+      if (limit != 0 && packet.first_cycle - ring_last_flit_cycle > limit) begin
         fail($sformatf("ring response from hop %0d after %0d ring cycles", hop, packet.first_cycle - ring_last_flit_cycle));
       end
     endtask
 
     task ring_access(int hop, bit write, logic [15:0] address, logic [31:0] data, output logic [31:0] value,
-                               output bit refused, output bit answered, input bit bounded = 1'b1, input int timeout = 1200);
+                     output bit refused, output bit answered, input bit bounded = 1'b1, input int timeout = 1200);
       longint resets_before;
       resets_before = ring_reset_count;
       ring_send(hop, write, address, data);
-      ring_receive(hop, write, address, data, resets_before, bounded, timeout, value, refused, answered);
+      ring_receive(hop, write, address, data, resets_before, bounded ? RING_RESPONSE_LIMIT : 0, timeout, value, refused,
+                   answered);
     endtask
 
     task reg_write(int hop, logic [15:0] address, logic [31:0] data);
@@ -638,14 +646,17 @@ module mrg_top_tb;
       if (!answered || refused) begin
         fail($sformatf("ring read of hop %0d address %h refused", hop, address));
       end
+      model.ring_read(hop, address);
     endtask
 
     task reg_check(int hop, logic [15:0] address, string name = "");
       logic [31:0] value;
       logic [31:0] predicted;
       logic [31:0] mask;
+      bit predictable;
+      predictable = model.read_register(hop, address, predicted, mask);
       reg_read(hop, address, value);
-      if (model.read_register(hop, address, predicted, mask) && ((value ^ predicted) & mask) != '0) begin
+      if (predictable && ((value ^ predicted) & mask) != '0) begin
         fail($sformatf("%s: hop %0d register %h reads %h, predicted %h", name, hop, address, value, predicted));
       end
     endtask
@@ -747,10 +758,10 @@ module mrg_top_tb;
       end
     endtask
 
-    // Every lane gets exactly three credits on consecutive cycles, at least 8
-    // cycles after the reset ends.
+    // Every lane gets exactly three credits, sampled at the 10th, 11th and
+    // 12th edges after the first edge that samples rst_n high.
     task check_credit_grants(string name);
-      repeat (3 * CREDIT_GRANT_DELAY) @(posedge clk);
+      repeat (2 * CREDIT_GRANT_EDGE) @(posedge clk);
       for (int lane = 0; lane < LANES; lane++) begin
         if (lane_grants[lane] != LANE_CREDITS || lane_credits[lane] != LANE_CREDITS) begin
           fail($sformatf("%s: lane %0d got %0d credits after reset", name, lane, lane_grants[lane]));
@@ -758,8 +769,7 @@ module mrg_top_tb;
         if (lane_grant_gap[lane]) begin
           fail($sformatf("%s: lane %0d credits after reset are not on consecutive cycles", name, lane));
         end
-        if (lane_first_grant[lane] - core_release_cycle < CREDIT_GRANT_DELAY
-            || lane_first_grant[lane] - core_release_cycle > 2 * CREDIT_GRANT_DELAY) begin
+        if (lane_first_grant[lane] - core_release_cycle != CREDIT_GRANT_EDGE) begin
           fail($sformatf("%s: lane %0d first credit %0d cycles after reset", name, lane,
                          lane_first_grant[lane] - core_release_cycle));
         end
@@ -863,7 +873,7 @@ module mrg_top_tb;
       check_taken(name, expected);
     endtask
 
-    // A core reset in mid-traffic loses the hits inside; what left before it
+    // A core reset in mid-traffic loses the hits inside. What left before it
     // must be the start of the predicted stream.
     task check_prefix(string name);
       expect_t expected [$];
@@ -874,16 +884,16 @@ module mrg_top_tb;
       note(name, $sformatf("%0d of %0d predicted results left before the reset", left, expected.size()));
     endtask
 
-    task expect_credits(string name, int lane, int credits);
+    function void expect_credits(string name, int lane, int credits);
       if (lane_credits[lane] != credits) begin
         fail($sformatf("%s: lane %0d holds %0d credits, expected %0d", name, lane, lane_credits[lane], credits));
       end
-    endtask
+    endfunction
 
     // Limits 0 to 7 for the limited rules.
     task write_limited_rules();
       for (int index = 0; index < 8; index++) begin
-        reg_write(0, ADDR_RULE + 16'(LIMITED_RULE + index), {$urandom_range(32'h00FF_FFFF), 8'(index)} & 32'hFFFF_FF07);
+        reg_write(0, ADDR_RULE + 16'(LIMITED_RULE + index), {24'($urandom()), 8'(index)});
         reg_write(0, ADDR_COUNT + 16'(LIMITED_RULE + index), '0);
       end
     endtask
@@ -1003,7 +1013,7 @@ module mrg_top_tb;
     endtask
 
     // Hits in one slice while the other lanes send only markers on the idle
-    // schedule; their keys lag the markers so every other head is above them.
+    // schedule. The hit keys lag the markers, so every other head is above them.
     task case_one_slice_hits();
       longint start;
       longint when;
@@ -1076,12 +1086,12 @@ module mrg_top_tb;
     endtask
 
     // TEST: FLOW
-    // Bad events into lanes whose skids hold hits; every event takes a credit
+    // Bad events into lanes whose skids hold hits. Every event takes a credit,
     // and a bad one returns it in the next cycle.
     task case_parity_credits();
       int test_lanes [4];
       logic [19:0] flow;
-      bit in_test_slice;
+      bit is_test_lane;
       for (int slice = 0; slice < SLICES; slice++) begin
         test_lanes[slice] = slice * LANES_PER_SLICE + (slice * 5 + 3) % LANES_PER_SLICE;
       end
@@ -1089,13 +1099,13 @@ module mrg_top_tb;
 
       // hold the test lanes' hits behind their slice-mates
       for (int lane = 0; lane < LANES; lane++) begin
-        in_test_slice = 1'b0;
+        is_test_lane = 1'b0;
         foreach (test_lanes[index]) begin
           if (lane == test_lanes[index]) begin
-            in_test_slice = 1'b1;
+            is_test_lane = 1'b1;
           end
         end
-        queue_marker(lane, {flow, in_test_slice ? 16'd50 : 16'd10}, cycle + 1);
+        queue_marker(lane, {flow, is_test_lane ? 16'd50 : 16'd10}, cycle + 1);
       end
       repeat (40) @(posedge clk);
       foreach (test_lanes[index]) begin
@@ -1180,7 +1190,7 @@ module mrg_top_tb;
         stalled = (lane_hits_sent == last_count) ? stalled + 1 : 0;
         last_count = lane_hits_sent;
         if (waited > 20000) begin
-          fail("flow/backpressure: lanes still hold credits with result_ready low");
+          fail("flow/backpressure: hits still taken in after 20000 cycles with result_ready low");
         end
       end
       absorbed = lane_hits_sent - hits_before;
@@ -1193,7 +1203,7 @@ module mrg_top_tb;
       for (int hop = 1; hop <= SLICES; hop++) begin
         reg_read(hop, ADDR_OUT_HITS, out_hits[hop - 1]);
       end
-      note("flow/backpressure", $sformatf("slices sent %0d, %0d, %0d and %0d hits to the top", out_hits[0], out_hits[1],
+      note("flow/backpressure", $sformatf("OUT_HITS of the slices read %0d, %0d, %0d and %0d", out_hits[0], out_hits[1],
                                           out_hits[2], out_hits[3]));
       if (taken.size() != 0) begin
         fail("flow/backpressure: results taken with result_ready low");
@@ -1213,7 +1223,6 @@ module mrg_top_tb;
     // result_ready high, for ready patterns of every period from 1 to 8.
     task case_ready_patterns();
       expect_t expected [$];
-      longint edges_before;
       for (int period = 1; period <= 8; period++) begin
         ready_mode = READY_LOW;
         queue_workload(160, period * 100);
@@ -1224,7 +1233,6 @@ module mrg_top_tb;
         ready_pattern = (period == 1) ? 8'd1 : 8'($urandom_range(1, (1 << period) - 2));
         backlog_target = expected.size();
         backlog_check = 1'b1;
-        edges_before = ready_high_edges;
         ready_mode = READY_PATTERN;
         wait_results(expected.size(), 20);
         backlog_check = 1'b0;
@@ -1261,7 +1269,7 @@ module mrg_top_tb;
         parity_percent = (epoch % 3 == 1) ? 5 : 0;
         set_ready_for_epoch(epoch);
         hits = $urandom_range(150, 300);
-        queue_random_epoch(hits, $urandom_range(40, 250), 8, 15, 5, active);
+        queue_random_epoch(hits, $urandom_range(40, 250), 8, 15, 5, active, (epoch % 3 == 2) ? 24 : 0);
         finish_epoch($sformatf("random/epoch_%0d", epoch), 60);
       end
       marker_percent = 0;
@@ -1289,7 +1297,7 @@ module mrg_top_tb;
 
     // TEST: RULES
     task queue_rule_stream(int lane, int hits, int first_rule, int second_rule, int pattern,
-                                     int spacing_min, int spacing_max);
+                           int spacing_min, int spacing_max);
       longint when;
       key_t start;
       int rule;
@@ -1411,13 +1419,13 @@ module mrg_top_tb;
 
     // Single and double errors written through ECC_TEST.
     task case_secded();
-      logic [6:0] flips [10];
+      logic [6:0] flips [12];
       int base;
       longint when;
       key_t start;
-      flips = '{7'h01, 7'h40, 7'h43, 7'h03, 7'h38, 7'h41, 7'h00, 7'h60, 7'h7F, 7'h45};
+      flips = '{7'h01, 7'h40, 7'h43, 7'h03, 7'h38, 7'h41, 7'h00, 7'h60, 7'h67, 7'h45, 7'h26, 7'h7F};
       base = 12'h500;
-      for (int index = 0; index < 10; index++) begin
+      for (int index = 0; index < 12; index++) begin
         reg_write(0, ADDR_CONTROL, {16'd0, 1'b1, flips[index], 6'd0, 2'b11});
         reg_write(0, ADDR_RULE + 16'(base + index), {8'(index * 17), 16'h5A00, 8'd5});
         reg_write(0, ADDR_COUNT + 16'(base + index), '0);
@@ -1428,8 +1436,8 @@ module mrg_top_tb;
       open_flow(32'h0000_0010, 40);
       start = cursor;
       when = cycle + 2;
-      for (int index = 0; index < 80; index++) begin
-        queue_hit(4, {start[35:16], 16'(1 + index)}, base + index % 10, 1, when);
+      for (int index = 0; index < 96; index++) begin
+        queue_hit(4, {start[35:16], 16'(1 + index)}, base + index % 12, 1, when);
         when += 1 + index % 3;
       end
       close_flow();
@@ -1437,7 +1445,7 @@ module mrg_top_tb;
       reg_check(0, ADDR_ECC_CORRECTED, "rules/secded");
       reg_check(0, ADDR_ECC_UNCORRECTABLE, "rules/secded");
       reg_check(0, ADDR_LIMIT_DROPS, "rules/secded");
-      for (int index = 0; index < 10; index++) begin
+      for (int index = 0; index < 12; index++) begin
         reg_check(0, ADDR_COUNT + 16'(base + index), "rules/secded counts");
       end
 
@@ -1473,13 +1481,15 @@ module mrg_top_tb;
         reg_check(0, ADDR_COUNT + 16'(base + 16 + data_bit), "rules/secded_positions");
       end
 
-      // Ring reads of entries with errors may count, so the counters are
-      // cleared after them.
-      for (int index = 0; index < 10; index++) begin
+      // ring reads return the corrected data and count like hits
+      for (int index = 0; index < 12; index++) begin
         reg_check(0, ADDR_RULE + 16'(base + index), "rules/secded ring read");
       end
-      reg_write(0, ADDR_ECC_CORRECTED, '0);
-      reg_write(0, ADDR_ECC_UNCORRECTABLE, '0);
+      for (int data_bit = 0; data_bit < 8; data_bit++) begin
+        reg_check(0, ADDR_RULE + 16'(base + 16 + data_bit), "rules/secded ring read");
+      end
+      reg_check(0, ADDR_ECC_CORRECTED, "rules/secded ring read");
+      reg_check(0, ADDR_ECC_UNCORRECTABLE, "rules/secded ring read");
 
       // a fill with ECC_TEST makes every entry correctable
       reg_write(0, ADDR_CONTROL, {16'd0, 1'b1, 7'h04, 6'd0, 2'b11});
@@ -1494,7 +1504,7 @@ module mrg_top_tb;
       finish_epoch("rules/secded_fill");
       reg_check(0, ADDR_ECC_CORRECTED, "rules/secded_fill");
       init_tables(32'h0000_00FF);
-      note("rules/secded", "ten ECC_TEST masks, the eight LIMIT bit positions, and a fill with a flipped check bit");
+      note("rules/secded", "twelve ECC_TEST masks, the eight LIMIT bit positions, and a fill with a flipped check bit");
     endtask
 
     // LIMIT_ENABLE, OVERLAP_ENABLE and DUP_ENABLE cleared and set.
@@ -1533,7 +1543,8 @@ module mrg_top_tb;
         reg_check(0, ADDR_OVERLAP_DROPS, "rules/overlap_enable");
       end
 
-      // duplicates pass in slice 2 only; overlaps off so that they reach the port
+      // Duplicates pass in slice 2 only. Overlaps are off, so that the copies
+      // reach the port.
       reg_write(0, ADDR_CONTROL, 32'h0000_0002);
       reg_write(3, ADDR_CONTROL, 32'h0000_0000);
       open_flow(32'h0003_0003, 40);
@@ -1622,9 +1633,6 @@ module mrg_top_tb;
     endtask
 
     task case_registers();
-      logic [31:0] value;
-      bit refused;
-      bit answered;
       for (int hop = 0; hop <= SLICES; hop++) begin
         reg_check(hop, ADDR_ID, "rules/registers");
         reg_write(hop, ADDR_ID, 32'hFFFF_FFFF);
@@ -1647,8 +1655,17 @@ module mrg_top_tb;
         fail($sformatf("rules/registers: unclaimed request came back as %h", ring_rx[0].bytes));
       end
       void'(ring_rx.pop_front());
-      ring_access(0, 1'b0, ADDR_ID, '0, value, refused, answered);
-      note("rules/registers", "IDs, read-only and unlisted addresses, an unclaimed request");
+
+      // a flit that is not a first flit passes every idle node unchanged
+      lone_flits.push_back(10'h2A5);
+      ring_tx.push_back(10'h2A5);
+      ring_sending = 1'b1;
+      repeat (30) @(posedge ring_clk);
+      if (lone_flits.size() != 0) begin
+        fail("rules/registers: a lone flit did not pass the ring");
+      end
+      reg_check(0, ADDR_ID, "rules/registers");
+      note("rules/registers", "IDs, read-only and unlisted addresses, an unclaimed request, a lone flit");
     endtask
 
     task run_rules();
@@ -1685,7 +1702,7 @@ module mrg_top_tb;
     // A core reset alone in mid-traffic, at a given flow.
     task case_core_reset_in_traffic(string name, logic [19:0] flow);
       move_lanes_to(flow - 20'd8);
-      queue_random_epoch(400, 120, 8, 10, 4, '1);
+      queue_random_epoch(400, 120, 8, 10, 4, '1, 16);
       repeat ($urandom_range(150, 350)) @(posedge clk);
       core_reset_pulse(CORE_RESET_CYCLES);
       check_prefix(name);
@@ -1698,8 +1715,7 @@ module mrg_top_tb;
     endtask
 
     task case_ring_reset_in_traffic();
-      expect_t expected [$];
-      queue_random_epoch(400, 120, 8, 10, 4, '1);
+      queue_random_epoch(400, 120, 8, 10, 4, '1, 16);
       repeat ($urandom_range(100, 300)) @(posedge clk);
       ring_reset_pulse(RING_RESET_CYCLES, 1'b1, $urandom_range(SLICES), ADDR_ID);
       ring_read_after_reset("resets/ring_in_traffic");
@@ -1714,7 +1730,8 @@ module mrg_top_tb;
       bit answered;
       int hop;
       hop = ring_last_hop;
-      ring_receive(hop, 1'b0, ADDR_ID, '0, ring_reset_count, 1'b1, 400, value, refused, answered);
+      ring_receive(hop, 1'b0, ADDR_ID, '0, ring_reset_count, RING_RESPONSE_LIMIT + RING_RESET_LATE, 400, value, refused,
+                   answered);
       if (!answered || refused || value !== ((hop == 0) ? TOP_ID_VALUE : SLICE_ID_VALUE)) begin
         fail($sformatf("%s: read in the first cycle after reset gave %h (answered %0d, refused %0d)", name, value,
                        answered, refused));
@@ -1722,8 +1739,8 @@ module mrg_top_tb;
     endtask
 
     task case_both_resets_in_traffic();
-      queue_random_epoch(300, 100, 8, 10, 4, '1);
-      repeat ($urandom_range(100, 300)) @(posedge clk);
+      queue_random_epoch(300, 100, 8, 10, 4, '1, 16);
+      repeat ($urandom_range(150, 300)) @(posedge clk);
       fork
         core_reset_pulse(CORE_RESET_CYCLES);
         begin
@@ -1745,7 +1762,6 @@ module mrg_top_tb;
     task case_reset_idle();
       key_t key;
       event_t hit;
-      logic [31:0] value;
       open_flow(32'h0000_0204, 40);
       key = {cursor[35:16], 16'd30};
       hit = make_event(key[35:16], key[15:0], 10'd6, 11'h680, 2, 1'b0);
@@ -1844,7 +1860,6 @@ module mrg_top_tb;
       logic [31:0] value;
       bit refused;
       bit answered;
-      longint first;
       longint span;
       longint resets_before;
       int hop;
@@ -1853,8 +1868,6 @@ module mrg_top_tb;
       logic [31:0] new_value;
       logic [31:0] mask;
       init_tables(32'h00C0_FFEE);
-      ring_access(0, 1'b0, ADDR_ID, '0, value, refused, answered);
-      first = ring_first_flit_cycle;
       ring_access(4, 1'b0, ADDR_ID, '0, value, refused, answered);
       span = ring_cycle - ring_first_flit_cycle;
       note("ring/span", $sformatf("an access to hop 4 spans %0d ring cycles", span));
@@ -1869,7 +1882,7 @@ module mrg_top_tb;
         fork
           begin
             ring_send(hop, 1'b1, address, new_value);
-            ring_receive(hop, 1'b1, address, new_value, resets_before, 1'b0, 400, value, refused, answered);
+            ring_receive(hop, 1'b1, address, new_value, resets_before, 0, 400, value, refused, answered);
           end
           begin
             wait (ring_sending);
@@ -1902,7 +1915,7 @@ module mrg_top_tb;
         fork
           begin
             ring_send(hop, 1'b1, address, new_value);
-            ring_receive(hop, 1'b1, address, new_value, resets_before, 1'b0, 400, value, refused, answered);
+            ring_receive(hop, 1'b1, address, new_value, resets_before, 0, 400, value, refused, answered);
           end
           begin
             wait (ring_sending);
@@ -1998,7 +2011,7 @@ module mrg_top_tb;
     endtask
 
     // Markers alone carry every lane more than half the tag space, so progress
-    // keys behind stopped gates are stale; then two hits arrive out of lane
+    // keys behind stopped gates are stale. Then two hits arrive out of key
     // order and must leave in key order.
     task case_stale_keys(string name, int late_lane, int early_lane);
       logic [19:0] flow;
@@ -2039,7 +2052,7 @@ module mrg_top_tb;
       int period_ps;
       real high_ns;
       real low_ns;
-      period_ps = int'(clk_period_ns * 1000.0 + 0.5);
+      period_ps = int'(clk_period_ns * 1000.0);
       high_ns = (period_ps / 2) / 1000.0;
       low_ns = (period_ps - period_ps / 2) / 1000.0;
       forever begin
@@ -2054,7 +2067,7 @@ module mrg_top_tb;
       int period_ps;
       real high_ns;
       real low_ns;
-      period_ps = int'(ring_period_ns * 1000.0 + 0.5);
+      period_ps = int'(ring_period_ns * 1000.0);
       high_ns = (period_ps / 2) / 1000.0;
       low_ns = (period_ps - period_ps / 2) / 1000.0;
       #(($urandom_range(0, period_ps - 1)) / 1000.0);
