@@ -21,7 +21,7 @@ clocks             ``clk`` (core, 889 ps), ``ring_clk`` (4 ns, asynchronous)
 resets             ``rst_n`` (core), ``ring_rst_n`` (ring), active low
 modes              ``func``, ``shift`` (both clocks 10 ns, ``scan_en`` = 1)
 port prefixes      ``lane_``, ``out_``, ``result_``, ``ring_``, ``scan_``
-sizing parameter   ``DUP_DEPTH`` of ``mrg_slice``, 4 to 16
+sizing parameter   ``DUP_DEPTH`` of ``mrg_slice``, set to 4 (4 to 16 allowed)
 =================  ===========================================================
 
 Data flow
@@ -98,7 +98,7 @@ its new watermark without a further marker from the lanes.
 Duplicate filter
 ----------------
 
-``mrg_dup_filter`` compares each hit with the last ``DUP_DEPTH`` hits that it
+``mrg_dup_filter`` compares each hit with the last ``DUP_DEPTH`` (4) hits that it
 passed and drops a hit equal on bits 56:0 to a valid entry, counting it in
 DUP_DROPS. It runs in two stages at full rate. An entry becomes invalid once the
 slice watermark's flow has passed the entry's flow, because then no lane can
@@ -110,6 +110,12 @@ the same cycle. Dropped hits do not enter the window. With DUP_ENABLE clear
 every hit passes and enters the window. The invalidation runs on the watermark path's gate, so
 it also runs while the root gate is closed. A tag used again 2^20 flows later
 is therefore never taken for a duplicate.
+
+We set ``DUP_DEPTH`` from the first synthesis. At the planned depth of 8 the
+slice synthesized to 24,651 logic cells (27,993 with buffers), against the
+plan's 22,000. Each step of depth costs about 330 cells of window registers and
+comparators, so 4, the smallest depth allowed, comes nearest. Throughput does
+not depend on the depth.
 
 Slice queue and link
 --------------------

@@ -5,7 +5,7 @@ package mrg_ref_model_pkg;
   localparam int LANES = 32;
   localparam int SLICES = 4;
   localparam int LANES_PER_SLICE = 8;
-  localparam int DUP_DEPTH = 8;
+  localparam int DUP_DEPTH = 4;
   localparam int OVERLAP_DEPTH = 8;
   localparam int RULES = 2048;
 

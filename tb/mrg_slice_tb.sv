@@ -5,7 +5,7 @@ module mrg_slice_tb;
   localparam int LANES = 8;
   localparam int SKID_DEPTH = 3;
   localparam int LINK_CREDITS = 8;
-  localparam int DUP_DEPTH = 8;             // specification default
+  localparam int DUP_DEPTH = 4;             // specification default
   localparam int GRANT_DELAY = 8;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int RING_RESET_CYCLES = 12;
@@ -258,6 +258,7 @@ module mrg_slice_tb;
 
   // RING MODEL
   logic [9:0] ring_transmit [$];
+  bit ring_noise = 1'b0;                   // random low bits in idle flits
   longint ring_last_drive = -1;
   bit ring_in_reset = 1'b1;
   longint ring_reset_cycle = 0;
@@ -552,7 +553,7 @@ module mrg_slice_tb;
       fail($sformatf("%s: lane %0d hit %h never left", reason, n, entry.bits));
     end
     if (entry.must_pass) begin
-      fail($sformatf("hit %h on lane %0d was dropped as a duplicate but its window entry had expired", entry.bits, n));
+      fail($sformatf("hit %h on lane %0d was dropped as a duplicate but no valid window entry held it", entry.bits, n));
     end
     count_dup_drops++;
     total_dup_drops++;
@@ -834,7 +835,7 @@ module mrg_slice_tb;
         ring_in = ring_transmit.pop_front();
         ring_last_drive = ring_cycle;
       end else begin
-        ring_in = '0;
+        ring_in = ring_noise ? {1'b0, 9'(random_word())} : '0;
       end
       #(ring_period_ns * 0.3);
       ring_sample();
@@ -1479,6 +1480,7 @@ module mrg_slice_tb;
   // TEST: CORE RESET
   task automatic test_core_reset();
     logic [35:0] base;
+    logic [35:0] low;
     logic [63:0] hit;
     logic [19:0] flows [2] = '{20'hA0000, 20'hFFFC0};
 
@@ -1540,6 +1542,24 @@ module mrg_slice_tb;
     end
     lane_wait_after_reset = 0;
     $display("case reset_minimum passed");
+
+    // One lane sends nothing after the reset while the others send markers.
+    // Its first hit is placed below every key that the others have sent, and
+    // below flow 0 as well, so a marker sent before it shows up as out of order.
+    for (int lane = 0; lane < LANES; lane++) begin
+      reset_at_random(0);
+      base = {20'(random_range(1, 20'h3FFFF)), 16'h0100};
+      set_generators(base);
+      markers_except(lane, base);
+      tick(40);
+      low = {20'hF0000 + 20'(random_range(0, 16'hFFFF)), 16'h0010};
+      void'(push_hit(lane, low, cycle + 1, LATENCY_LIMIT));
+      push_marker(lane, base);
+      wait_hits_out(60);
+      drain();
+      check_counters();
+    end
+    $display("case reset_silent_lane passed");
   endtask
 
   // TEST: RESETS DURING A RING ACCESS
@@ -1654,6 +1674,7 @@ module mrg_slice_tb;
   endtask
 
   task automatic test_ring_reset();
+    logic [55:0] request;
     logic [55:0] response;
     logic [31:0] value;
     longint first;
@@ -1686,6 +1707,36 @@ module mrg_slice_tb;
       end
       $display("case %s_reset_in_access passed", kind == 0 ? "ring" : "core");
     end
+
+    // a request whose header arrives in each of the first ring cycles after a ring reset
+    for (int delay = 0; delay < 8; delay++) begin
+      for (int access = 0; access < 2; access++) begin
+        @(posedge ring_clk);
+        #(ring_period_ns * 0.05);
+        ring_rst_n = 1'b0;
+        #(ring_period_ns * RING_RESET_CYCLES);
+        ring_rst_n = 1'b1;
+        repeat (delay) ring_transmit.push_back('0);
+        request = access == 0 ? request_bytes(1'b0, 6'd0, ADDR_ID, '0) : request_bytes(1'b1, 6'd0, ADDR_CONTROL, 32'd0);
+        ring_push(request);
+        first = ring_cycle + delay;
+        ring_take(first + 6 + RING_RESPONSE_LIMIT + 8, got, response, response_first);
+        if (!got) begin
+          fail($sformatf("no response to a request %0d ring cycles after a ring reset", delay + 1));
+        end
+        check_response(response, response_first, first + 6, access == 1, access == 0 ? ADDR_ID : ADDR_CONTROL, '0,
+                       refused, value);
+        if (refused || (access == 0 && value != SLICE_ID)) begin
+          fail($sformatf("request %0d ring cycles after a ring reset answered with %h", delay + 1, response));
+        end
+        if (access == 1) begin
+          reg_expect(ADDR_CONTROL, 32'd0, "CONTROL written after a ring reset");
+          reg_write(ADDR_CONTROL, 32'd1);
+        end
+      end
+    end
+    expect_ring_silent(2);
+    $display("case request_after_ring_reset passed");
     drain();
     check_counters();
   endtask
@@ -1746,6 +1797,27 @@ module mrg_slice_tb;
     end
     if (count_dup_drops != drops + 2 + DUP_DEPTH) begin
       fail($sformatf("%0d duplicates dropped in the window cases, expected %0d", count_dup_drops - drops, 2 + DUP_DEPTH));
+    end
+
+    // A hit equal to the oldest entry, right behind the hit that replaces that
+    // entry, must pass. Each trial passes DUP_DEPTH + 3 hits, so the replaced
+    // entry moves through every window slot.
+    for (int trial = 0; trial < DUP_DEPTH; trial++) begin
+      key = key + 36'd300;
+      markers_except(3, key);
+      tick(20);
+      void'(push_hit(3, key));
+      key = key + 36'd16;
+      markers_except(3, key);
+      first_hit = push_hit(3, key);
+      for (int i = 0; i < DUP_DEPTH; i++) begin
+        push_event(3, with_rule(first_hit, int'(first_hit[56:46]) + 1 + i));
+      end
+      push_event(3, first_hit, 0, 0, 1'b1);
+      wait_hits_out(80);
+    end
+    if (count_dup_drops != drops + 2 + DUP_DEPTH) begin
+      fail($sformatf("%0d duplicates dropped after the replaced-entry cases", count_dup_drops - drops));
     end
 
     // duplicates pass with DUP_ENABLE clear
@@ -1918,6 +1990,26 @@ module mrg_slice_tb;
     end
     expect_ring_silent(20);
     $display("case ring_forwarding passed");
+
+    // flits with the valid bit clear carry no packet, whatever their other bits
+    bytes = request_bytes(1'b1, 6'd0, ADDR_CONTROL, 32'd0);
+    for (int i = 0; i < 7; i++) begin
+      ring_transmit.push_back({1'b0, i == 0, bytes[8*i +: 8]});
+    end
+    for (int hop = 0; hop < 4; hop++) begin
+      ring_transmit.push_back({2'b01, 2'b00, 6'(hop)});
+      ring_transmit.push_back('0);
+    end
+    expect_ring_silent(40);
+    reg_expect(ADDR_CONTROL, 32'd1, "CONTROL after a packet with its valid bits clear");
+    ring_noise = 1'b1;
+    for (int i = 0; i < 20; i++) begin
+      reg_expect(ADDR_ID, SLICE_ID, "ID between noisy idle flits");
+      expect_ring_silent(random_range(1, 20));
+    end
+    reg_expect(ADDR_CONTROL, 32'd1, "CONTROL after noisy idle flits");
+    ring_noise = 1'b0;
+    $display("case invalid_flits passed");
   endtask
 
   // TEST: IDLE, A MARKER EVERY 256 CYCLES PER LANE

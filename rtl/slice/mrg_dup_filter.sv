@@ -2,7 +2,7 @@
 module mrg_dup_filter
   import mrg_pkg::*;
 #(
-  parameter int DUP_DEPTH = 8
+  parameter int DUP_DEPTH = 4
 ) (
   input  logic                  clk,                 // root gate
   input  logic                  window_clk,          // watermark leaf gate

@@ -2,7 +2,7 @@
 module mrg_slice
   import mrg_pkg::*;
 #(
-  parameter int DUP_DEPTH = 8
+  parameter int DUP_DEPTH = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,0 +1,121 @@
+Slice constraints
+=================
+
+All four copies of ``mrg_slice`` are built and signed off under one
+constraint set, with its port budgets and clock latency included. We keep it
+in two files, one for each mode:
+
+* ``constraints/mrg_slice_func.sdc`` for functional operation
+* ``constraints/mrg_slice_shift.sdc`` for scan shift
+
+Times are in ps and loads in fF, as in the ASAP7 libraries.
+
+Clocks
+------
+
+=============  =========  ==============================================
+clock          period     use
+=============  =========  ==============================================
+``clk``        889 ps     core, functional mode
+``ring_clk``   4000 ps    register ring, asynchronous to ``clk``
+both           10000 ps   scan shift, with ``scan_en`` at 1
+=============  =========  ==============================================
+
+Both modes carry 25 ps of setup and 8 ps of hold uncertainty, and 5% early
+and late derates on cell and net delays. The register files have only a
+typical view, so their cells take 10%.
+
+The clock tree budget at SS is 330 ps from the top's clock pin to the slice's
+clock pin and 230 ps inside the slice, so every slice register is clocked
+about 560 ps after the top pin. The top's own registers are held to at most
+560 ps, so a top register is never clocked later than the slice registers it
+talks to. Before the tree is built, the 230 ps stand in as ideal latency.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the slice's registers
+(``at_mean_arrival``), so the same numbers hold whatever the slice's own
+insertion delay turns out to be. The slices sit at four distances from the
+top's merge, but each one sees the same logic and the same short wire at its
+own pins: the lane pins lie directly under the top's lane pins, and the
+top's landing register for ``out_`` sits under the middle of each slice's
+south edge. The long hop toward the merge starts at that register and is the
+top's own path.
+
+Every ``-min`` is 0. The top's own budgets have a ``-min`` of 0, and the
+top's buffer and wire only add to it.
+
+====================  ========  ========  ==========================================
+ports                 clock     max (ps)  derivation
+====================  ========  ========  ==========================================
+``lane_valid``,       clk       430       the top's 400 ps, plus up to 30 ps for the
+``lane_event``                            top's port buffer and the wire down to the
+                                          slice pin
+``lane_credit``       clk       530       the top's 400 ps and 30 ps of buffer and
+                                          wire, plus up to 100 ps by which the slice
+                                          registers may trail the top's mean arrival
+``out_valid``,        clk       200       30 ps of setup at the landing register,
+``out_event``                             70 ps of wire and one buffer under the
+                                          slice, and 100 ps by which the landing
+                                          register may lead the slice registers
+``out_credit``        clk       250       60 ps of clock-to-output at the top's
+                                          credit register and up to 190 ps of
+                                          buffered wire
+``ring_in``,          ring_clk  1600      the same budget as the top's ring ports
+``ring_out``
+``scan_in[7:0]``,     clk       400       functional mode only, for the flow's
+``scan_out[7:0]``                         view of the chains
+``scan_in[8]``,       ring_clk  1600      as the ring ports
+``scan_out[8]``
+``scan_en``           clk       300       functional mode only
+====================  ========  ========  ==========================================
+
+In the slice, ``lane_event`` feeds the parity check of the lane receiver in
+the cycle of its arrival, so the lane inputs are the tightest ports. A ring
+hop is one ``ring_clk`` period. The slice's own part of it is a register and a
+port buffer, well under 200 ps, so budgets of 1600 ps at each end leave the
+wire between two nodes more than 2 ns.
+
+In shift mode every port keeps 4000 ps, 40% of the period, on each side.
+
+Drivers and loads
+-----------------
+
+Every input, clocks included, is driven by ``BUFx2_ASAP7_75t_R``, and every
+output drives 4 fF. That is a top buffer or register input and up to 10 um of
+wire.
+
+Exceptions
+----------
+
+Each exception bounds a path that does not cross on a clock edge. None of
+them is a false path for setup.
+
+=======================================  =========  ===========================================
+paths                                    bound      reason
+=======================================  =========  ===========================================
+``rst_n`` to its synchronizer            889 ps     an asynchronous pin, seen within one
+                                                    cycle, so the minimum reset length holds
+``ring_rst_n`` to its synchronizer       4000 ps    the same on ``ring_clk``
+request toggle and held request (ring    889 ps     the core loads the request two edges
+to core)                                            after the synchronizer samples the toggle,
+                                                    so a bound of one core period keeps the
+                                                    held fields ahead of it
+synchronized ring reset (ring to core)   889 ps     enters a core synchronizer of its own
+acknowledge toggle, read data and        889 ps     the ring side samples them two
+refused flag (core to ring)                         ``ring_clk`` periods after the toggle
+=======================================  =========  ===========================================
+
+Each bound is a ``set_max_delay -ignore_clock_latency`` with a
+``set_false_path -hold`` on the same paths.
+
+Scan enable in the flow
+-----------------------
+
+Sign-off holds ``scan_en`` at 0 in functional mode and at 1 in shift mode by
+case analysis. The flow leaves it free, so that its repair also sees the
+shift paths from each flop to the next one's scan input. While it is free,
+``scan_en`` is bounded by 4000 ps and has no hold check, because the test
+program never changes it within a shift period of a clock edge. The flow
+recognizes sign-off by the ``SIGNOFF_MODE`` variable that sign-off sets.
