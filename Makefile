@@ -13,7 +13,8 @@ OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
 # ORFS's command line because the platform's config overwrites it.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: all synth-slice floorplan-slice place-slice check-slice early-slice ci clean-slice FORCE
+.PHONY: all synth-slice floorplan-slice place-slice check-slice early-slice picture-slice \
+  synth-top early-top ci clean-slice clean-top FORCE
 all: place-slice
 
 # CONTENT STAMPS
@@ -48,7 +49,7 @@ synth-slice: $(SLICE)/synth.v
 # SLICE STAGES
 # Each stage reads the previous database and writes its own. The settings
 # below reach the Tcl scripts through the environment.
-SLICE_PLACE_SETTINGS := DONT_USE_CELLS='$(DONT_USE_CELLS)' PLACE_DENSITY=0.68
+SLICE_PLACE_SETTINGS := DONT_USE_CELLS='$(DONT_USE_CELLS)' PLACE_DENSITY=0.68 SIGNAL_LAYERS=M2-M6
 SLICE_SCAN_SETTINGS := SCAN_CORE_CHAINS='0 1 2 3 4 5 6 7' SCAN_RING_CHAIN=8
 SLICE_ENV := MACROS=fakeregfile_128x64 SDC=constraints/mrg_slice_func.sdc \
   NETLIST=$(SLICE)/synth.v CHAINS=$(SLICE)/scan_chains.txt \
@@ -87,12 +88,46 @@ place-slice: $(SLICE)/placed.odb
 
 # CHECKS
 check-slice: $(SLICE)/placed.odb
-	$(SLICE_ENV) INPUT=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(SLICE)/logs/check_floorplan.log
+	$(SLICE_ENV) INPUT=$< FLOORPLAN=$(SLICE)/1_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(SLICE)/logs/check_floorplan.log
 
 early-slice: $(SLICE)/placed.odb
 	signoff run signoff/mrg_slice.toml --early $<
 
-ci: check-slice early-slice
+# LAYOUT PICTURE
+runs/mrg_slice_placed.png: $(SLICE)/placed.odb scripts/layout_picture.py
+	echo 'read_db $<; write_def $(SLICE)/placed.def' > $(SLICE)/write_def.tcl
+	$(OPENROAD) $(SLICE)/write_def.tcl > $(SLICE)/logs/write_def.log 2>&1
+	MACROS=fakeregfile_128x64 DEF=$(SLICE)/placed.def PNG=$@ klayout -b -r scripts/layout_picture.py
+
+picture-slice: runs/mrg_slice_placed.png
+
+# TOP SYNTHESIS
+# The slices are black boxes here. The top's own flow after synthesis
+# follows once the slice's views exist.
+TOP := build/mrg_top
+TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/mrg_top.json"))["files"]))')
+TOP_ORFS := $(CURDIR)/$(TOP)/orfs
+
+$(TOP)/stamps/mrg_top_synth.sha: FORCE
+	$(call stamp,$(TOP_RTL) flow/mrg_top/config.mk flow/mrg_top/synth_canonicalize.tcl designs/mrg_top.json,$(DONT_USE_CELLS))
+
+$(TOP)/synth.v: $(TOP)/stamps/mrg_top_synth.sha
+	mkdir -p $(TOP)/logs
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/mrg_top/config.mk \
+	  WORK_HOME=$(TOP_ORFS) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	  do-yosys-canonicalize do-yosys > $(TOP)/logs/0_synth.log 2>&1
+	cp $(TOP_ORFS)/results/asap7/mrg_top/base/1_2_yosys.v $@
+	cp $(TOP_ORFS)/reports/asap7/mrg_top/base/synth_stat.txt $(TOP)/synth_stat.txt
+
+synth-top: $(TOP)/synth.v
+
+early-top: $(TOP)/synth.v
+	signoff run signoff/mrg_top.toml --early $<
+
+ci: check-slice early-slice early-top
 
 clean-slice:
 	rm -rf $(SLICE)
+
+clean-top:
+	rm -rf $(TOP)

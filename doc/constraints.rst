@@ -119,3 +119,16 @@ shift paths from each flop to the next one's scan input. While it is free,
 ``scan_en`` is bounded by 4000 ps and has no hold check, because the test
 program never changes it within a shift period of a clock edge. The flow
 recognizes sign-off by the ``SIGNOFF_MODE`` variable that sign-off sets.
+
+Top constraints
+---------------
+
+``constraints/mrg_top_func.sdc`` and ``constraints/mrg_top_shift.sdc`` follow
+the same plan. The top's port budgets are the specification's (``lane_``
+400 ps in and out, ``result_ready`` 445 ps, ``result_valid`` and
+``result_event`` 355 ps, ring ports 1600 ps), counted from the mean arrival at
+the top's own registers. The scan ports take the slice's budgets. Before the
+tree is built, the top's registers take 560 ps of ideal latency and the
+slices' clock pins 330 ps, since the slice's view adds its own 230 ps. The
+exceptions are the slice's, for the top's own ring node and reset
+synchronizers.

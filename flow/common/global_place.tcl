@@ -2,6 +2,7 @@ source flow/common/setup.tcl
 load_stage $::env(INPUT)
 
 set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 
 # GLOBAL PLACEMENT
 # The cells sit where the timing and the congestion estimate want them,

@@ -2,18 +2,26 @@ source flow/common/setup.tcl
 load_stage $::env(INPUT)
 
 set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 
 # PORT BUFFERS AND ELECTRICAL REPAIR
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
-repair_tie_fanout -separation 0 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
-repair_tie_fanout -separation 0 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 
 # LEGAL PLACEMENT AND SETUP REPAIR
+# The first repair swaps freely to SLVT. Power recovery then moves every cell
+# with slack back to a slower flavour, and the second repair may only size
+# and buffer, which keeps SLVT under 28% of the cells.
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -skip_pin_swap
+repair_timing -recover_power 100
+repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_vt_swap
+
+# Buffer removal and power recovery can leave long nets too slow again, the
+# scan enable among them, so the electrical repair runs once more.
+repair_design
 detailed_placement
 check_placement -verbose
 global_connect

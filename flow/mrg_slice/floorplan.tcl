@@ -9,8 +9,8 @@ read_sdc $::env(SDC)
 # The core holds the synthesized cells and both register files at 54%,
 # at 2:1. The bottom margin is a multiple of the M4 pitch, so the register
 # files' pins land on tracks when they sit flush with the core's edge.
-set core_width 129.6
-set core_height 64.8
+set core_width 126.36
+set core_height 59.94
 set margin_x 1.08
 set margin_y 2.16
 initialize_floorplan -site asap7sc7p5t \
