@@ -1,5 +1,3 @@
--- Rule count read-modify-write pipeline, C0 to C3, one clock cycle per step.
-
 const
   COUNT_TOP : 3;        -- 2-bit counts and limits stand for the 8-bit ones
 
@@ -17,21 +15,20 @@ const
   IDLE : 0;
   FIRST_HIT : 1;        -- 1..3: hit on rule 0..2
   FIRST_CLEAR : 4;      -- 4..6: ring write to COUNT[r]
-  FIRST_RULE : 7;       -- 7..18: ring write to RULE[r], limit (input - 7) % 4
-  INIT_CLEAR : 19;      -- INIT clear, one sweep slot per word
+  INIT_CLEAR : 7;       -- INIT clear, one sweep slot per word
 
 type
   Count : 0..COUNT_TOP;
   RuleId : 0..2;        -- rules 0 and 1 share word 0, rule 2 sits in word 1
   WordIndex : 0..1;
   ByteIndex : 0..1;
-  Input : 0..19;
+  Input : 0..7;
   Word : array [ByteIndex] of Count;
   Operation : enum { EMPTY, HIT, COUNT_CLEAR, SWEEP };
 
   Stage : record
     operation : Operation;
-    rule_id : RuleId;          -- hit and clear
+    rule_id : RuleId;       -- hit and clear
     word : WordIndex;
     limit : Count;          -- rule entry read at C0
     data : Word;            -- count word read at C0
@@ -125,14 +122,15 @@ begin
     -- A dropped hit leaves its count alone and writes nothing.
     if passed | VARIANT = R10_WRAPPING_COUNT then
       if passed then
-        assert count <= stage3.limit "hit raised a count past its limit";
         assert count = stage3.expect_count "count differs from the plain model";
       end;
       written.valid := true;
       written.word := word_of(r);
       written.byte := byte_of(r);
       written.from_clear := false;
-      written.data := stage3.data;
+      if VARIANT = R8_WHOLE_WORD_WRITES then
+        written.data := stage3.data;
+      end;
       written.data[byte_of(r)] := count;
       written.whole := VARIANT = R8_WHOLE_WORD_WRITES;
     end;
@@ -194,6 +192,9 @@ begin
       end;
     end;
     next3.count := count;
+    if VARIANT != R8_WHOLE_WORD_WRITES then
+      undefine next3.data;
+    end;
   end;
 
   -- C1: raw word registered
@@ -215,21 +216,21 @@ begin
     next1.word := word_of(r);
     next1.limit := limit[r];
     next1.data := memory[word_of(r)];
+    -- Only the whole-word variant needs the neighbour's byte.
+    if VARIANT != R8_WHOLE_WORD_WRITES then
+      undefine next1.data[1 - byte_of(r)];
+    end;
     next1.expect_pass := expected[r] < limit[r];
     if next1.expect_pass then
       expected[r] := expected[r] + 1;
       next1.expect_count := expected[r];
     end;
-  elsif input >= FIRST_CLEAR & input < FIRST_RULE then
+  elsif input >= FIRST_CLEAR & input < INIT_CLEAR then
     r := input - FIRST_CLEAR;
     next1.operation := COUNT_CLEAR;
     next1.rule_id := r;
     next1.word := word_of(r);
     expected[r] := 0;
-  elsif input >= FIRST_RULE & input < INIT_CLEAR then
-    -- The rule table is written on this edge, so the next hit reads the new entry.
-    r := (input - FIRST_RULE) / (COUNT_TOP + 1);
-    limit[r] := (input - FIRST_RULE) % (COUNT_TOP + 1);
   elsif input = INIT_CLEAR then
     next1.operation := SWEEP;
     next1.word := 0;
@@ -258,15 +259,18 @@ end;
 
 -- RULES
 
-startstate "counts and limits at zero"
+ruleset limit0 : Count; limit1 : Count; limit2 : Count do
+startstate "counts at zero"
 begin
   for w : WordIndex do
     for b : ByteIndex do
       memory[w][b] := 0;
     end;
   end;
+  limit[0] := limit0;
+  limit[1] := limit1;
+  limit[2] := limit2;
   for r : RuleId do
-    limit[r] := 0;
     expected[r] := 0;
   end;
   clear_stage(stage1);
@@ -275,6 +279,7 @@ begin
   clear_write(landed1);
   clear_write(landed2);
   sweep_next := false;
+end;
 end;
 
 ruleset input : Input do

@@ -1,5 +1,3 @@
--- Lane links, one merge node and the slice-to-top link, with two lanes and a 3-bit key.
-
 const
   LANE_COUNT : 2;
   LANE_CREDITS : 3;     -- skid depth
@@ -8,30 +6,34 @@ const
   KEY_COUNT : 8;
   KEY_TOP : 3;          -- live keys lie in 0..KEY_TOP after each cycle
   HOLD_CYCLES : 2;      -- watermark path hold, 8 in the design
+  TOP_MAY_STALL : 1;    -- 0: the top takes a hit every cycle
+  PARITY_ERRORS : 1;    -- 0: no event with bad parity
 
   -- Variants. DESIGN is the specification with the decisions in the model note.
   DESIGN : 0;
   R1_ROOT_GATED_MARKERS : 1;
   R2_MARKER_ONLY_HEAD : 2;
   R2_MARKER_WINS_TIE : 3;
-  R6_FREE_MARKERS : 4;
+  R6_FREE_MARKERS : 4;          -- lanes may also send while the slice is in reset
   R7_UNQUALIFIED_POP : 5;
   R7_GATED_LINK_CREDITS : 6;
   NODE_KEY_KEPT : 7;
   SPEC_HOLD_ONLY : 8;
   SPEC_NO_OUT_VALID_TERM : 9;
   SPEC_TOP_KEY_FROM_MARKERS : 10;
+  R6_MARKER_BIT_CREDITS : 11;
+  MARKER_AHEAD_OF_HITS : 12;     -- the sender does not see hits in the stages before it
   VARIANT : DESIGN;
 
   IDLE : 0;
   FIRST_HIT : 1;        -- 1..4: hit with key 0..3
   FIRST_MARKER : 5;     -- 5..8: marker with key 0..3
-  BAD_EVENT : 9;        -- parity error; R6 variant: a hit read as a marker
-  BAD_MARKER : 10;      -- R6 variant only: a marker read as a hit
+  BAD_EVENT : 9;        -- parity error; R6 variants: a hit read as a marker
+  BAD_MARKER : 10;      -- R6 variants only: a marker read as a hit
 
 type
   Key : 0..7;
-  LaneIndex : 0..1;
+  LaneIndex : 0..LANE_COUNT - 1;
   Action : 0..10;
   Kind : enum { NONE, HIT, MARK };
   Mode : enum { RUN, DRAIN, QUIET };
@@ -92,11 +94,11 @@ var
 
 -- KEY ORDER
 
+-- Serial-number order, exactly as at the ports: a is below b when a - b,
+-- modulo the key space, is at least half of it.
 function below(a : Key; b : Key) : boolean;
-var difference : 0..7;
 begin
-  difference := (b + KEY_COUNT - a) % KEY_COUNT;
-  return difference >= 1 & difference < KEY_COUNT / 2;
+  return (a + KEY_COUNT - b) % KEY_COUNT >= KEY_COUNT / 2;
 end;
 
 function at_or_below(a : Key; b : Key) : boolean;
@@ -153,13 +155,20 @@ begin
   if !now.watermark_valid then
     return false;
   end;
-  if !now.watermark_clean then
+  if !now.watermark_clean & VARIANT != MARKER_AHEAD_OF_HITS then
     return false;
   end;
   return !now.last_valid | below(now.last, now.watermark);
 end;
 
 -- LANE BEHAVIOUR
+
+-- Before the R6 fix markers took no credit, and a credit came back only for an
+-- event read as a hit.
+function free_markers() : boolean;
+begin
+  return VARIANT = R6_FREE_MARKERS | VARIANT = R6_MARKER_BIT_CREDITS;
+end;
 
 function key_allowed(i : LaneIndex; k : Key) : boolean;
 begin
@@ -192,13 +201,14 @@ begin
   end;
   if a < BAD_EVENT then
     return key_allowed(i, a - FIRST_MARKER)
-           & (now.lane[i].credits > 0 | VARIANT = R6_FREE_MARKERS);
+           & (now.lane[i].credits > 0
+              | (free_markers() & (VARIANT = R6_FREE_MARKERS | !now.in_reset)));
   end;
   -- Parity errors are sent on lane 0 alone, its credit logic stands for both.
   if a = BAD_EVENT then
-    return i = 0 & now.lane[i].credits > 0;
+    return PARITY_ERRORS = 1 & i = 0 & now.lane[i].credits > 0;
   end;
-  return VARIANT = R6_FREE_MARKERS & now.lane[i].key_valid;
+  return PARITY_ERRORS = 1 & free_markers() & now.lane[i].key_valid;
 end;
 
 -- QUEUE HELPERS
@@ -511,7 +521,13 @@ begin
   if path_open then
     now.link_kind := NONE;
     undefine now.link_key;
-    if node_fill > 0 & credits > 0 & gate_was_open then
+    if VARIANT = MARKER_AHEAD_OF_HITS & due & credits > 0 then
+      now.link_kind := MARK;
+      now.link_key := now.watermark;
+      now.credits := now.credits - 1;
+      now.last_valid := true;
+      now.last := now.watermark;
+    elsif node_fill > 0 & credits > 0 & gate_was_open then
       k := now.node_buffer[0];
       now.link_kind := HIT;
       now.link_key := k;
@@ -570,7 +586,7 @@ begin
       if now.mode = DRAIN then
         now.lane[i].raised := true;
       end;
-      if VARIANT != R6_FREE_MARKERS then
+      if !free_markers() then
         now.lane[i].credits := now.lane[i].credits - 1;
         now.lane[i].owed := now.lane[i].owed + 1;
       end;
@@ -578,7 +594,7 @@ begin
     elsif action[i] = BAD_EVENT then
       now.lane[i].credits := now.lane[i].credits - 1;
       -- The R6 variant reads it as a marker, so no credit comes back.
-      if VARIANT != R6_FREE_MARKERS then
+      if !free_markers() then
         now.lane[i].owed := now.lane[i].owed + 1;
       end;
     elsif action[i] = BAD_MARKER then
@@ -674,7 +690,7 @@ end;
 ruleset first_action : Action; second_action : Action; ready : boolean do
   rule "cycle"
     may_send(0, first_action) & may_send(1, second_action)
-    & (ready | (now.mode = RUN & now.fifo_fill > 0))
+    & (ready | (TOP_MAY_STALL = 1 & now.mode = RUN & now.fifo_fill > 0))
   ==>
   begin
     cycle(first_action, second_action, ready);
@@ -729,8 +745,10 @@ invariant "link credits held, on the link, in the top FIFO and owed make the lin
 invariant "every hit sent is inside or taken, exactly once"
   hits_match_pending();
 
+-- The key is hidden from the parent in the first cycle after the root gate opens.
 invariant "a node key that a parent can use is at or below both lane heads"
-  !(now.gate_enable & now.gate_previous & now.node_key_valid & now.node_fill = 0)
+  !(now.gate_enable & now.node_key_valid & now.node_fill = 0
+    & (now.gate_previous | VARIANT = NODE_KEY_KEPT))
   | forall i : LaneIndex do
       head_kind(i) = NONE | at_or_below(now.node_key, head_key(i))
     end;

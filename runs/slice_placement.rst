@@ -32,7 +32,7 @@ figure                 s1     s2     s3     s4
 WNS (ps)               -50.0  -22.4  -12.9  -12.1
 TNS (ps)               -2219  -815   -542   -513
 hold at FF (ps)        -12.7  -7.9   -5.8   -5.7
-utilization placed     61%    60%    60%    61.1%
+utilization placed     61%    60%    60%    61%  
 =====================  =====  =====  =====  =====
 
 The target for this stage, WNS no worse than -45 ps, is met. The parity path

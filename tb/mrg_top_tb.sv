@@ -96,6 +96,8 @@ module mrg_top_tb;
   key_t lane_key [LANES];
   bit lane_key_valid [LANES];
   longint timed_sent [event_t];
+  bit send_watch;
+  longint lane_send_cycles [LANES][$];
 
   assign lane_valid = lane_valid_q & {LANES{rst_n}};
   assign lane_event = lane_event_q;
@@ -129,6 +131,9 @@ module mrg_top_tb;
         end
         if (parity_good(value) && !value[62]) begin
           lane_hits_sent++;
+        end
+        if (send_watch) begin
+          lane_send_cycles[lane].push_back(cycle);
         end
       end
 
@@ -267,6 +272,16 @@ module mrg_top_tb;
   int ring_last_hop;
   logic [9:0] lone_flits [$];
   bit bound_table_access;
+  logic [31:0] idle_noise;
+
+  // Idle flits carry random bits under a low valid bit. They come from a
+  // generator of their own, so the traffic of every run stays as it was.
+  function automatic logic [9:0] idle_flit();
+    idle_noise ^= idle_noise << 13;
+    idle_noise ^= idle_noise >> 17;
+    idle_noise ^= idle_noise << 5;
+    return {1'b0, idle_noise[8:0]};
+  endfunction
 
   assign ring_in = ring_in_q;
 
@@ -316,7 +331,7 @@ module mrg_top_tb;
 
     // transmit
     if ((ring_rst_n === 1'b1 || ring_tx_armed) && ring_tx.size() > 0) begin
-      if (ring_tx[0][8]) begin
+      if (ring_tx[0][9] && ring_tx[0][8]) begin
         ring_first_flit_cycle = ring_cycle + 1;
       end
       ring_in_q <= ring_tx.pop_front();
@@ -330,7 +345,7 @@ module mrg_top_tb;
         ring_tx.delete();
         ring_sending = 1'b0;
       end
-      ring_in_q <= '0;
+      ring_in_q <= idle_flit();
     end
   end
 
@@ -1074,6 +1089,79 @@ module mrg_top_tb;
       note("latency/equal_keys", $sformatf("8 pairs, same and other slice, worst %0d cycles", worst_latency));
     endtask
 
+    // Each lane in turn sends a burst while every other head is above it.
+    // Once its hits are being popped, the lane must send in every cycle.
+    task case_lane_bursts();
+      localparam int BURST = 12;
+      localparam int SETTLE = 4;       // the first sends may wait while the slice wakes
+      key_t start;
+      longint when;
+      start = jump_flow(1);
+      for (int lane = 0; lane < LANES; lane++) begin
+        queue_marker(lane, {start[35:16], 16'(64 * lane)}, cycle + 1);
+      end
+      repeat (40) @(posedge clk);
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_send_cycles[lane].delete();
+      end
+      send_watch = 1'b1;
+      when = cycle + 2;
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int index = 0; index < BURST; index++) begin
+          queue_event(lane, make_event(start[35:16], 16'(64 * lane + 1 + index), 10'd1, 11'(next_unique_rule()), lane,
+                                       1'b0), when);
+        end
+        queue_marker(lane, {start[35:16], LAST_OFFSET}, when);
+        when += BURST + 30;
+      end
+      finish_epoch("latency/lane_bursts");
+      send_watch = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_send_cycles[lane].size() != BURST + 1) begin
+          fail($sformatf("latency/lane_bursts: lane %0d sent %0d events", lane, lane_send_cycles[lane].size()));
+        end
+        for (int index = SETTLE; index < BURST; index++) begin
+          if (lane_send_cycles[lane][index] != lane_send_cycles[lane][index - 1] + 1) begin
+            fail($sformatf("latency/lane_bursts: lane %0d waited %0d cycles for a credit before hit %0d", lane,
+                           lane_send_cycles[lane][index] - lane_send_cycles[lane][index - 1] - 1, index));
+          end
+        end
+      end
+      note("latency/lane_bursts", $sformatf("bursts of %0d hits on every lane, one a cycle from hit %0d on", BURST,
+                                            SETTLE));
+    endtask
+
+    // A bad event on every lane leaves each progress key as it was, so hits
+    // after it still leave within the latency limit.
+    task case_bad_events();
+      logic [31:0] hit_lanes;
+      int lane;
+      key_t start;
+      hit_lanes = '0;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        hit_lanes[slice * LANES_PER_SLICE + (slice * 3 + 2) % LANES_PER_SLICE] = 1'b1;
+      end
+      start = jump_flow(1);
+      for (lane = 0; lane < LANES; lane++) begin
+        queue_marker(lane, {start[35:16], hit_lanes[lane] ? 16'(10 + lane / LANES_PER_SLICE) : LAST_OFFSET}, cycle + 1);
+      end
+      repeat (40) @(posedge clk);
+      for (lane = 0; lane < LANES; lane++) begin
+        queue_event(lane, corrupt(make_event(start[35:16], 16'd5, 10'd2, 11'($urandom_range(NORMAL_RULES - 1)), lane,
+                                             1'b0)), cycle + 1);
+      end
+      repeat (40) @(posedge clk);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        lane = slice * LANES_PER_SLICE + (slice * 3 + 2) % LANES_PER_SLICE;
+        queue_hit(lane, {start[35:16], 16'(10 + slice)}, $urandom_range(NORMAL_RULES - 1), 2, cycle + 2 + 40 * slice,
+                  1'b1);
+        queue_marker(lane, {start[35:16], LAST_OFFSET}, cycle + 2 + 40 * slice);
+      end
+      finish_epoch("latency/bad_events");
+      note("latency/bad_events", $sformatf("a bad event on every lane, then isolated hits, worst %0d cycles",
+                                           worst_latency));
+    endtask
+
     task run_latency();
       init_tables(32'h0000_00FF);
       ready_mode = READY_HIGH;
@@ -1081,8 +1169,16 @@ module mrg_top_tb;
       case_isolated_hits();
       case_one_slice_hits();
       case_equal_keys();
+      case_lane_bursts();
+      case_bad_events();
       $display("FIGURE lane_latency_cycles %0d", worst_latency);
+
+      // every lane now has hits and a parity error, so a clear of one lane
+      // must leave the others, and a clear of all must reach every lane
+      clear_lane_counters(3);
       check_counters("latency/counters");
+      clear_lane_counters(-1);
+      check_counters("latency/cleared");
     endtask
 
     // TEST: FLOW
@@ -1292,6 +1388,35 @@ module mrg_top_tb;
       check_counters("random/counters");
       for (int index = 0; index < 8; index++) begin
         reg_check(0, ADDR_COUNT + 16'(LIMITED_RULE + index), "random/limited counts");
+      end
+      clear_counters();
+    endtask
+
+    // Write-clears of every top counter and of the drop and output counters of
+    // every slice, each read back at once.
+    task clear_counters();
+      for (int hop = 1; hop <= SLICES; hop++) begin
+        reg_write(hop, ADDR_DUP_DROPS, 32'hFFFF_FFFF);
+        reg_check(hop, ADDR_DUP_DROPS, "random/cleared");
+        reg_write(hop, ADDR_OUT_HITS, 32'hFFFF_FFFF);
+        reg_check(hop, ADDR_OUT_HITS, "random/cleared");
+      end
+      for (logic [15:0] address = ADDR_ECC_CORRECTED; address <= ADDR_RESULTS; address++) begin
+        reg_write(0, address, 32'hFFFF_FFFF);
+        reg_check(0, address, "random/cleared");
+      end
+    endtask
+
+    // Write-clears of the hit and parity error counters of one lane in every
+    // slice, or of every lane when lane is negative.
+    task clear_lane_counters(int lane);
+      for (int hop = 1; hop <= SLICES; hop++) begin
+        for (int index = 0; index < LANES_PER_SLICE; index++) begin
+          if (lane < 0 || index == lane) begin
+            reg_write(hop, ADDR_LANE_HITS + 16'(index), 32'hFFFF_FFFF);
+            reg_write(hop, ADDR_LANE_PARITY_ERRORS + 16'(index), 32'hFFFF_FFFF);
+          end
+        end
       end
     endtask
 
@@ -1668,6 +1793,84 @@ module mrg_top_tb;
       note("rules/registers", "IDs, read-only and unlisted addresses, an unclaimed request, a lone flit");
     endtask
 
+    // Idle flits shaped as request headers for hop 0, a write and a read,
+    // are not packets, so no node claims them and nothing comes back.
+    task case_idle_headers();
+      for (int write = 0; write < 2; write++) begin
+        ring_tx.push_back({1'b0, 1'b1, 1'b0, write[0], 6'd0});
+        for (int index = 0; index < 6; index++) begin
+          ring_tx.push_back({1'b0, 9'($urandom())});
+        end
+      end
+      ring_sending = 1'b1;
+      repeat (80) @(posedge ring_clk);
+      if (ring_rx.size() != 0) begin
+        fail($sformatf("rules/idle_headers: idle flits were answered with %h", ring_rx[0].bytes));
+      end
+      reg_check(0, ADDR_CONTROL, "rules/idle_headers");
+      reg_check(1, ADDR_CONTROL, "rules/idle_headers");
+      note("rules/idle_headers", "idle flits with the bits of a hop 0 request header, not claimed");
+    endtask
+
+    // Writes to the unlisted addresses one bit away from CONTROL are ignored.
+    task case_control_aliases();
+      logic [15:0] address;
+      for (int bit_index = 0; bit_index < 16; bit_index++) begin
+        address = ADDR_CONTROL ^ (16'd1 << bit_index);
+        if (address <= ADDR_RULE_FILL || address >= ADDR_RULE && address < ADDR_COUNT + RULES) begin
+          continue;
+        end
+        reg_write(0, address, 32'h0000_8100);
+        reg_write(1 + bit_index % SLICES, address, 32'h0000_0000);
+      end
+      reg_check(0, ADDR_CONTROL, "rules/control_aliases");
+      for (int hop = 1; hop <= SLICES; hop++) begin
+        reg_check(hop, ADDR_CONTROL, "rules/control_aliases");
+      end
+      note("rules/control_aliases", "writes one address bit away from CONTROL left it unchanged");
+    endtask
+
+    // Errors on the check and parity bits alone: every one-bit syndrome as a
+    // single error (data unchanged) and with the parity bit as a double error
+    // (hit dropped), two hits each.
+    task case_secded_syndromes();
+      int base;
+      int entries;
+      logic [6:0] flip;
+      key_t start;
+      base = 12'h540;
+      entries = 0;
+      for (int check = 0; check < 6; check++) begin
+        for (int double_error = 0; double_error < 2; double_error++) begin
+          flip = {double_error[0], 6'd1 << check};
+          reg_write(0, ADDR_CONTROL, {16'd0, 1'b1, flip, 6'd0, 2'b11});
+          reg_write(0, ADDR_RULE + 16'(base + entries), {8'(entries * 29), 16'hC300, 8'd1});
+          if (double_error == 0) begin
+            reg_write(0, ADDR_COUNT + 16'(base + entries), '0);
+          end
+          entries++;
+        end
+      end
+      reg_write(0, ADDR_CONTROL, 32'h0000_0003);
+      reg_write(0, ADDR_ECC_CORRECTED, '0);
+      reg_write(0, ADDR_ECC_UNCORRECTABLE, '0);
+      open_flow(32'h0000_0800, 40);
+      start = cursor;
+      for (int index = 0; index < 2 * entries; index++) begin
+        queue_hit(11, {start[35:16], 16'(1 + index)}, base + index % entries, 1, cycle + 2 + index);
+      end
+      close_flow();
+      finish_epoch("rules/secded_syndromes");
+      reg_check(0, ADDR_ECC_CORRECTED, "rules/secded_syndromes");
+      reg_check(0, ADDR_ECC_UNCORRECTABLE, "rules/secded_syndromes");
+      for (int index = 0; index < entries; index++) begin
+        reg_check(0, ADDR_RULE + 16'(base + index), "rules/secded_syndromes ring read");
+      end
+      reg_check(0, ADDR_ECC_CORRECTED, "rules/secded_syndromes ring read");
+      reg_check(0, ADDR_ECC_UNCORRECTABLE, "rules/secded_syndromes ring read");
+      note("rules/secded_syndromes", "every one-bit syndrome as a single and as a double error");
+    endtask
+
     task run_rules();
       init_tables(32'h0000_00FF);
       ready_mode = READY_HIGH;
@@ -1683,6 +1886,9 @@ module mrg_top_tb;
       bound_table_access = 1'b0;
       case_init();
       bound_table_access = 1'b1;
+      case_idle_headers();
+      case_control_aliases();
+      case_secded_syndromes();
       check_counters("rules/counters");
     endtask
 
@@ -1841,6 +2047,30 @@ module mrg_top_tb;
       note("resets/reset_in_init", "core reset in a fill stops it");
     endtask
 
+    // After a core reset one lane of every slice starts late with the lowest
+    // keys. Its head is missing until its first event and must hold its
+    // slice. The flows lie where a cleared key of 0 would look higher.
+    task case_late_lanes();
+      logic [19:0] flow;
+      for (int position = 0; position < LANES_PER_SLICE; position++) begin
+        core_reset_pulse(CORE_RESET_CYCLES);
+        after_core_reset(1'b0);
+        check_credit_grants("resets/late_lanes");
+        flow = 20'h90000 + 20'($urandom_range(20'h60000));
+        cursor = {flow, 16'd0};
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (lane % LANES_PER_SLICE == position) begin
+            queue_hit(lane, {flow, 16'(10 + lane / LANES_PER_SLICE)}, $urandom_range(NORMAL_RULES - 1), 3, cycle + 80);
+          end else begin
+            queue_hit(lane, {flow, 16'(40 + lane)}, $urandom_range(NORMAL_RULES - 1), 3, cycle + 2);
+          end
+        end
+        close_flow();
+        finish_epoch("resets/late_lanes");
+      end
+      note("resets/late_lanes", "each lane position of every slice starting late after a core reset");
+    endtask
+
     task run_resets();
       init_tables(32'h0000_00FF);
       ready_mode = READY_HIGH;
@@ -1851,9 +2081,112 @@ module mrg_top_tb;
       case_reset_idle();
       case_access_in_core_reset();
       case_reset_in_init();
+      case_late_lanes();
     endtask
 
     // TEST: RING
+    // A ring reset ends while an unclaimed request arrives, followed by lone
+    // flits after short gaps. The nodes run late for a few cycles and must
+    // pass every flit in order.
+    task case_late_flits();
+      int gaps [8][3];
+      logic [9:0] lone;
+      int hop;
+      gaps = '{'{1, 1, 1}, '{2, 1, 1}, '{1, 2, 1}, '{3, 1, 2}, '{0, 1, 1}, '{1, 0, 2}, '{2, 2, 2}, '{0, 0, 1}};
+      for (int pattern = 0; pattern < 8; pattern++) begin
+        hop = SLICES + 1 + pattern;
+        ring_reset_pulse(RING_RESET_CYCLES, 1'b1, hop, ADDR_ID);
+        for (int index = 0; index < 3; index++) begin
+          repeat (gaps[pattern][index]) begin
+            ring_tx.push_back({2'b00, 8'($urandom())});
+          end
+          lone = {2'b10, 8'($urandom())};
+          ring_tx.push_back(lone);
+          lone_flits.push_back(lone);
+        end
+        ring_sending = 1'b1;
+        repeat (60) @(posedge ring_clk);
+        if (ring_rx.size() != 1 || ring_rx[0].bytes !== {32'd0, ADDR_ID, 2'b00, 6'(hop - SLICES - 1)}) begin
+          fail($sformatf("ring/late_flits: pattern %0d, unclaimed request did not come back whole", pattern));
+        end
+        void'(ring_rx.pop_front());
+        if (lone_flits.size() != 0) begin
+          fail($sformatf("ring/late_flits: pattern %0d, %0d lone flits lost", pattern, lone_flits.size()));
+        end
+      end
+      note("ring/late_flits", "lone flits after gaps of 0 to 3 cycles behind a request at the end of a ring reset");
+    endtask
+
+    // Accesses of every hop with a core reset in each ring cycle from the end
+    // of the request to the response, twice, so that the request toggle takes
+    // either value. The top takes RULE writes, whose effect outlives the
+    // reset, and must have it exactly when answered. The slices take reads,
+    // which return the register when answered and 0 when refused.
+    task case_reset_accesses();
+      logic [31:0] value;
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      logic [31:0] mask;
+      logic [15:0] address;
+      bit refused;
+      bit answered;
+      longint span;
+      longint resets_before;
+      int answered_count;
+      int access_count;
+      answered_count = 0;
+      access_count = 0;
+      for (int hop = 0; hop <= SLICES; hop++) begin
+        ring_access(hop, 1'b0, ADDR_ID, '0, value, refused, answered);
+        span = ring_cycle - ring_first_flit_cycle;
+
+        // from the last request flit at the node to just after the first
+        // response flit leaves it
+        for (int delay = 6 + hop; delay <= span - 4 - (SLICES - hop); delay++) begin
+          for (int turn = 0; turn < 2; turn++) begin
+            address = (hop == 0) ? ADDR_RULE + 16'(12'h7C0 + 2 * delay + turn) : ADDR_ID;
+            void'(model.read_register(hop, address, old_value, mask));
+            new_value = (hop == 0) ? $urandom() : '0;
+            resets_before = ring_reset_count;
+            fork
+              begin
+                ring_send(hop, hop == 0, address, new_value);
+                ring_receive(hop, hop == 0, address, new_value, resets_before, 0, 400, value, refused, answered);
+              end
+              begin
+                wait (ring_sending);
+                repeat (delay) @(posedge ring_clk);
+                core_reset_pulse(CORE_RESET_CYCLES);
+              end
+            join
+            if (!answered) begin
+              fail($sformatf("ring/reset_accesses: hop %0d delay %0d access lost", hop, delay));
+            end
+            answered_count += !refused;
+            access_count++;
+            after_core_reset(1'b0);
+            if (hop != 0) begin
+              if (!refused && value !== SLICE_ID_VALUE) begin
+                fail($sformatf("ring/reset_accesses: hop %0d delay %0d answered read returns %h", hop, delay, value));
+              end
+              continue;
+            end
+            reg_read(0, address, value);
+            if (value !== (refused ? old_value : new_value)) begin
+              fail($sformatf("ring/reset_accesses: delay %0d RULE reads %h after a %s write of %h over %h", delay, value,
+                             refused ? "refused" : "served", new_value, old_value));
+            end
+            if (!refused) begin
+              model.write_register(0, address, new_value);
+            end
+          end
+        end
+      end
+      check_credit_grants("ring/reset_accesses");
+      note("ring/reset_accesses", $sformatf("%0d accesses of every hop across a core reset, %0d answered", access_count,
+                                            answered_count));
+    endtask
+
     // A reset of one domain in each ring cycle of an access, then a read in the
     // first cycle after the reset ends.
     task run_ring();
@@ -1944,6 +2277,8 @@ module mrg_top_tb;
       end
       check_credit_grants("ring/core_reset");
       note("ring/core_reset", $sformatf("core reset at each of %0d cycles of an access", span + 1));
+      case_late_flits();
+      case_reset_accesses();
       check_counters("ring/counters", 1'b0);
     endtask
 
@@ -2038,12 +2373,36 @@ module mrg_top_tb;
       note(name, $sformatf("lanes %0d and %0d after %0d flows of markers", early_lane, late_lane, 20'h90000));
     endtask
 
+    // One lane trails every other lane, and a hit of the next slice waits
+    // above it. The trailing lane's later hit, still below that one, must
+    // leave first, so no slice marker may pass the trailing lane.
+    task case_trailing_lanes();
+      key_t start;
+      int other;
+      for (int lane = 0; lane < LANES; lane++) begin
+        other = ((lane / LANES_PER_SLICE + 1) % SLICES) * LANES_PER_SLICE + (lane + 3) % LANES_PER_SLICE;
+        start = jump_flow(1);
+        for (int index = 0; index < LANES; index++) begin
+          queue_marker(index, {start[35:16], (index == lane) ? 16'd100 : (index == other) ? 16'd300 : 16'd500},
+                       cycle + 1);
+        end
+        repeat (30) @(posedge clk);
+        queue_hit(other, {start[35:16], 16'd300}, next_unique_rule(), 1, cycle + 1);
+        repeat (30) @(posedge clk);
+        queue_hit(lane, {start[35:16], 16'd200}, next_unique_rule(), 1, cycle + 1);
+        close_flow();
+        finish_epoch("wrap/trailing_lanes");
+      end
+      note("wrap/trailing_lanes", "each lane in turn trailing, with a hit of another slice held above it");
+    endtask
+
     task run_wrap();
       init_tables(32'h0000_00FF);
       ready_mode = READY_HIGH;
       case_tag_wrap();
       case_stale_keys("wrap/stale_keys_slice", 3, 0);
       case_stale_keys("wrap/stale_keys_top", 26, 1);
+      case_trailing_lanes();
       check_counters("wrap/counters");
     endtask
 
@@ -2148,6 +2507,7 @@ module mrg_top_tb;
     lane_event_q = '0;
     lane_timed_q = '0;
     ring_in_q = '0;
+    idle_noise = 32'h2545_F491;
     ring_tx_armed = 1'b0;
     ring_sending = 1'b0;
     rx_count = 0;
@@ -2168,6 +2528,7 @@ module mrg_top_tb;
     worst_latency = 0;
     epoch_results = 0;
     lane_hits_sent = 0;
+    send_watch = 1'b0;
     marker_percent = 0;
     parity_percent = 0;
     unique_rule = UNIQUE_RULE;
