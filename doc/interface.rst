@@ -226,43 +226,45 @@ are cleared by a write of any value. An address not listed reads 0 and ignores
 writes. A write to a counter in the same cycle as a count event wins, so the
 counter reads 0 afterwards.
 
-================  ======  ======  ==============================================
-address           name    access  content
-================  ======  ======  ==============================================
-0x0000            ID      RO      0x4D52_4701
-0x0001            CONTROL RW      bit 0 DUP_ENABLE (reset 1): the duplicate
-                                  filter drops duplicates; other bits read 0
-0x0010 + n        LANE_HITS       good hits accepted from lane ``n``
-0x0018 + n        LANE_PARITY_ERRORS  events dropped for bad parity, lane ``n``
-0x0020            DUP_DROPS       hits dropped as exact duplicates
-0x0021            OUT_HITS        hits sent to the top
-================  ======  ======  ==============================================
+======================  ==================  =======  ==========================================
+address                 name                access   content
+======================  ==================  =======  ==========================================
+0x0000                  ID                  RO       0x4D52_4701
+0x0001                  CONTROL             RW       bit 0 DUP_ENABLE (reset 1): the duplicate
+                                                     filter drops duplicates; other bits read 0
+0x0010 + n              LANE_HITS           counter  good hits accepted from lane ``n``
+0x0018 + n              LANE_PARITY_ERRORS  counter  events dropped for bad parity, lane ``n``
+0x0020                  DUP_DROPS           counter  hits dropped as exact duplicates
+0x0021                  OUT_HITS            counter  hits sent to the top
+======================  ==================  =======  ==========================================
 
 Top registers
 -------------
 
-================  ==================  ======  =====================================
-address           name                access  content
-================  ==================  ======  =====================================
-0x0000            ID                  RO      0x4D52_4700
-0x0001            CONTROL             RW      bit 0 OVERLAP_ENABLE (reset 1), bit 1
-                                              LIMIT_ENABLE (reset 1), bits 14:8
-                                              ECC_TEST_MASK (reset 0), bit 15
-                                              ECC_TEST (reset 0)
-0x0002            ECC_CORRECTED       counter rule reads with a corrected single error
-0x0003            ECC_UNCORRECTABLE   counter rule reads with a double error
-0x0004            LIMIT_DROPS         counter hits dropped at their rule's limit
-0x0005            OVERLAP_DROPS       counter hits dropped as overlaps
-0x0006            RESULTS             counter results taken at the result port
-0x0007            INIT                RW      write: bit 0 starts a clear of all
-                                              counts, bit 1 a fill of the rule table
-                                              with RULE_FILL; read: the same bits
-                                              while busy
-0x0008            RULE_FILL           RW      entry written by a fill (reset 0)
-0x0800 + r        RULE[r]             RW      rule entry ``r``, 0 to 2047
-0x1000 + r        COUNT[r]            RW      read: count of rule ``r``; write of
-                                              any value: count cleared to 0
-================  ==================  ======  =====================================
+================  ==================  =======  =========================================
+address           name                access   content
+================  ==================  =======  =========================================
+0x0000            ID                  RO       0x4D52_4700
+0x0001            CONTROL             RW       bit 0 OVERLAP_ENABLE (reset 1), bit 1
+                                               LIMIT_ENABLE (reset 1), bits 14:8
+                                               ECC_TEST_MASK (reset 0), bit 15 ECC_TEST
+                                               (reset 0); other bits read 0
+0x0002            ECC_CORRECTED       counter  rule reads with a corrected single error
+0x0003            ECC_UNCORRECTABLE   counter  rule reads with a double error
+0x0004            LIMIT_DROPS         counter  hits dropped at their rule's limit
+0x0005            OVERLAP_DROPS       counter  hits dropped as overlaps
+0x0006            RESULTS             counter  results taken at the result port
+0x0007            INIT                RW       write: bit 0 starts a clear of all counts,
+                                               bit 1 a fill of the rule table with
+                                               RULE_FILL; read: bit 0 clear busy, bit 1
+                                               fill busy
+0x0008            RULE_FILL           RW       entry written by a fill (reset 0)
+0x0800 + r        RULE[r]             RW       rule entry ``r``, 0 to 2047
+0x1000 + r        COUNT[r]            RW       read: count of rule ``r``; write of any
+                                               value: count cleared to 0
+================  ==================  =======  =========================================
+
+Counters behave as in the slice.
 
 The rule table and counts are not reset. They must be written, or filled and
 cleared by INIT, after power-up.

@@ -7,13 +7,13 @@ clock ideal at the slice's 230 ps budget (no tree yet). Hold is at the FF
 corner before any hold repair. Overflow and DRC counts need global and detailed
 routing, which no run has reached yet.
 
-=====  ==========  ======================  ===========  ========  ========  ========  ===  ============  ==============
-run    level       change                  stage        WNS ps    TNS ps    hold ps   DRC  overflow      area um2 (util)
-=====  ==========  ======================  ===========  ========  ========  ========  ===  ============  ==============
-s1     mrg_slice   first flow, RTL partial placement    -50.0     -2219.4   -12.7     --   not routed    5102 (61%)
-s2     mrg_slice   full RTL, DUP_DEPTH 8   placement    -22.4     -814.8    -7.9      --   not routed    4757 (60%)
-s3     mrg_slice   DUP_DEPTH 4             placement    -12.9     -541.6    -5.8      --   not routed    4564 (60%)
-s4     mrg_slice   repair after legalizing placement    -12.1     -512.8    -5.7      --   not routed    4625 (61%)
-=====  ==========  ======================  ===========  ========  ========  ========  ===  ============  ==============
+=====  ==========  ========================  ===========  ========  ========  ========  ===  ============  ==============
+run    level       change                    stage        WNS ps    TNS ps    hold ps   DRC  overflow      area um2 (util)
+=====  ==========  ========================  ===========  ========  ========  ========  ===  ============  ==============
+s1     mrg_slice   first flow, RTL partial   placement    -50.0     -2219.4   -12.7     --   not routed    5102 (61%)
+s2     mrg_slice   full RTL, DUP_DEPTH 8     placement    -22.4     -814.8    -7.9      --   not routed    4757 (60%)
+s3     mrg_slice   DUP_DEPTH 4               placement    -12.9     -541.6    -5.8      --   not routed    4564 (60%)
+s4     mrg_slice   repair after legal.       placement    -12.1     -512.8    -5.7      --   not routed    4625 (61%)
+=====  ==========  ========================  ===========  ========  ========  ========  ===  ============  ==============
 
 Records: ``slice_placement.rst`` (s1 to s4).
