@@ -1,0 +1,73 @@
+# Mahajanga-MRG
+
+Mahajanga-MRG is the match-event merger of a DPI accelerator. It takes the hits
+of one cluster of 32 matcher lanes, each lane in its own key order, and hands
+the result writer one stream in key order at one event a cycle (72 Gb/s at
+1.125 GHz). Four identical hardened merge slices (`mrg_slice`) merge eight lanes
+each and drop exact duplicates. The top (`mrg_top`) merges the four slices,
+drops overlapping matches, applies per-rule report limits from a 2048-entry
+rule table with SEC-DED, and queues results in four SRAM banks. The design is
+built in ASAP7 for 889 ps at SS, 0.63 V, 100 C.
+
+![placed slice](runs/mrg_slice_placed.png)
+
+The placed slice: eight lanes enter along the north edge, the two queue
+register files sit in the south corners, and the link, ring, clock and scan pins
+are at the middle of the south edge.
+
+## Status
+
+The design is not signed off. Both levels are synthesized at full size and
+both benches pass. The slice is placed on its designed floorplan; the top's
+flow after synthesis is being built. No clock tree, routing, GDS or whole
+`signoff run` exists yet, so every layout and timing item of sign-off is open
+and listed in `signoff/pending`.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| core clock at SS, slice placed | 889 ps, WNS >= -45 ps at placement | WNS -12.1 ps, TNS -513 ps (ideal clock) | runs s4 |
+| hold at FF | >= 0 | -5.7 ps before hold repair | runs s4 |
+| results per 1000 cycles, `result_ready` high | 1000 | 1000 | `mrg_top:workload` |
+| lane port to bank write | <= 24 cycles | 21 (23 to `result_valid`, bank write + 2) | `mrg_top:latency` |
+| slice cells at synthesis | about 22,000 | 26,732 (DUP_DEPTH 4) | slice synthesis |
+| top cells at synthesis (slices aside) | about 17,000 | 23,548 | top synthesis |
+| SLVT share | <= 28% | 22.7% (slice, placed) | runs s4 |
+| slice starting utilization | 54% | 54.2%, die 128.52 x 64.26 um | runs s4 |
+| mutants caught, slice | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | signoff mutants |
+| line and branch coverage, slice | 90% | 99.4%, 99.4% | signoff coverage |
+| clock insertion, skew, IR drop, idle power, flat timing | see the specification | not measured: no clock tree or routing yet | |
+
+The figures come from commit `FIGURES_COMMIT`.
+
+## Layout of the repository
+
+| folder | content |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file: `common/` (merge node, ring node, wrappers), `slice/`, `top/` |
+| `tb/` | self-checking benches of both levels, the reference model, SRAM models |
+| `model/` | Murphi models of the lane link and merge, and of the count pipeline (`make model`) |
+| `constraints/` | SDC by level and mode (`func`, `shift`) |
+| `flow/` | our own OpenROAD stages after ORFS synthesis |
+| `scripts/` | the flow and floorplan checks, the layout picture |
+| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `designs/` | design descriptions for sign-off |
+| `doc/` | specification, interface, integration notes, review, constraints, floorplan, models |
+| `runs/` | runs table, run records and layout pictures |
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off, and
+OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`,
+Verilator, KLayout and the ASAP7 kit (`$PDK_ROOT`). `make model` also needs
+rumur (Debian package `rumur`).
+
+## Test
+
+    bash .ci/run
+
+This runs `signoff run --only lock,design,bench` on both levels, the slice flow
+through placement with its own checks, the floorplan and scan check, and
+`signoff run --early` on both levels.
+
+Other targets: `make synth-slice`, `make place-slice`, `make synth-top`,
+`make check-slice`, `make model`.
