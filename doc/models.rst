@@ -30,12 +30,12 @@ and the top may or may not take a hit from its FIFO. The model contains:
   inside
 
 Keys are 3-bit flow tags compared in serial-number order, exactly as the
-interface note defines it, so wrap is part of the model. After each cycle
-every key is moved down by the lowest live key, which keeps the state space
-from repeating for each position of the window. The lanes keep every live key
-less than half the key space (four) above the lowest. The node's progress key is not
-counted as live, so it can fall behind while the root gate is closed, as it
-can in the design.
+interface note defines it, so wrap is part of the model. After each cycle every
+key is moved down by the lowest live key, which keeps the state space from
+repeating for each position of the window. The lanes keep every live key less
+than half the key space (four) above the lowest. The node's progress key is not
+counted as live, so it can fall behind while the root gate is closed, as it can
+in the design.
 
 Checked in every state:
 
@@ -54,9 +54,9 @@ before it. The last one is the order check. It covers hits and markers
 together, so no marker ever passes a hit that arrives later.
 
 We first wrote progress as rumur liveness properties, but on an earlier and
-larger version of the model their proof pass had not finished after 10
-minutes. Progress is therefore checked in two modes that the model can enter
-from any running state. In both the top takes a hit in every cycle and there are no more
+larger version of the model their proof pass had not finished after 10 minutes.
+Progress is therefore checked in two modes that the model can enter from any
+running state. In both the top takes a hit in every cycle and there are no more
 resets, so the model runs to a settled state.
 
 * Drain: each lane sends one marker at the top of the window as soon as it
@@ -101,11 +101,12 @@ with ``-O2 -mcx16``:
 ========================  ==========  ========  =================
 model                     states      time      result
 ========================  ==========  ========  =================
-lane link and merge       1,561,335   173 s     no error found
-rule count pipeline       8,649,936   114 s     no error found
+lane link and merge       1,561,335   159 s     no error found
+rule count pipeline       8,649,936   126 s     no error found
 ========================  ==========  ========  =================
 
-The whole script, with the variants below, took 13.5 minutes.
+The whole script, with the variants below, took 12.3 minutes. Earlier runs of
+the same models gave the same state counts and took up to 180 s each.
 
 Counterexamples and bench cases
 -------------------------------
@@ -114,7 +115,8 @@ Each variant puts back the behaviour before a fix, and the script expects it
 to fail on the check named. Bench cases are named as in the design review.
 The traces are from the same run. With two threads the search can end on a
 different trace of the same fault. The lane variants other than R6 run with a
-top that never stalls and no parity errors, which only shortens the search. Keys below are the model's 3-bit keys.
+top that never stalls and no parity errors, which only shortens the search.
+Keys below are the model's 3-bit keys.
 
 .. list-table::
    :header-rows: 1
@@ -130,11 +132,11 @@ top that never stalls and no parity errors, which only shortens the search. Keys
      - ``mrg_top:latency/one_slice``
    * - R2, head is the last marker
      - settled state (quiet)
-     - lane 0 sends only a hit at key 0 and lane 1 hits at key 0; lane 0 pops first, its head falls back to no marker, and lane 1's hits wait
+     - both lanes send a hit at key 0 in one cycle and fall quiet; lane 0's hit pops first, its head falls back to its last marker, of which it has none, and lane 1's hit waits
      - ``mrg_top:latency/equal_keys``
    * - R2, marker wins a tie
      - settled state (quiet)
-     - lane 1 sends a hit at key 0 and lane 0 a marker at key 0; the marker is taken in every cycle and the hit never moves
+     - lane 0 sends a hit at key 0 while lane 1 stands at a marker at key 0; the marker is taken in every cycle and the hit never moves
      - ``mrg_top:latency/equal_key_marker``
    * - R6, markers take no credit
      - event into a slice in reset
@@ -142,7 +144,7 @@ top that never stalls and no parity errors, which only shortens the search. Keys
      - ``mrg_top:resets/lanes_in_reset``
    * - R6, credit by bit 62
      - lane credit sum
-     - lane 0's first event after reset is a hit with bit 62 flipped, read as a marker, and its credit never returns
+     - lane 1 sends a marker with bit 62 flipped; it is read as a hit and takes a skid slot that the lane never spent a credit on
      - ``mrg_top:flow/parity``
    * - R7, unqualified pop
      - hit inventory
@@ -170,16 +172,16 @@ top that never stalls and no parity errors, which only shortens the search. Keys
      - ``mrg_top:rules/count_neighbour_byte``
    * - R8, clears not compared
      - count equals the plain model
-     - rule 2 is hit, cleared and hit again in three cycles; the second hit forwards the first write and counts 2
+     - rule 2 with limit 1 is hit, cleared and hit again in three cycles; the second hit forwards the first write instead of the clear and is dropped
      - ``mrg_top:rules/count_clear``
    * - same-edge write missed
      - pass or drop equals the plain model
-     - rule 2 with limit 1 is hit in cycles 0 and 3; the read on the write's edge returns 0 and the rule reports twice
+     - rule 2 with limit 2 is hit in cycles 0 and 3; the read on the first write's edge returns 0 and the second hit counts 1
      - ``mrg_top:rules/count_distances`` (distance 3)
    * - oldest match wins
      - pass or drop equals the plain model
-     - rule 2 with limit 2 is hit in three cycles in a row; the third takes the oldest write and passes
-     - ``mrg_top:rules/count_distances`` (distances 1 and 2)
+     - rule 2 with limit 1 is hit, cleared and hit again in three cycles; the second hit takes the older write over the clear and is dropped
+     - ``mrg_top:rules/count_clear`` (clear at distance 1, hit at distance 2)
    * - R10, wrapping count
      - counts equal the plain model when idle
      - rule 0 with limit 0 is hit once and its count still rises, so after 256 hits the rule would report again
@@ -198,24 +200,24 @@ path's and the sender's leaf gates close 8 cycles after the last progress key
 write, whether or not the new watermark has been sent. If the link has no
 credit in that window, the watermark waits for the next lane event, up to 256
 cycles in idle traffic, and a hit of another slice at that key waits with it.
-Trace: two hits at key 0 use both link credits, both lanes then send markers
-at key 1, the window ends before a credit is back, and with the lanes quiet
-the top stays at key 0. In the design the window covers the path's latency
-with some margin, so the fault needs a top whose FIFO is full, but the credit
-can return at any time. Fix: the gates also stay open while the watermark is
-above the key of the last event sent. Bench case:
+Trace: both lanes send markers at keys 0, 1 and 2 in three cycles, the markers
+at 0 and 1 take both link credits, the window ends before a credit is back, and
+with the lanes quiet the top stays at key 1. In the design the window is longer
+than the path's latency, so the fault needs a slice whose link credits are all
+out, as a stalled top leaves it. Fix: the gates also stay open while the
+watermark is above the key of the last event sent. Bench case:
 ``mrg_top:idle/watermark_credit_stall``, with the result port held low until
-every link credit of a slice is out, markers only in that slice, then a hit
-in another slice at the new watermark key.
+every link credit of a slice is out, markers only in that slice, then a hit in
+another slice at the new watermark key.
 
 Top key falls back after a hit (variant ``SPEC_TOP_KEY_FROM_MARKERS``). The top
 updates a slice's progress key from markers alone, while the sender sends a
 marker only when the watermark has risen above the last event sent, hits
 included. After a hit at key k leaves and the lanes stand at k, no marker
 follows, and the top's head for the slice falls back to an older marker.
-Trace: lane 1 sends a hit at key 0 and lane 0 a hit at key 3, the hit at key 0
-reaches the top, the watermark is then 0, and the top never gets a key for the
-slice. This is fault R2 again, one level up. Fix: every event that lands at
+Trace: lane 1 sends a hit at key 0 and lane 0 a hit at key 1, the hit at key
+0 reaches the top, the watermark is then 0, and the top never gets a key for
+the slice. This is fault R2 again, one level up. Fix: every event that lands at
 the top, hit or marker, overwrites the slice's progress key there. Bench case:
 ``mrg_top:latency/last_hit_key``, a hit at key k in one slice with its lanes
 left at k, then a hit at key k in another slice, latency asserted.
@@ -224,8 +226,9 @@ left at k, then a hit at key k in another slice, latency asserted.
 marker sent in the last cycle of the hold window leaves ``out_valid`` high
 while the sender's gate is closed, and the top lands it again in every cycle
 and returns a credit for each. Trace: both lanes send a marker, the sender
-sends the watermark in the last open cycle, and the top lands it twice. Fix: the sender's gate stays open while ``out_valid`` is high, or the
-``out_valid`` flop sits on the ungated branch. Bench case:
+sends the watermark in the last open cycle, and the top lands it twice. Fix:
+the sender's gate stays open while ``out_valid`` is high, or the ``out_valid``
+flop sits on the ungated branch. Bench case:
 ``mrg_slice:idle/marker_window_end``, link credits returned so that the
 watermark leaves in the last cycle of the window, with every ``out_valid``
 pulse counted against the markers sent.

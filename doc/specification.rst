@@ -92,7 +92,12 @@ The watermark path, the link sender's data and the duplicate window's valid
 bits share one leaf gate. It is open while the root gate is open and for 8
 cycles after any ``lane_valid``, after any hit leaves on ``out_valid``, and
 after an ``out_credit`` that arrives while the link holds no credit (so a marker
-held back for want of a credit still goes out). So a slice whose last hit has left sends
+held back for want of a credit still goes out). ``out_valid`` and the link
+credit counter are on the free-running branch, so ``out_valid`` falls in the
+cycle after a send whatever the gate does. A bad-parity event writes no
+progress key. A watermark sample counts only if no hit was beyond the skid
+buffers at the start of the sampling cycle, and a hit waiting at the sender
+always goes before a marker. So a slice whose last hit has left sends
 its new watermark without a further marker from the lanes.
 
 Duplicate filter
@@ -132,8 +137,10 @@ Top link and merge
 Each ``mrg_link_rx`` has a landing register under its slice's south edge, on a
 leaf gate enabled by ``out_valid``, one register-to-register hop toward the
 merge, and an eight-entry input FIFO that covers the credit round trip of
-seven cycles (eight with the credit counter). A marker overwrites the slice's
-progress key at the top and takes no FIFO slot. The head of a slice at the top
+seven cycles (eight with the credit counter). Every event that lands at the top, hit or
+marker, overwrites the slice's progress key at the top, and a marker takes no
+FIFO slot. Updating from markers alone would let the key fall behind the last
+hit, since a slice sends a marker only when it has risen above its last event. The head of a slice at the top
 is its FIFO's oldest hit, else its progress key. Three merge nodes merge the
 four heads; markers end there.
 
@@ -160,7 +167,13 @@ count with LIMIT and writes the new count back through ``wmask_in``, one byte at
 a time. Each count read is compared with every count write still in flight, up
 to the whole read-to-write distance and including a write on the same edge,
 and takes the youngest match. Ring count clears and the INIT clear are writes
-in that compare. The pipeline is four cycles:
+in that compare. A dropped hit issues no count write. Forwarding covers three
+writes, youngest first: the one issued from C3 in the same cycle, the one that
+landed one edge earlier, and the one that landed on the read's own edge (the
+register file returns the old word there). A ring COUNT write is a byte write
+of 0 at its slot's C3, and each INIT clear slot is a whole-word write of 0 that
+matches every byte of its word. A ring RULE write lands on its slot's C0 edge,
+so the next hit reads the new entry without forwarding. The pipeline is four cycles:
 
 =====  ===================================================================
 stage  work
