@@ -13,7 +13,7 @@ OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
 # ORFS's command line because the platform's config overwrites it.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: model all synth-slice floorplan-slice place-slice check-slice early-slice picture-slice \
+.PHONY: four-state model all synth-slice floorplan-slice place-slice check-slice early-slice picture-slice \
   synth-top early-top ci clean-slice clean-top FORCE
 all: place-slice
 
@@ -125,6 +125,10 @@ early-top: $(TOP)/synth.v
 	signoff run signoff/mrg_top.toml --early $<
 
 ci: check-slice early-slice early-top
+
+# FOUR-STATE RESET CHECK
+four-state:
+	bash scripts/four_state.sh
 
 # PROTOCOL MODELS
 # Outside CI: the two Murphi models take about 12 minutes on 2 threads.
