@@ -176,6 +176,8 @@ bit   meaning
 ====  ==========================================
 
 A packet is seven valid flits on consecutive cycles, the first with bit 8 set.
+A flit with bit 9 clear is idle. Its other bits carry no meaning, and no node
+claims it or counts it as part of a packet.
 
 ======  =================================================================
 byte    content

@@ -2120,8 +2120,10 @@ module mrg_top_tb;
     // Accesses of every hop with a core reset in each ring cycle from the end
     // of the request to the response, twice, so that the request toggle takes
     // either value. The top takes RULE writes, whose effect outlives the
-    // reset, and must have it exactly when answered. The slices take reads,
-    // which return the register when answered and 0 when refused.
+    // reset, and must have it exactly when answered. The slices take reads of
+    // ID, which return the register when answered and 0 when refused. Each
+    // follows a read of CONTROL without a reset, so that a response that
+    // carries the data of the access before it is seen.
     task case_reset_accesses();
       logic [31:0] value;
       logic [31:0] old_value;
@@ -2143,8 +2145,12 @@ module mrg_top_tb;
         // from the last request flit at the node to just after the first
         // response flit leaves it
         for (int delay = 6 + hop; delay <= span - 4 - (SLICES - hop); delay++) begin
-          for (int turn = 0; turn < 2; turn++) begin
-            address = (hop == 0) ? ADDR_RULE + 16'(12'h7C0 + 2 * delay + turn) : ADDR_ID;
+          for (int step = 0; step < ((hop == 0) ? 2 : 5); step++) begin
+            if (hop != 0 && step != 1 && step != 4) begin
+              reg_check(hop, ADDR_CONTROL, "ring/reset_accesses");
+              continue;
+            end
+            address = (hop == 0) ? ADDR_RULE + 16'(12'h7C0 + 2 * delay + step) : ADDR_ID;
             void'(model.read_register(hop, address, old_value, mask));
             new_value = (hop == 0) ? $urandom() : '0;
             resets_before = ring_reset_count;
@@ -2166,8 +2172,9 @@ module mrg_top_tb;
             access_count++;
             after_core_reset(1'b0);
             if (hop != 0) begin
-              if (!refused && value !== SLICE_ID_VALUE) begin
-                fail($sformatf("ring/reset_accesses: hop %0d delay %0d answered read returns %h", hop, delay, value));
+              if (!refused && value !== old_value) begin
+                fail($sformatf("ring/reset_accesses: hop %0d delay %0d answered read of %h returns %h", hop, delay,
+                               address, value));
               end
               continue;
             end
