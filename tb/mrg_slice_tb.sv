@@ -231,6 +231,7 @@ module mrg_slice_tb;
   longint count_out_hits = 0;
   longint total_out_hits = 0;
   longint total_out_markers = 0;
+  longint out_valid_cycles = 0;
   longint total_dup_drops = 0;
   int worst_latency = 0;
   longint latency_samples = 0;
@@ -756,6 +757,7 @@ module mrg_slice_tb;
       $display("cycle %0d: lane_valid %b out %0d %h credits %0d", cycle, lane_valid, out_valid, out_event, link_credits);
     end
     if (out_valid) begin
+      out_valid_cycles++;
       if (link_credits == 0) begin
         fail("out_valid without a link credit");
       end
@@ -2044,6 +2046,60 @@ module mrg_slice_tb;
     end
     drain();
     check_counters();
+    case_marker_window_end();
+    drain();
+    check_counters();
+  endtask
+
+  // Eight hits held at the top take every link credit, and a lane marker
+  // then raises the watermark with none left. One credit comes back at each
+  // delay from 1 to 24 cycles after the marker, across the end of the hold
+  // window. The watermark must leave once, as one out_valid cycle.
+  task automatic case_marker_window_end();
+    logic [35:0] level;
+    logic [35:0] raised;
+    longint marked;
+    longint markers_before;
+    longint cycles_before;
+    level = highest_generator_key() + FAR;
+    markers_all(level);
+    tick(40);
+    for (int delay = 1; delay <= 24; delay++) begin
+      raised = level + 36'd200;
+      link_hold = 1'b1;
+      markers_except(0, raised);
+      for (int i = 1; i <= LINK_CREDITS; i++) begin
+        void'(push_hit(0, level + 36'(i)));
+      end
+      wait_hits_out(80);
+      tick(40);
+      if (link_credits != 0 || top_fifo.size() != LINK_CREDITS) begin
+        fail($sformatf("idle/marker_window_end: %0d link credits left with %0d hits held", link_credits,
+                       top_fifo.size()));
+      end
+      markers_before = total_out_markers;
+      cycles_before = out_valid_cycles;
+      push_marker(0, raised);
+      wait_lanes_sent(20);
+      marked = lane_last_send[0];
+      if (marked + delay <= cycle) begin
+        fail("idle/marker_window_end: bench too late to return the credit");
+      end
+      void'(top_fifo.pop_front());
+      schedule_credit(marked + delay);
+      tick(int'(marked + delay - cycle) + 40);
+      if (total_out_markers != markers_before + 1 || out_valid_cycles != cycles_before + 1) begin
+        fail($sformatf("idle/marker_window_end: credit %0d cycles after the lane marker gave %0d markers in %0d out_valid cycles",
+                       delay, total_out_markers - markers_before, out_valid_cycles - cycles_before));
+      end
+      if (last_sent_key != raised) begin
+        fail($sformatf("idle/marker_window_end: last event sent %h, watermark %h", last_sent_key, raised));
+      end
+      link_hold = 1'b0;
+      tick(40);
+      level = raised + 36'd100;
+    end
+    $display("case idle/marker_window_end passed: credit 1 to 24 cycles after the marker, one out_valid cycle each");
   endtask
 
   // TEST: RANDOM MIX

@@ -11,6 +11,7 @@ module mrg_top_tb;
   localparam int RING_RESPONSE_LIMIT = 46;     // 40 in the node, 5 node hops, 1 sampling edge
   localparam int RING_RESET_LATE = 3;          // a node runs late after its ring reset
   localparam int CREDIT_GRANT_EDGE = 10;
+  localparam int RESET_OUTPUT_EDGE = 4;        // synchronizer and one register
   localparam int NORMAL_RULES = 1024;          // limit from the fill
   localparam int LIMITED_RULE = 1024;          // eight rules with limits 0 to 7
   localparam int UNIQUE_RULE = 1536;           // rules for equal-key groups
@@ -98,6 +99,8 @@ module mrg_top_tb;
   longint timed_sent [event_t];
   bit send_watch;
   longint lane_send_cycles [LANES][$];
+  bit credit_watch;
+  int credit_watch_edges;
 
   assign lane_valid = lane_valid_q & {LANES{rst_n}};
   assign lane_event = lane_event_q;
@@ -112,6 +115,14 @@ module mrg_top_tb;
       core_in_reset = 1'b0;
       core_release_cycle = cycle;
     end
+
+    // no credit in reset or before the grant
+    credit_watch_edges = (rst_n !== 1'b1) ? credit_watch_edges + 1 : 0;
+    if (credit_watch && lane_credit !== '0 && (credit_watch_edges >= RESET_OUTPUT_EDGE
+        || (credit_watch_edges == 0 && cycle - core_release_cycle < CREDIT_GRANT_EDGE))) begin
+      fail($sformatf("lane_credit %h in core reset or before the grant", lane_credit));
+    end
+
     for (int lane = 0; lane < LANES; lane++) begin
       if (rst_n !== 1'b1) begin
         lane_credits[lane] = 0;
@@ -986,6 +997,61 @@ module mrg_top_tb;
       $display("FIGURE idle_start_ns %0d", idle_start);
       $display("FIGURE idle_end_ns %0d", longint'($realtime));
       check_counters("idle/counters", 1'b0);
+      case_watermark_credit_stall();
+    endtask
+
+    // A slice with every link credit out raises its watermark by a marker
+    // alone. A lane of another slice holds the top, so eight hits of the
+    // stalled slice fill its input FIFO. Once that lane moves, the hits leave
+    // and the credits come back with no further event in the stalled slice,
+    // and a hit of a third slice at the raised key must meet the latency limit.
+    task case_watermark_credit_stall();
+      int stalled_lane;
+      int blocking_lane;
+      int waiting_lane;
+      int lane_class;
+      key_t start;
+      key_t raised;
+      init_tables(32'h0000_00FF);
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_key_valid[lane] && key_below(cursor, lane_key[lane])) begin
+          cursor = lane_key[lane];
+        end
+      end
+      for (int variant = 0; variant < SLICES; variant++) begin
+        stalled_lane = variant * LANES_PER_SLICE + (3 * variant + 1) % LANES_PER_SLICE;
+        blocking_lane = ((variant + 1) % SLICES) * LANES_PER_SLICE + (5 * variant) % LANES_PER_SLICE;
+        waiting_lane = ((variant + 2) % SLICES) * LANES_PER_SLICE + (7 * variant + 2) % LANES_PER_SLICE;
+        start = jump_flow(1);
+        raised = {start[35:16], 16'd300};
+        for (int lane = 0; lane < LANES; lane++) begin
+          lane_class = (lane == stalled_lane || lane == blocking_lane) ? 0 : (lane == waiting_lane) ? 1 : 2;
+          queue_marker(lane, {start[35:16], (lane_class == 0) ? 16'd0 : (lane_class == 1) ? 16'd200 : LAST_OFFSET},
+                       cycle + 1);
+        end
+        repeat (40) @(posedge clk);
+        for (int index = 0; index < 8; index++) begin
+          queue_hit(stalled_lane, {start[35:16], 16'(100 + index)}, next_unique_rule(), 1, cycle + 2);
+        end
+        repeat (60) @(posedge clk);
+        if (taken.size() != 0) begin
+          fail("idle/watermark_credit_stall: hits left while a lower slice held the top");
+        end
+        queue_marker(stalled_lane, raised, cycle + 1);
+        repeat (60) @(posedge clk);
+        queue_marker(blocking_lane, {start[35:16], LAST_OFFSET}, cycle + 1);
+        wait_results(8, 60, 200);
+        queue_hit(waiting_lane, raised, next_unique_rule(), 1, cycle + 2, 1'b1);
+        repeat (LATENCY_LIMIT + 6) @(posedge clk);
+        if (taken.size() != 9) begin
+          fail($sformatf("idle/watermark_credit_stall: hit of lane %0d at %h held by slice %0d after its credits came back",
+                         waiting_lane, raised, variant));
+        end
+        close_flow();
+        finish_epoch("idle/watermark_credit_stall");
+      end
+      note("idle/watermark_credit_stall", $sformatf("each slice stalled without link credit, worst %0d cycles",
+                                                    worst_latency));
     endtask
 
     // TEST: LATENCY
@@ -1089,6 +1155,76 @@ module mrg_top_tb;
       note("latency/equal_keys", $sformatf("8 pairs, same and other slice, worst %0d cycles", worst_latency));
     endtask
 
+    // A hit on one side of a node and a marker of the same key on the other,
+    // at each level of the slice tree and at the top. The marker lane never
+    // sends the hit, so the hit must win the tie.
+    task case_equal_key_marker();
+      int pairs [8][2];
+      int hit_lane;
+      int marker_lane;
+      key_t key;
+      pairs = '{'{0, 1}, '{1, 0}, '{2, 0}, '{5, 7}, '{4, 0}, '{3, 6}, '{9, 20}, '{30, 12}};
+      foreach (pairs[index]) begin
+        hit_lane = pairs[index][0];
+        marker_lane = pairs[index][1];
+        open_flow((32'd1 << hit_lane) | (32'd1 << marker_lane), 50);
+        key = {cursor[35:16], 16'd5};
+        queue_marker(marker_lane, key, cycle + 1);
+        repeat (30) @(posedge clk);
+        queue_hit(hit_lane, key, next_unique_rule(), 3, cycle + 2, 1'b1);
+        repeat (LATENCY_LIMIT + 6) @(posedge clk);
+        if (taken.size() != 1) begin
+          fail($sformatf("latency/equal_key_marker: hit of lane %0d held by a marker of equal key on lane %0d",
+                         hit_lane, marker_lane));
+        end
+        close_flow();
+        finish_epoch("latency/equal_key_marker");
+      end
+      note("latency/equal_key_marker", $sformatf("8 pairs across every tree level and the top, worst %0d cycles",
+                                                 worst_latency));
+    endtask
+
+    // A slice sends its last hits at key k and its lanes stay there, so no
+    // marker follows. A hit at k in another slice must then leave in time.
+    // Back-to-back hits keep the slice from sending k as a marker first.
+    task case_last_hit_key();
+      int first;
+      int partner;
+      int second;
+      int burst;
+      int earlier;
+      key_t key;
+      for (int variant = 0; variant < 8; variant++) begin
+        first = (variant * 11 + 2) % LANES;
+        partner = (first & ~7) | ((first + 5) % LANES_PER_SLICE);
+        second = (first + LANES_PER_SLICE * (1 + variant % 3)) % LANES;
+        burst = 1 + variant % 3;
+        open_flow((32'd1 << first) | (32'd1 << second) | ((variant >= 4) ? (32'd1 << partner) : 32'd0), 50);
+        key = {cursor[35:16], 16'd40};
+        queue_marker(second, key, cycle + 1);
+        repeat (30) @(posedge clk);
+        if (variant >= 4) begin
+          queue_hit(partner, key - 36'd3, next_unique_rule(), 1, cycle + 2, 1'b1);
+          queue_marker(partner, key, cycle + 2);
+        end
+        for (int index = burst - 1; index >= 0; index--) begin
+          queue_hit(first, key - 36'(index), next_unique_rule(), 1, cycle + 3, 1'b1);
+        end
+        earlier = burst + ((variant >= 4) ? 1 : 0);
+        wait_results(earlier, 60, 200);
+        queue_hit(second, key, next_unique_rule(), 1, cycle + 2, 1'b1);
+        repeat (LATENCY_LIMIT + 6) @(posedge clk);
+        if (taken.size() != earlier + 1) begin
+          fail($sformatf("latency/last_hit_key: hit of lane %0d at %h held after the last hit of lane %0d", second, key,
+                         first));
+        end
+        close_flow();
+        finish_epoch("latency/last_hit_key");
+      end
+      note("latency/last_hit_key", $sformatf("8 slice pairs, bursts of 1 to 3 ending at the key, worst %0d cycles",
+                                             worst_latency));
+    endtask
+
     // Each lane in turn sends a burst while every other head is above it.
     // Once its hits are being popped, the lane must send in every cycle.
     task case_lane_bursts();
@@ -1171,6 +1307,8 @@ module mrg_top_tb;
       case_equal_keys();
       case_lane_bursts();
       case_bad_events();
+      case_equal_key_marker();
+      case_last_hit_key();
       $display("FIGURE lane_latency_cycles %0d", worst_latency);
 
       // every lane now has hits and a parity error, so a clear of one lane
@@ -1338,12 +1476,57 @@ module mrg_top_tb;
       note("flow/ready_patterns", "periods 1 to 8, a result at every ready edge while the backlog lasted");
     endtask
 
+    // A burst of hits in one slice, followed at once by markers far above
+    // them on the same lanes, while a hit of another slice waits at the top
+    // between the two keys. A marker that passed a hit would let the waiting
+    // hit out first.
+    task case_marker_after_hits();
+      logic [31:0] hit_lanes;
+      int slice;
+      int other;
+      int lanes;
+      int burst;
+      int lane;
+      longint when;
+      logic [19:0] flow;
+      for (int variant = 0; variant < 8; variant++) begin
+        slice = variant % SLICES;
+        other = ((slice + 1 + variant / SLICES) % SLICES) * LANES_PER_SLICE + (variant * 3) % LANES_PER_SLICE;
+        lanes = 1 + variant % 3;
+        burst = 4 + (variant * 5) % 9;
+        hit_lanes = '0;
+        for (int index = 0; index < lanes; index++) begin
+          hit_lanes[slice * LANES_PER_SLICE + (variant + 3 * index) % LANES_PER_SLICE] = 1'b1;
+        end
+        open_flow(hit_lanes | (32'd1 << other), 50);
+        flow = cursor[35:16];
+        queue_hit(other, {flow, 16'd2000}, next_unique_rule(), 1, cycle + 2);
+        repeat (40) @(posedge clk);
+        when = cycle + 2;
+        lane = 0;
+        for (int index = 0; index < LANES; index++) begin
+          if (!hit_lanes[index]) begin
+            continue;
+          end
+          for (int step = 0; step < burst; step++) begin
+            queue_hit(index, {flow, 16'(100 + 16 * step + lane)}, next_unique_rule(), 1, when);
+          end
+          queue_marker(index, {flow, 16'd4000}, when);
+          lane++;
+        end
+        close_flow();
+        finish_epoch("flow/marker_after_hits");
+      end
+      note("flow/marker_after_hits", "bursts of 4 to 12 hits on 1 to 3 lanes of a slice, each followed by a marker");
+    endtask
+
     task run_flow();
       init_tables(32'h0000_00FF);
       ready_mode = READY_HIGH;
       case_parity_credits();
       case_ready_patterns();
       case_backpressure();
+      case_marker_after_hits();
       check_counters("flow/counters");
     endtask
 
@@ -1871,6 +2054,54 @@ module mrg_top_tb;
       note("rules/secded_syndromes", "every one-bit syndrome as a single and as a double error");
     endtask
 
+    // Two rules in one count word, in different bytes, hit in turn at
+    // distances of 1 to 5 cycles. Each count must move alone and stop at its
+    // own limit, and the other bytes of the word must stay at 0.
+    task case_count_neighbour_byte();
+      int pairs [4][2];
+      int limits [4][2];
+      int lane;
+      int word_base;
+      bit checked [int];
+      longint when;
+      key_t start;
+      pairs = '{'{12'h2C0, 12'h2C2}, '{12'h2C4, 12'h2CE}, '{12'h2D1, 12'h2D3}, '{12'h2DA, 12'h2DC}};
+      limits = '{'{1, 2}, '{2, 1}, '{3, 3}, '{1, 4}};
+      for (int distance = 1; distance <= 5; distance++) begin
+        foreach (pairs[pair]) begin
+          for (int side = 0; side < 2; side++) begin
+            reg_write(0, ADDR_RULE + 16'(pairs[pair][side]), 32'(limits[pair][side]));
+            reg_write(0, ADDR_COUNT + 16'(pairs[pair][side]), '0);
+          end
+        end
+        lane = (3 + 7 * distance) % LANES;
+        open_flow(32'd1 << lane, 40);
+        start = cursor;
+        when = cycle + 2;
+        foreach (pairs[pair]) begin
+          for (int index = 0; index < 12; index++) begin
+            queue_hit(lane, {start[35:16], 16'(100 * (pair + 1) + index)}, pairs[pair][index % 2], 1, when);
+            when += distance;
+          end
+          when += 60;
+        end
+        close_flow();
+        finish_epoch($sformatf("rules/count_neighbour_byte_%0d", distance));
+        checked.delete();
+        foreach (pairs[pair]) begin
+          word_base = pairs[pair][0] & ~12'h00E;
+          if (checked.exists(word_base)) begin
+            continue;
+          end
+          checked[word_base] = 1'b1;
+          for (int slot = 0; slot < 8; slot++) begin
+            reg_check(0, ADDR_COUNT + 16'(word_base + 2 * slot), $sformatf("rules/count_neighbour_byte_%0d", distance));
+          end
+        end
+      end
+      note("rules/count_neighbour_byte", "four rule pairs sharing a count word, alternating at distances 1 to 5");
+    endtask
+
     task run_rules();
       init_tables(32'h0000_00FF);
       ready_mode = READY_HIGH;
@@ -1889,6 +2120,7 @@ module mrg_top_tb;
       case_idle_headers();
       case_control_aliases();
       case_secded_syndromes();
+      case_count_neighbour_byte();
       check_counters("rules/counters");
     endtask
 
@@ -2071,6 +2303,65 @@ module mrg_top_tb;
       note("resets/late_lanes", "each lane position of every slice starting late after a core reset");
     endtask
 
+    // A core reset meets busy lanes. From the fourth edge of the reset to the
+    // grant no lane gets a credit, and lanes that queue their events before
+    // the grant and send from their first credit on lose nothing. The last
+    // round starts from an idle design. Rules 0x480 to 0x4FF are used here
+    // only, so their counts survive the hits lost in the reset.
+    task case_lanes_in_reset();
+      int first_rule;
+      bit known [RULES];
+      logic [19:0] flow;
+      logic [15:0] offset;
+      first_rule = 12'h480;
+      for (int round = 0; round < 3; round++) begin
+        if (round < 2) begin
+          queue_random_epoch(300, 80, 8, 10, 4, '1, 16);
+          repeat ($urandom_range(120, 300)) @(posedge clk);
+        end
+        known = model.count_known;
+        credit_watch = 1'b1;
+        core_reset_pulse(CORE_RESET_CYCLES);
+        if (round < 2) begin
+          check_prefix("resets/lanes_in_reset");
+        end
+        after_core_reset(round < 2);
+        for (int rule = first_rule; rule < first_rule + 128; rule++) begin
+          model.count_known[rule] = known[rule];
+        end
+
+        // every lane queues before its first credit
+        flow = jump_flow(1) >> 16;
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (lane_grants[lane] != 0) begin
+            fail($sformatf("resets/lanes_in_reset: lane %0d got a credit %0d cycles after the reset", lane,
+                           lane_first_grant[lane] - core_release_cycle));
+          end
+          for (int step = 0; step < 6; step++) begin
+            offset = 16'(16 + 32 * step + lane);
+            if ((step + lane + round) % 3 == 0) begin
+              queue_marker(lane, {flow, offset});
+            end else begin
+              queue_hit(lane, {flow, offset}, first_rule + (lane * 6 + step) % 128, 1);
+            end
+          end
+        end
+        repeat (2 * CREDIT_GRANT_EDGE) @(posedge clk);
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (lane_first_grant[lane] - core_release_cycle != CREDIT_GRANT_EDGE) begin
+            fail($sformatf("resets/lanes_in_reset: lane %0d first credit %0d cycles after reset", lane,
+                           lane_first_grant[lane] - core_release_cycle));
+          end
+        end
+        credit_watch = 1'b0;
+        close_flow();
+        finish_epoch("resets/lanes_in_reset");
+        check_counters("resets/lanes_in_reset");
+        init_tables(32'h0000_00FF, 1'b1, 1'b0);
+      end
+      note("resets/lanes_in_reset", "two resets into busy lanes and one into idle ones, no credit before the grant");
+    endtask
+
     task run_resets();
       init_tables(32'h0000_00FF);
       ready_mode = READY_HIGH;
@@ -2082,6 +2373,7 @@ module mrg_top_tb;
       case_access_in_core_reset();
       case_reset_in_init();
       case_late_lanes();
+      case_lanes_in_reset();
     endtask
 
     // TEST: RING
@@ -2536,6 +2828,8 @@ module mrg_top_tb;
     epoch_results = 0;
     lane_hits_sent = 0;
     send_watch = 1'b0;
+    credit_watch = 1'b0;
+    credit_watch_edges = 0;
     marker_percent = 0;
     parity_percent = 0;
     unique_rule = UNIQUE_RULE;
