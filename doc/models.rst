@@ -229,15 +229,21 @@ and returns a credit for each. Trace: both lanes send a marker, the sender
 sends the watermark in the last open cycle, and the top lands it twice. Fix:
 the sender's gate stays open while ``out_valid`` is high, or the ``out_valid``
 flop sits on the ungated branch. Bench case:
-``mrg_slice:idle/marker_window_end``, link credits returned so that the
-watermark leaves in the last cycle of the window, with every ``out_valid``
-pulse counted against the markers sent.
+``mrg_slice:idle/marker_window_end``, link credits returned 1 to 24 cycles
+after a marker, with every ``out_valid`` pulse counted against the markers
+sent. In the design every send falls well inside the window, so the case
+checks one ``out_valid`` cycle per send but cannot place a send in the last
+cycle of the window. A copy of the sender with ``out_valid`` on the gated
+clock passed it.
 
 Decisions for the specification
 --------------------------------
 
-The models had to settle the following, which the specification does not
-state. Each line is ready to be added to it.
+The models had to settle the following. All of them are now in the
+specification, except the second: the design keeps the leaf gate open for 8
+cycles after a link credit returns to an empty counter instead, which also
+sends a watermark held back for want of a credit. The model was not run with
+that rule. ``mrg_top:idle/watermark_credit_stall`` passes on the design.
 
 * Every event that lands at the top from a slice, hit or marker, overwrites
   that slice's progress key at the top.
