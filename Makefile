@@ -140,3 +140,4 @@ clean-slice:
 
 clean-top:
 	rm -rf $(TOP)
+include flow/mrg_top/top.mk

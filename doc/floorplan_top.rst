@@ -1,0 +1,226 @@
+Top floorplan
+=============
+
+The top holds the four placed slices in one row under the north edge and
+the rule table at the east end. Lane data enters through the north edge
+straight into the slices. Each slice's link to the top leaves the middle of
+its south edge into a landing register under it, and the long hops run east
+along the area under the slices to the top pipeline. The pipeline, the two
+count register files and the four result banks share the south-east region
+beside the rule table, and results leave through the south edge there.
+Clocks, resets, the ring and the scan ports enter on the west edge.
+
+The flow after synthesis has the same stages as the slice's, with one
+more for the landing registers. The floorplan, the macros, the pins, the
+power grid, the landing regions and the chain order have scripts of their
+own:
+
+============================  =============================================
+stage                         script
+============================  =============================================
+slice views                   ``flow/mrg_top/abstract.tcl``
+floorplan and tie cells       ``flow/mrg_top/floorplan.tcl``
+slices, SRAMs, keep-outs,     ``flow/mrg_top/macros.tcl``
+taps
+pins                          ``flow/mrg_top/pins.tcl``
+power grid                    ``flow/mrg_top/pdn.tcl``
+scan flop swap                ``flow/common/scan_swap.tcl``
+landing register regions      ``flow/mrg_top/regions.tcl``
+global placement              ``flow/common/global_place.tcl``
+scan stitching by location    ``flow/mrg_top/scan_stitch.tcl``
+port buffers, repair, legal   ``flow/common/place.tcl``
+placement
+============================  =============================================
+
+``make abstract-slice`` writes the slice views and ``make place-top`` runs the
+stages in order. The pins come after the macros here, because every lane
+pin is placed above the slice pin that it feeds.
+
+Slice views
+-----------
+
+The top sees each slice through an abstract of the placed slice
+(``build/mrg_slice/placed.odb``), written with ``write_abstract_lef`` and
+``write_timing_model``. The Liberty views are written one corner to a
+session, because with both corners loaded the fast view takes the slow
+clock-to-output. They are written from a copy of the slice SDC without its
+``set_driving_cell``, which ``write_timing_model`` would otherwise count into
+every arc. The views carry the slice's 230 ps of ideal clock latency.
+
+The slice has no clock tree yet, and ``write_timing_model`` gives its clock
+pin a longest clock tree path of 2.3 ns at SS (1.2 ns at FF). A top with
+ideal clocks subtracts that path from every clock-to-output arc of the
+slice, which made ``lane_credit`` and ``out_event`` arrive 1.7 ns before the
+clock edge. The script sets the path to zero in both views, and fails unless
+it finds exactly the two clock pins' paths. Once the slice has its tree, the
+views should be written from that database instead.
+
+The slice is neither routed nor clocked by a tree, so every top figure that
+rests on these views is an estimate.
+
+Outline
+-------
+
+The outline follows from the slice and the rule table, not from the top's
+own cells:
+
+* The slice die is 128.52 x 64.26 um. Its pins sit on M5 tracks counted
+  from its own origin, so a slice keeps them on the top's tracks only when
+  its x is a multiple of 48 nm. It must also start on a site (54 nm). The
+  smallest step on both is 0.432 um.
+* The slice pitch is 320 steps (138.24 um), which leaves 9.72 um channels,
+  within the 10 um allowed. The row of slices is 3 x 138.24 + 128.52 =
+  543.24 um wide.
+* The rule table (20.33 x 166.6 um) stands a further 9.72 um east of
+  ``u_slice3``, on a site, with its east edge within 30 nm of the core's.
+* The side margins are 1.296 um (24 sites, 27 M5 pitches), so ``u_slice0``
+  is flush with the core's west edge.
+* The core is 630 rows high (170.1 um), enough for the rule table and its
+  halo. The top and bottom margins are 2.16 um, a multiple of the 48 nm M4
+  pitch, so the SRAMs' M4 pins are on tracks when they sit on the core's
+  south edge.
+* Each slice's north edge is 4.32 um below the core's. After the 1.08 um
+  halo that band keeps 12 rows for the lane port buffers, directly between
+  the top's lane pins and the slice's.
+
+==============  ========================  =============================
+item            size                      note
+==============  ========================  =============================
+core            573.318 x 170.1 um        10,617 sites, 630 rows
+die             575.91 x 174.42 um        100,450 um²
+slice row       x 1.296 to 544.536 um     y 103.68 to 167.94 um
+rule table      x 554.256 to 574.586 um   y 2.16 to 168.76 um
+==============  ========================  =============================
+
+The top's own cells take a small part of the core. The outline is set by the
+slices and the rule table, and the area under the slices carries the link
+hops, the landing registers and the clock trunk.
+
+Macros
+------
+
+Every macro is found by a query for its master and placed in name order,
+at an exact location on the site grid, and fixed.
+
+==========================  ============================  ======  ============
+instances                   lower-left corner (um)        orient  pins face
+==========================  ============================  ======  ============
+``u_slice0`` to ``3``       x 1.296 + 138.24 k, y 103.68  R0      north, south
+rule table                  554.256, 2.16                 R0      west
+count register files 0, 1   520.884, 2.16 and 41.04       MY      east
+result banks 0, 2           405.972 and 463.428, 2.16     MY      east
+result banks 1, 3           434.7 and 492.156, 2.16       R0      west
+==========================  ============================  ======  ============
+
+* The count register files stand in a column 25 um west of the rule table,
+  mirrored, so that both their pins and the rule table's face a channel
+  that holds the rule check and the count read-modify-write logic.
+* The result banks stand along the south edge in two pairs. The banks of a
+  pair face each other across 12 um, and the pairs are 12 um apart. The
+  output buffer and the result port sit between the pairs.
+* Each SRAM stands on a multiple of 2.16 um in y, which is on both the row
+  grid and the M4 pitch.
+
+Rows are cut 2.16 um beside every macro and 1.08 um above and below it, as
+in the slice. Taps are placed every 25 um.
+
+Pins
+----
+
+All signal pins are 0.24 um long at the die edge.
+
+=====================================  ======  =====  ================================
+ports                                  edge    layer  place
+=====================================  ======  =====  ================================
+``lane_valid``, ``lane_event``,        north   M5     straight above the slice pin on
+``lane_credit``                                       the same net
+``result_ready``, ``result_valid``,    south   M5     centred between the two pairs of
+``result_event``                                      result banks, 0.144 um apart
+``ring_in``, ``ring_out``,             west    M4     0.24 um apart, centred halfway
+``ring_rst_n``, ``ring_clk``,                         up the area under the slices,
+``scan_in``, ``scan_en``, ``clk``,                    with ``clk`` in the middle
+``rst_n``, ``scan_out``
+=====================================  ======  =====  ================================
+
+The lane pins follow the slice pins, so the lanes come out in the matcher
+array's order, lane 0 at the west, and every slice sees the same short wire
+at its lane pins.
+
+Landing registers
+-----------------
+
+The slice's ``out_`` budgets count on one buffer and a short wire between
+its pins and the top's landing register. Left free in a first run, the
+placer pulled the landing registers toward the merge, that of ``u_slice0``
+by about 120 um and that of ``u_slice3`` by about 50 um. Each slice's
+landing register, its clock gate and its credit register (66 cells) are
+therefore kept in a region of their own, placed after the scan swap:
+
+* 6.48 um deep, directly under the slice's 1.08 um halo
+* 3 um wider than the slice's ``out_`` pins on each side (21.6 um)
+
+The regions are not exclusive, so other cells can share them.
+
+Power grid
+----------
+
+=========  ===========  ==========  ===============================
+layer      width        pitch       use
+=========  ===========  ==========  ===============================
+M1, M2     18 nm        0.54 um     rails along the rows
+M5         0.12 um      5.4 um      vertical straps
+M6         0.288 um     5.4 um      horizontal straps
+M7         0.544 um     10.8 um     vertical straps, over the slices
+                                    too
+M8         1.6 um       21.6 um     horizontal mesh
+M9         1.6 um       43.2 um     vertical mesh, the top's supply
+                                    pins
+=========  ===========  ==========  ===============================
+
+The M1 to M6 straps stop at the slices, whose abstracts block those layers.
+The M7 straps cross every slice and meet its M6 supply straps in a macro
+grid. The SRAMs' M4 rails meet the M5 straps that cross them. The V6 and V8
+cuts are given a pitch of 0.078 um and 0.114 um, because pdngen's default
+arrays break the kit's via spacing there. M8 and M9 have no resistance in
+the platform, so any drop analysis of this grid needs a ``set_layer_rc`` for
+both first.
+
+Signals route on M2 to M7.
+
+Scan
+----
+
+Chains 0 to 8 of the top are the slices' chains in series, as the netlist
+connects them. The top's own chains are stitched after global placement by
+``flow/mrg_top/scan_stitch.tcl``, which differs from the slice's stitcher in
+the order only:
+
+* The ``clk`` flops are split by y into four bands of equal count, one for
+  each of chains 9 to 12, and the ``ring_clk`` flops form chain 13.
+* Each chain runs east through the lower half of its band and back west
+  through the upper half, in columns of 5.4 um, so both of its ends lie at
+  the west end of its band, toward the scan ports on the west edge. With
+  strips by x, as in the slice, the eastmost chain ended in the rule check
+  logic at the east end, and ``scan_out[12]`` missed its 400 ps budget by
+  99 ps after repair. With bands, the farthest chain end lies 367 um from
+  the west edge, and the ports of chains 9 to 13 meet their budgets.
+* Clock domains, synchronizer pairs and the end of each chain are handled
+  as in the slice.
+
+The order of every chain is written to ``build/mrg_top/scan_chains.txt``.
+
+Chains 0 to 8 leave ``u_slice3`` at the middle of its south edge, about
+480 um from their ``scan_out`` ports on the west edge. The slice's view
+gives those outputs about 625 ps after the slice's clock pin at SS, which
+leaves about 70 ps for the wire against the 400 ps port budget of the
+functional mode. After placement they miss it by 238 to 330 ps, and the
+repair of every other path stops short while they fail. These ports carry
+no function in that mode, so their budget there is a question for the
+constraints, not for the layout.
+
+Placement
+---------
+
+Global placement is timing and routability driven at a target density of
+0.6. Port buffers, electrical repair, legal placement and the two setup
+repairs follow as in the slice.
