@@ -127,7 +127,12 @@ Top constraints
 the same plan. The top's port budgets are the specification's (``lane_``
 400 ps in and out, ``result_ready`` 445 ps, ``result_valid`` and
 ``result_event`` 355 ps, ring ports 1600 ps), counted from the mean arrival at
-the top's own registers. The scan ports take the slice's budgets. Before the
+the top's own registers. The scan ports take the slice's budgets, except the
+``clk`` chains' ``scan_out`` in functional mode. Chains 0 to 7 run through the
+four slices in series and end in ``u_slice3``, about 480 um from the west
+edge, so a 400 ps outside delay left about 70 ps of wire (run t3). The tester
+samples ``scan_out`` only in shift mode, so in functional mode these outputs
+get the whole period with no outside delay. Before the
 tree is built, the top's registers take 560 ps of ideal latency and the
 slices' clock pins 330 ps, since the slice's view adds its own 230 ps. The
 exceptions are the slice's, for the top's own ring node and reset
