@@ -31,7 +31,7 @@ the four slices and leave ``u_slice3`` about 480 um from the west edge::
 With 625 ps from the slice's clock pin to its ``scan_out`` and a 400 ps outside
 delay, 70 ps were left for the wire. The tester samples ``scan_out`` only in
 shift mode, so t4 gives these outputs the whole period in functional mode
-(constraints note). The worst path is now inside the top's merge:
+(constraints note). The worst path is now inside the top's merge::
 
   Startpoint: g_link[3].u_link_rx/head_full$_SDFF_PN0_
   Endpoint: g_node[1].u_node/progress_key[25]$_SDFFE_PN0P_
