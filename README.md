@@ -17,16 +17,18 @@ are at the middle of the south edge.
 
 ## Status
 
-The design is not signed off. Both levels are synthesized at full size and
-both benches pass. The slice is placed on its designed floorplan; the top's
-flow after synthesis is being built. No clock tree, routing, GDS or whole
-`signoff run` exists yet, so every layout and timing item of sign-off is open
-and listed in `signoff/pending`.
+The design is not signed off. Both levels are synthesized at full size, both
+benches pass with mutants run, and both levels are placed on their designed
+floorplans: the slice at 128.52 x 64.26 um, the top at 575.91 x 174.42 um with
+four slice instances from a view of the placed slice. No clock tree, routing,
+GDS or whole `signoff run` exists yet, so every layout and timing item of
+sign-off is open and listed in `signoff/pending`.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock at SS, slice placed | 889 ps, WNS >= -45 ps at placement | WNS -12.1 ps, TNS -513 ps (ideal clock) | runs s4 |
 | hold at FF | >= 0 | -5.7 ps before hold repair | runs s4 |
+| core clock at SS, top placed | 889 ps, WNS >= -45 ps at placement | WNS -1.0 ps, TNS -4.4 ps (ideal clock, slice view; estimate) | runs t4 |
 | results per 1000 cycles, `result_ready` high | 1000 | 1000 | `mrg_top:workload` |
 | lane port to bank write | <= 24 cycles | 21 (23 to `result_valid`, bank write + 2) | `mrg_top:latency` |
 | slice cells at synthesis | about 22,000 | 26,732 (DUP_DEPTH 4) | slice synthesis |
@@ -34,10 +36,12 @@ and listed in `signoff/pending`.
 | SLVT share | <= 28% | 22.7% (slice, placed) | runs s4 |
 | slice starting utilization | 54% | 54.2%, die 128.52 x 64.26 um | runs s4 |
 | mutants caught, slice | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | signoff mutants |
-| line and branch coverage, slice | 90% | 99.4%, 99.4% | signoff coverage |
+| mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | signoff mutants |
+| line and branch coverage | 90% | slice 99.4%, 99.4%; top 99.7%, 99.7% | signoff coverage |
+| no unknown control output after reset | none | none at either level | `make four-state` |
 | clock insertion, skew, IR drop, idle power, flat timing | see the specification | not measured: no clock tree or routing yet | |
 
-The figures come from commit `FIGURES_COMMIT`.
+The figures come from the runs named in the table, made from the RTL, constraints and flow scripts of commit `9b9f300`.
 
 ## Layout of the repository
 
@@ -65,9 +69,11 @@ rumur (Debian package `rumur`).
 
     bash .ci/run
 
-This runs `signoff run --only lock,design,bench` on both levels, the slice flow
-through placement with its own checks, the floorplan and scan check, and
-`signoff run --early` on both levels.
+This runs `signoff run --only lock,design,bench,mutants` on both levels, the
+four-state reset check, the slice flow through placement with its own checks,
+the floorplan and scan check, top synthesis, and `signoff run --early` on both
+levels.
 
 Other targets: `make synth-slice`, `make place-slice`, `make synth-top`,
-`make check-slice`, `make model`.
+`make abstract-slice`, `make place-top`, `make check-slice`, `make model`
+(outside CI, about 12 minutes).
