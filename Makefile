@@ -50,7 +50,7 @@ synth-slice: $(SLICE)/synth.v
 # Each stage reads the previous database and writes its own. The settings
 # below reach the Tcl scripts through the environment.
 SLICE_PLACE_SETTINGS := DONT_USE_CELLS='$(DONT_USE_CELLS)' PLACE_DENSITY=0.68 SIGNAL_LAYERS=M2-M6
-SLICE_SCAN_SETTINGS := SCAN_CORE_CHAINS='0 1 2 3 4 5 6 7' SCAN_RING_CHAIN=8
+SLICE_SCAN_SETTINGS := SCAN_CORE_CHAINS='0 1 2 3 4 5 6 7' SCAN_RING_CHAIN=8 SCAN_ENDS=south
 SLICE_ENV := MACROS=fakeregfile_128x64 SDC=constraints/mrg_slice_func.sdc \
   NETLIST=$(SLICE)/synth.v CHAINS=$(SLICE)/scan_chains.txt \
   $(SLICE_PLACE_SETTINGS) $(SLICE_SCAN_SETTINGS)

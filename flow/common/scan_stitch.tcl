@@ -85,19 +85,36 @@ proc location {inst} {
 }
 
 # ORDER BY LOCATION
-# Each chain takes a vertical strip of the core. It runs north through the
-# strip's west half and back south through its east half, in bands of four
-# rows, so both of its ends lie near the south edge.
-proc serpentine {flops direction} {
-  set band_height 1.08
+# SCAN_ENDS names the edge near the scan ports, where both ends of every chain
+# must lie. For the south edge (the slice) each chain takes a vertical strip of
+# the core and runs north through its west half and back south through its
+# east half, in bands of four rows. For the west edge (the top, whose eastmost
+# flops are up to 560 um from its ports) each chain takes a horizontal band and
+# runs east through its lower half and back west through its upper half, in
+# columns of 5.4 um.
+if {$::env(SCAN_ENDS) eq "south"} {
+  set split_axis 0
+  set sweep_axis 1
+  set sweep_step 1.08
+} elseif {$::env(SCAN_ENDS) eq "west"} {
+  set split_axis 1
+  set sweep_axis 0
+  set sweep_step 5.4
+} else {
+  error "SCAN_ENDS must be south or west, not $::env(SCAN_ENDS)"
+}
+
+proc serpentine {flops forward} {
+  global split_axis sweep_axis sweep_step
   set keyed {}
   foreach inst $flops {
-    lassign [location $inst] x y
-    set band [expr {int(floor($y / $band_height))}]
-    if {$direction eq "south"} {
+    set place [location $inst]
+    set band [expr {int(floor([lindex $place $sweep_axis] / $sweep_step))}]
+    if {!$forward} {
       set band [expr {-$band}]
     }
-    set along [expr {$band % 2 ? -$x : $x}]
+    set across [lindex $place $split_axis]
+    set along [expr {$band % 2 ? -$across : $across}]
     lappend keyed [list $band $along $inst]
   }
   set ordered {}
@@ -107,36 +124,37 @@ proc serpentine {flops direction} {
   return $ordered
 }
 
-proc order_strip {flops} {
-  set by_x {}
+proc sorted_across {flops} {
+  global split_axis
+  set keyed {}
   foreach inst $flops {
-    lappend by_x [list [lindex [location $inst] 0] $inst]
+    lappend keyed [list [lindex [location $inst] $split_axis] $inst]
   }
-  set by_x [lsort -real -index 0 $by_x]
-  set half [expr {[llength $by_x] / 2}]
-  set west {}
-  set east {}
-  foreach item [lrange $by_x 0 [expr {$half - 1}]] { lappend west [lindex $item 1] }
-  foreach item [lrange $by_x $half end] { lappend east [lindex $item 1] }
-  concat [serpentine $west north] [serpentine $east south]
+  lsort -real -index 0 $keyed
 }
 
-proc split_strips {flops count} {
-  set by_x {}
-  foreach inst $flops {
-    lappend by_x [list [lindex [location $inst] 0] $inst]
-  }
-  set by_x [lsort -real -index 0 $by_x]
-  set strips {}
-  set total [llength $by_x]
-  for {set strip 0} {$strip < $count} {incr strip} {
-    set first [expr {$strip * $total / $count}]
-    set last [expr {($strip + 1) * $total / $count - 1}]
+proc order_group {flops} {
+  set keyed [sorted_across $flops]
+  set half [expr {[llength $keyed] / 2}]
+  set out {}
+  set back {}
+  foreach item [lrange $keyed 0 [expr {$half - 1}]] { lappend out [lindex $item 1] }
+  foreach item [lrange $keyed $half end] { lappend back [lindex $item 1] }
+  concat [serpentine $out 1] [serpentine $back 0]
+}
+
+proc split_groups {flops count} {
+  set keyed [sorted_across $flops]
+  set groups {}
+  set total [llength $keyed]
+  for {set group 0} {$group < $count} {incr group} {
+    set first [expr {$group * $total / $count}]
+    set last [expr {($group + 1) * $total / $count - 1}]
     set members {}
-    foreach item [lrange $by_x $first $last] { lappend members [lindex $item 1] }
-    lappend strips $members
+    foreach item [lrange $keyed $first $last] { lappend members [lindex $item 1] }
+    lappend groups $members
   }
-  return $strips
+  return $groups
 }
 
 proc with_followers {ordered} {
@@ -154,13 +172,13 @@ proc with_followers {ordered} {
 
 set chains {}
 set core_flops [dict get $domains clk]
-foreach strip [split_strips $core_flops [llength $core_chains]] {
-  lappend chains [with_followers [order_strip $strip]]
+foreach group [split_groups $core_flops [llength $core_chains]] {
+  lappend chains [with_followers [order_group $group]]
 }
-lappend chains [with_followers [order_strip [dict get $domains ring_clk]]]
+lappend chains [with_followers [order_group [dict get $domains ring_clk]]]
 set chain_ports [concat $core_chains [list $ring_chain]]
 
-# A second stage left in another strip's list is moved next to its first
+# A second stage left in another group's list is moved next to its first
 # stage, so the chains must still hold every flop exactly once.
 set placed 0
 foreach chain $chains { incr placed [llength $chain] }

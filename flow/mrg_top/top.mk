@@ -27,7 +27,7 @@ TOP_MACROS := mrg_slice fakeram7_2048x39 fakeram_256x64 fakeregfile_128x64
 TOP_BLOCK_VIEWS := mrg_slice {lef $(TOP_VIEWS)/mrg_slice.lef slow $(TOP_VIEWS)/mrg_slice_slow.lib fast $(TOP_VIEWS)/mrg_slice_fast.lib}
 TOP_SDC := constraints/mrg_top_func.sdc
 TOP_PLACE_SETTINGS := DONT_USE_CELLS='$(DONT_USE_CELLS)' PLACE_DENSITY=0.6 SIGNAL_LAYERS=M2-M7
-TOP_SCAN_SETTINGS := SCAN_CORE_CHAINS='9 10 11 12' SCAN_RING_CHAIN=13
+TOP_SCAN_SETTINGS := SCAN_CORE_CHAINS='9 10 11 12' SCAN_RING_CHAIN=13 SCAN_ENDS=west
 TOP_ENV := MACROS='$(TOP_MACROS)' BLOCK_VIEWS='$(TOP_BLOCK_VIEWS)' SDC=$(TOP_SDC) \
   NETLIST=$(TOP)/synth.v CHAINS=$(TOP)/scan_chains.txt \
   $(TOP_PLACE_SETTINGS) $(TOP_SCAN_SETTINGS)
@@ -52,7 +52,7 @@ $(eval $(call top_stage,4_pdn,3_pins,flow/mrg_top/pdn.tcl))
 $(eval $(call top_stage,5_scan_swap,4_pdn,flow/common/scan_swap.tcl))
 $(eval $(call top_stage,6_regions,5_scan_swap,flow/mrg_top/regions.tcl))
 $(eval $(call top_stage,7_global_place,6_regions,flow/common/global_place.tcl,$(TOP_SDC),$(TOP_PLACE_SETTINGS)))
-$(eval $(call top_stage,8_scan_stitch,7_global_place,flow/mrg_top/scan_stitch.tcl,,$(TOP_SCAN_SETTINGS)))
+$(eval $(call top_stage,8_scan_stitch,7_global_place,flow/common/scan_stitch.tcl,,$(TOP_SCAN_SETTINGS)))
 $(eval $(call top_stage,9_place,8_scan_stitch,flow/common/place.tcl,$(TOP_SDC),$(TOP_PLACE_SETTINGS)))
 
 $(TOP)/placed.odb: $(TOP)/9_place.odb scripts/check_flow.tcl $(TOP_SDC)
