@@ -122,6 +122,13 @@ plan's 22,000. Each step of depth costs about 330 cells of window registers and
 comparators, so 4, the smallest depth allowed, comes nearest. Throughput does
 not depend on the depth.
 
+The top synthesized to 23,548 cells with the slices as black boxes, against
+the plan's estimate of 17,000. Most of the difference is registers: the top
+holds 4,962 flops, of which the four eight-entry input FIFOs alone take 2,048
+and the landing and hop registers another 520. The FIFO depth is set by the
+link's credit round trip and cannot shrink without losing rate, so we keep the
+count and note it here.
+
 Slice queue and link
 --------------------
 
