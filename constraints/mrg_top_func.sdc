@@ -76,8 +76,8 @@ set_input_delay {*}$core_clock -max 400 [get_ports $core_scan_in]
 set_input_delay {*}$core_clock -min 0 [get_ports $core_scan_in]
 # The chains through the slices end in u_slice3, about 480 um from these
 # pins. The tester samples scan_out only in shift mode, so in func mode the
-# outputs are held to the whole period with no outside delay.
-set_output_delay {*}$core_clock -max 0 [get_ports $core_scan_out]
+# outputs keep 50 ps of outside delay, nearly the whole period.
+set_output_delay {*}$core_clock -max 50 [get_ports $core_scan_out]
 set_output_delay {*}$core_clock -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$ring_clock -max 1600 [get_ports {scan_in[8] scan_in[13]}]
 set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[8] scan_in[13]}]

@@ -132,7 +132,7 @@ the top's own registers. The scan ports take the slice's budgets, except the
 four slices in series and end in ``u_slice3``, about 480 um from the west
 edge, so a 400 ps outside delay left about 70 ps of wire (run t3). The tester
 samples ``scan_out`` only in shift mode, so in functional mode these outputs
-get the whole period with no outside delay. Before the
+keep 50 ps of outside delay, nearly the whole period. Before the
 tree is built, the top's registers take 560 ps of ideal latency and the
 slices' clock pins 330 ps, since the slice's view adds its own 230 ps. The
 exceptions are the slice's, for the top's own ring node and reset

@@ -157,3 +157,13 @@ Second review
      - Window entries have valid bits, cleared once the watermark has passed
        their flow, also while the pipeline clock is stopped.
      - ``mrg_top:wrap/tag_wrap``; ``mrg_slice:dup_wrap``
+   * - S6
+     - Found later by reasoning about the gate terms. A hit dropped as a
+       duplicate after the slice's last hit has left restarts no gate
+       window, so a watermark raised just behind it waits for the next lane
+       event.
+     - serious
+     - The watermark gate also reopens for 8 cycles when a hit is dropped as
+       a duplicate.
+     - ``mrg_slice:latency`` (marker after a dropped duplicate), which failed
+       before the fix

@@ -90,7 +90,8 @@ risen above the key of the last event sent.
 
 The watermark path, the link sender's data and the duplicate window's valid
 bits share one leaf gate. It is open while the root gate is open and for 8
-cycles after any ``lane_valid``, after any hit leaves on ``out_valid``, and
+cycles after any ``lane_valid``, after any hit leaves on ``out_valid`` or is
+dropped as a duplicate, and
 after an ``out_credit`` that arrives while the link holds no credit (so a marker
 held back for want of a credit still goes out). ``out_valid`` and the link
 credit counter are on the free-running branch, so ``out_valid`` falls in the

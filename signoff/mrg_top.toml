@@ -34,6 +34,13 @@ name = "scan_out[13]"
 modes = ["func"]
 output_ns = [0.0, 1.6]
 
+# Chains 0 to 7 end in u_slice3, far from the west edge, and the tester
+# samples scan_out only in shift mode.
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.05]
+
 [[timing.port]]
 name = "scan_en"
 modes = ["func"]

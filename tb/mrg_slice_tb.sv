@@ -1274,6 +1274,7 @@ module mrg_slice_tb;
 
   // TEST: LATENCY OF ISOLATED HITS
   task automatic test_latency();
+    logic [63:0] original;
     logic [35:0] base;
     logic [35:0] level;
     logic [35:0] key;
@@ -1302,7 +1303,28 @@ module mrg_slice_tb;
       tick(1);
     end
     $display("case marker_after_last_hit passed: %0d cycles", cycle - marker_cycle);
-    level = base + 36'd500;
+
+    // marker following a hit dropped as a duplicate: the original has left,
+    // lane 1 repeats it and then rises, and nothing else moves
+    original = push_hit(0, base + 36'd700, cycle + 2, LATENCY_LIMIT);
+    markers_except(0, base + 36'd700);
+    push_marker(0, base + 36'd900);
+    tick(60);
+    markers_except(1, base + 36'd900);
+    tick(60);
+    at = cycle + 2;
+    push_event(1, relane(original, 1), at);
+    push_marker(1, base + 36'd900, at + 1);
+    tick(4);
+    marker_cycle = lane_last_send[1];
+    while (!(last_sent_valid && !key_below(last_sent_key, base + 36'd900))) begin
+      if (cycle - marker_cycle > WATERMARK_LIMIT) begin
+        fail("marker 900 after a dropped duplicate did not reach the link within 24 cycles");
+      end
+      tick(1);
+    end
+    $display("case marker_after_dropped_duplicate passed: %0d cycles", cycle - marker_cycle);
+    level = base + 36'd900;
 
     // every gap from 1 to 40, five gaps per lane
     for (int block = 0; block < LANES; block++) begin

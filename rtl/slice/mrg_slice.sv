@@ -156,11 +156,13 @@ module mrg_slice
 
   // WATERMARK CLOCK GATE
   // Opens with the root gate, and for 8 cycles after a lane event, after a hit
-  // leaves, or after a credit returns to an empty counter.
+  // leaves or is dropped as a duplicate, or after a credit returns to an empty
+  // counter. A dropped last hit otherwise closes the slice before its risen
+  // watermark is sampled.
   logic [3:0] link_count;
   logic       link_reload;
 
-  assign link_reload = (|lane_valid) | (out_valid & ~out_event[MARKER_BIT]) | (out_credit & credit_empty);
+  assign link_reload = (|lane_valid) | (out_valid & ~out_event[MARKER_BIT]) | (out_credit & credit_empty) | drop_counted;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
