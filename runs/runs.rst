@@ -14,10 +14,12 @@ s1     mrg_slice   first flow, RTL partial   placement    -50.0     -2219.4   -1
 s2     mrg_slice   full RTL, DUP_DEPTH 8     placement    -22.4     -814.8    -7.9      --   not routed    4757 (60%)
 s3     mrg_slice   DUP_DEPTH 4               placement    -12.9     -541.6    -5.8      --   not routed    4564 (60%)
 s4     mrg_slice   repair after legal.       placement    -12.1     -512.8    -5.7      --   not routed    4625 (61%)
+s5     mrg_slice   duplicate-drop gate term  placement    -4.1      -55.4     -8.9      --   not routed    4545 (60%)
 t1     mrg_top     first top flow            placement    -99.4     --        +14.8     --   not routed    43880 (45%)
 t2     mrg_top     top chain order           placement    -1.1      -3.3      +14.8     --   not routed    43880 (45%)
 t3     mrg_top     landing-register regions  placement    -330.4    -4357.6   +14.9     --   not routed    43883 (45%)
 t4     mrg_top     scan_out budget in func   placement    -1.0      -4.4      +14.9     --   not routed    43880 (45%)
+t5     mrg_top     scan_out 50 ps, s5 view   placement    -1.0      -4.4      +14.9     --   not routed    43880 (45%)
 =====  ==========  ========================  ===========  ========  ========  ========  ===  ============  ==============
 
 Top areas include the four slices and seven SRAMs, and the top's timing rests
@@ -25,6 +27,11 @@ on the Liberty view of the placed slice, so its figures are estimates. The
 top's clock is ideal at 560 ps to its own registers and 330 ps to the slice
 pins. t1 and t2 took the slice view before its clock-tree path was set to zero
 and are not comparable in detail.
+
+s5 and t5 rebuilt both levels after the slice's watermark gate gained its
+duplicate-drop term (one OR term; synthesis gave 26,210 cells). The top's
+``scan_out`` budget moved from 0 to 50 ps, since sign-off wants an outside
+delay above 0.
 
 Records: ``slice_placement.rst`` (s1 to s4), ``top_placement.rst`` (t1 to
 t4).

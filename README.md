@@ -26,12 +26,12 @@ sign-off is open and listed in `signoff/pending`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, slice placed | 889 ps, WNS >= -45 ps at placement | WNS -12.1 ps, TNS -513 ps (ideal clock) | runs s4 |
-| hold at FF | >= 0 | -5.7 ps before hold repair | runs s4 |
-| core clock at SS, top placed | 889 ps, WNS >= -45 ps at placement | WNS -1.0 ps, TNS -4.4 ps (ideal clock, slice view; estimate) | runs t4 |
+| core clock at SS, slice placed | 889 ps, WNS >= -45 ps at placement | WNS -4.1 ps, TNS -55 ps (ideal clock) | runs s5 |
+| hold at FF | >= 0 | -8.9 ps before hold repair | runs s5 |
+| core clock at SS, top placed | 889 ps, WNS >= -45 ps at placement | WNS -1.0 ps, TNS -4.4 ps (ideal clock, slice view; estimate) | runs t5 |
 | results per 1000 cycles, `result_ready` high | 1000 | 1000 | `mrg_top:workload` |
 | lane port to bank write | <= 24 cycles | 21 (23 to `result_valid`, bank write + 2) | `mrg_top:latency` |
-| slice cells at synthesis | about 22,000 | 26,732 (DUP_DEPTH 4) | slice synthesis |
+| slice cells at synthesis | about 22,000 | 26,210 (DUP_DEPTH 4) | runs s5 |
 | top cells at synthesis (slices aside) | about 17,000 | 23,548 | top synthesis |
 | SLVT share | <= 28% | 22.7% (slice, placed) | runs s4 |
 | slice starting utilization | 54% | 54.2%, die 128.52 x 64.26 um | runs s4 |
@@ -41,7 +41,7 @@ sign-off is open and listed in `signoff/pending`.
 | no unknown control output after reset | none | none at either level | `make four-state` |
 | clock insertion, skew, IR drop, idle power, flat timing | see the specification | not measured: no clock tree or routing yet | |
 
-The figures come from the runs named in the table, made from the RTL, constraints and flow scripts of commit `9b9f300`.
+The figures come from the runs named in the table, made from the RTL, constraints and flow scripts of commit `d60ecc0`.
 
 ## Layout of the repository
 
