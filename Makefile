@@ -13,7 +13,9 @@ OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
 # ORFS's command line because the platform's config overwrites it.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: four-state model all synth-slice floorplan-slice place-slice check-slice early-slice picture-slice \
+
+.PHONY: signoff signoff-slice signoff-top own-checks
+.PHONY: four-state model all synth-slice floorplan-slice place-slice check-slice early-slice picture-slice gds-slice \
   synth-top early-top ci clean-slice clean-top FORCE
 all: place-slice
 
@@ -51,9 +53,14 @@ synth-slice: $(SLICE)/synth.v
 # below reach the Tcl scripts through the environment.
 SLICE_PLACE_SETTINGS := DONT_USE_CELLS='$(DONT_USE_CELLS)' PLACE_DENSITY=0.68 SIGNAL_LAYERS=M2-M6
 SLICE_SCAN_SETTINGS := SCAN_CORE_CHAINS='0 1 2 3 4 5 6 7' SCAN_RING_CHAIN=8 SCAN_ENDS=south
+SLICE_REGION_SETTINGS := LANE_BAND_DENSITY=0.6
+SLICE_CLOCK_SETTINGS := ROOT_GATE=u_root_gate/u_icg CLOCK_ROOT_BUFFER=BUFx12_ASAP7_75t_SL \
+  CLOCK_BUFFERS='BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL' HOLD_MARGIN=5
+SLICE_ROUTE_SETTINGS := CLOCK_LAYERS=M4-M6 ROUTING_ADJUSTMENT=0.25
 SLICE_ENV := MACROS=fakeregfile_128x64 SDC=constraints/mrg_slice_func.sdc \
   NETLIST=$(SLICE)/synth.v CHAINS=$(SLICE)/scan_chains.txt \
-  $(SLICE_PLACE_SETTINGS) $(SLICE_SCAN_SETTINGS)
+  $(SLICE_REGION_SETTINGS) $(SLICE_PLACE_SETTINGS) $(SLICE_SCAN_SETTINGS) $(SLICE_CLOCK_SETTINGS) \
+  $(SLICE_ROUTE_SETTINGS)
 SLICE_SDC := constraints/mrg_slice_func.sdc
 
 # $(1) stage, $(2) previous stage, $(3) script, $(4) other inputs, $(5) settings
@@ -71,16 +78,43 @@ $(eval $(call slice_stage,2_pins,1_floorplan,flow/mrg_slice/pins.tcl))
 $(eval $(call slice_stage,3_macros,2_pins,flow/mrg_slice/macros.tcl))
 $(eval $(call slice_stage,4_pdn,3_macros,flow/mrg_slice/pdn.tcl))
 $(eval $(call slice_stage,5_scan_swap,4_pdn,flow/common/scan_swap.tcl))
-$(eval $(call slice_stage,6_global_place,5_scan_swap,flow/common/global_place.tcl,$(SLICE_SDC),$(SLICE_PLACE_SETTINGS)))
-$(eval $(call slice_stage,7_scan_stitch,6_global_place,flow/common/scan_stitch.tcl,,$(SLICE_SCAN_SETTINGS)))
-$(eval $(call slice_stage,8_place,7_scan_stitch,flow/common/place.tcl,$(SLICE_SDC),$(SLICE_PLACE_SETTINGS)))
+$(eval $(call slice_stage,6_regions,5_scan_swap,flow/mrg_slice/regions.tcl,,$(SLICE_REGION_SETTINGS)))
+$(eval $(call slice_stage,7_global_place,6_regions,flow/common/global_place.tcl,$(SLICE_SDC),$(SLICE_PLACE_SETTINGS)))
+$(eval $(call slice_stage,8_scan_stitch,7_global_place,flow/common/scan_stitch.tcl,,$(SLICE_SCAN_SETTINGS)))
+$(eval $(call slice_stage,9_place,8_scan_stitch,flow/common/place.tcl,$(SLICE_SDC),$(SLICE_PLACE_SETTINGS)))
+$(eval $(call slice_stage,10_clock_tree,9_place,flow/common/clock_tree.tcl,flow/common/clock_tools.tcl $(SLICE_SDC),$(SLICE_CLOCK_SETTINGS)))
+$(eval $(call slice_stage,11_global_route,10_clock_tree,flow/common/global_route.tcl,$(SLICE_SDC),$(SLICE_ROUTE_SETTINGS)))
+$(eval $(call slice_stage,12_detail_route,11_global_route,flow/common/detail_route.tcl,,$(SLICE_ROUTE_SETTINGS)))
+$(eval $(call slice_stage,final,12_detail_route,flow/common/finish.tcl,$(SLICE_SDC)))
+$(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef: $(SLICE)/final.odb
+
+# GDS
+# The cells' layouts are merged under the routed DEF. The register files
+# have no layout in the kit and stay empty.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+CELL_GDS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+# $(1) level folder, $(2) design, $(3) macro LEFs, $(4) macro GDS
+define stream_gds
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(1)/klayout.lyt --lef-files $(CELL_LEFS) $(3) --reference-dir $(1) > $(1)/logs/gds.log 2>&1
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(2) -rd in_def=$(1)/final.def \
+	  -rd in_files="$(CELL_GDS) $(4)" -rd seal_file= -rd out_file=$$@ -rd tech_file=$(1)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py >> $(1)/logs/gds.log 2>&1
+endef
+
+$(SLICE)/final.gds: $(SLICE)/final.odb
+	$(call stream_gds,$(SLICE),mrg_slice,$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef,)
+
+gds-slice: $(SLICE)/final.gds
 
 floorplan-slice: $(SLICE)/4_pdn.odb
 
 # The placed database passes only with the flow's own checks, which fail on
 # an unconstrained endpoint, a constraint that matches nothing, an illegal
 # macro or an unconnected supply.
-$(SLICE)/placed.odb: $(SLICE)/8_place.odb scripts/check_flow.tcl $(SLICE_SDC)
+$(SLICE)/placed.odb: $(SLICE)/9_place.odb scripts/check_flow.tcl $(SLICE_SDC)
 	$(SLICE_ENV) INPUT=$< $(OPENROAD) scripts/check_flow.tcl 2>&1 | tee $(SLICE)/logs/check_flow.log
 	cp $< $@
 
@@ -99,7 +133,10 @@ runs/mrg_slice_placed.png: $(SLICE)/placed.odb scripts/layout_picture.py
 	$(OPENROAD) $(SLICE)/write_def.tcl > $(SLICE)/logs/write_def.log 2>&1
 	MACROS=fakeregfile_128x64 DEF=$(SLICE)/placed.def PNG=$@ klayout -b -r scripts/layout_picture.py
 
-picture-slice: runs/mrg_slice_placed.png
+runs/mrg_slice_routed.png: $(SLICE)/final.gds scripts/layout_picture.py
+	GDS=$< PNG=$@ klayout -b -r scripts/layout_picture.py
+
+picture-slice: runs/mrg_slice_placed.png runs/mrg_slice_routed.png
 
 # TOP SYNTHESIS
 # The slices are black boxes here. The top's own flow after synthesis
@@ -126,6 +163,20 @@ early-top: $(TOP)/synth.v
 
 ci: check-slice early-slice early-top
 
+# SIGN-OFF
+# Every level is built to GDS from the checkout, the slice first, and each
+# level gets a whole sign-off run in every mode and corner. The project's own
+# checks follow. Use make -k to see every failure in one run.
+signoff: signoff-slice signoff-top own-checks
+
+signoff-slice: $(SLICE)/final.gds $(SLICE)/final.odb $(SLICE)/synth.v
+	signoff run signoff/mrg_slice.toml
+
+signoff-top: signoff-slice $(TOP)/final.gds $(TOP)/final.odb $(TOP)/synth.v $(SLICE_VIEWS)
+	signoff run signoff/mrg_top.toml
+
+own-checks: scan-shift-slice scan-shift-top flat-timing clock-insertion slvt-share idle-power latency
+
 # FOUR-STATE RESET CHECK
 four-state:
 	bash scripts/four_state.sh
@@ -141,3 +192,4 @@ clean-slice:
 clean-top:
 	rm -rf $(TOP)
 include flow/mrg_top/top.mk
+-include $(sort $(wildcard scripts/*.mk))

@@ -19,10 +19,16 @@ register files, keep-outs,    ``flow/mrg_slice/macros.tcl``
 taps
 power grid                    ``flow/mrg_slice/pdn.tcl``
 scan flop swap                ``flow/common/scan_swap.tcl``
+lane bands                    ``flow/mrg_slice/regions.tcl``
 global placement              ``flow/common/global_place.tcl``
 scan stitching by location    ``flow/common/scan_stitch.tcl``
 port buffers, repair, legal   ``flow/common/place.tcl``
 placement
+clock tree and repair         ``flow/common/clock_tree.tcl``
+global route and repair       ``flow/common/global_route.tcl``
+detailed route                ``flow/common/detail_route.tcl``
+fill, netlist, extraction     ``flow/common/finish.tcl``
+hand-off timing views         ``flow/mrg_slice/views.tcl``
 ============================  =============================================
 
 ``make place-slice`` runs them in order. A stage runs again when the hash of
@@ -136,6 +142,20 @@ are stitched after global placement.
   and that buffer takes the end of the chain.
 
 The order of every chain is written to ``build/mrg_slice/scan_chains.txt``.
+
+Lane bands
+----------
+
+Each lane's receiver (``g_lane[n].u_lane_rx``: skid entries, parity check,
+progress key) is held in the band under its own pins, a region as wide as
+the lane's pin band and as deep as the receiver's cells need at a density of
+0.6 (58 to 60 rows, about 16 um). The regions are not exclusive, so merge
+leaves and buffers may share them.
+
+Without them the placer mirrored the lanes. Lane 0's receiver sat at x =
+113 um under lane 7's pins, and every lane event crossed the slice in its
+arrival cycle on the way to the parity check (run s6). With the bands the
+lane paths are short and the placed slice met timing (run s7).
 
 Placement
 ---------

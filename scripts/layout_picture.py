@@ -4,38 +4,46 @@ import klayout.db as db
 import klayout.lay as lay
 
 platform = os.environ["FLOW_HOME"] + "/platforms/asap7"
-options = db.LoadLayoutOptions()
-config = options.lefdef_config
-config.lef_files = [platform + "/lef/asap7_tech_1x_201209.lef"] + [
-    platform + "/lef/asap7sc7p5t_28_%s_1x_220121a.lef" % flavour for flavour in ("L", "R", "SL")
-] + [platform + "/lef/%s.lef" % macro for macro in os.environ["MACROS"].split()]
-config.produce_cell_outlines = True
-config.macro_resolution_mode = 1
-config.produce_labels = False
-config.produce_pin_names = False
-
 view = lay.LayoutView()
-view.load_layout(os.environ["DEF"], options, True)
-view.max_hier()
-
 view.set_config("background-color", "#ffffff")
 view.set_config("text-visible", "false")
 view.set_config("ghost-cells-visible", "false")
 
-# CELLS, MACRO RAILS, SUPPLY STRAPS AND PINS
-shown = {"OUTLINE": (0x4b3f9e, 1), "M4": (0x8a8a8a, 0), "M6": (0xd2691e, 2), "M5.PIN": (0x1f8a3a, 0)}
-layer = view.begin_layers()
-while not layer.at_end():
-    properties = layer.current().dup()
-    name = properties.source.split(" ")[0]
-    properties.visible = name in shown
-    if name in shown:
-        colour, pattern = shown[name]
-        properties.fill_color = colour
-        properties.frame_color = colour
-        properties.dither_pattern = pattern
-    view.set_layer_properties(layer, properties)
-    layer.next()
+# ROUTED LAYOUT
+# The GDS is drawn with the kit's layer colours, cells and wires together.
+if "GDS" in os.environ:
+    view.load_layout(os.environ["GDS"], True)
+    view.load_layer_props(platform + "/KLayout/asap7.lyp")
+    view.max_hier()
+
+# PLACED LAYOUT
+# Cells, macro rails, supply straps and pins, from the DEF.
+else:
+    options = db.LoadLayoutOptions()
+    config = options.lefdef_config
+    config.lef_files = [platform + "/lef/asap7_tech_1x_201209.lef"] + [
+        platform + "/lef/asap7sc7p5t_28_%s_1x_220121a.lef" % flavour for flavour in ("L", "R", "SL")
+    ] + [platform + "/lef/%s.lef" % macro for macro in os.environ["MACROS"].split()]
+    config.produce_cell_outlines = True
+    config.macro_resolution_mode = 1
+    config.produce_labels = False
+    config.produce_pin_names = False
+    view.load_layout(os.environ["DEF"], options, True)
+    view.max_hier()
+
+    shown = {"OUTLINE": (0x4b3f9e, 1), "M4": (0x8a8a8a, 0), "M6": (0xd2691e, 2), "M5.PIN": (0x1f8a3a, 0)}
+    layer = view.begin_layers()
+    while not layer.at_end():
+        properties = layer.current().dup()
+        name = properties.source.split(" ")[0]
+        properties.visible = name in shown
+        if name in shown:
+            colour, pattern = shown[name]
+            properties.fill_color = colour
+            properties.frame_color = colour
+            properties.dither_pattern = pattern
+        view.set_layer_properties(layer, properties)
+        layer.next()
 
 view.zoom_fit()
 view.save_image(os.environ["PNG"], 1600, 820)

@@ -1,36 +1,40 @@
-# SLICE VIEWS FOR THE TOP
-# The top places the slices from an abstract of the placed slice. Each
+# SLICE VIEWS
+# The hand-off views of the routed slice, which the top is built from. Each
 # corner's Liberty is written in a session of its own.
-TOP_VIEWS := $(TOP)/views
 TOP_STAMPS := $(TOP)/stamps
 TOP_SLICE_SDC := constraints/mrg_slice_func.sdc
+SLICE_VIEWS := $(foreach corner,slow fast typical,$(SLICE)/mrg_slice_$(corner).lib) $(SLICE)/mrg_slice.lef
 
-$(TOP_STAMPS)/mrg_top_abstract.sha: FORCE
-	$(call stamp,$(SLICE)/placed.odb flow/mrg_top/abstract.tcl flow/common/setup.tcl $(TOP_SLICE_SDC),)
+$(TOP_STAMPS)/mrg_top_abstract.sha: $(SLICE)/final.odb FORCE
+	$(call stamp,$(SLICE)/final.odb $(SLICE)/final.spef flow/mrg_slice/views.tcl flow/common/setup.tcl $(TOP_SLICE_SDC),)
 
-$(TOP_VIEWS)/mrg_slice_slow.lib: $(TOP_STAMPS)/mrg_top_abstract.sha $(SLICE)/placed.odb
-	mkdir -p $(TOP_VIEWS) $(TOP)/logs
-	MACROS=fakeregfile_128x64 SDC=$(TOP_SLICE_SDC) INPUT=$(SLICE)/placed.odb CORNER=slow \
-	  OUTPUT=$@ LEF=$(TOP_VIEWS)/mrg_slice.lef $(OPENROAD) flow/mrg_top/abstract.tcl > $(TOP)/logs/abstract_slow.log 2>&1
+$(SLICE)/mrg_slice_slow.lib: $(TOP_STAMPS)/mrg_top_abstract.sha $(SLICE)/final.odb
+	MACROS=fakeregfile_128x64 SDC=$(TOP_SLICE_SDC) INPUT=$(SLICE)/final.odb SPEF=$(SLICE)/final.spef CORNER=slow \
+	  OUTPUT=$@ LEF=$(SLICE)/mrg_slice.lef $(OPENROAD) flow/mrg_slice/views.tcl > $(SLICE)/logs/views_slow.log 2>&1
 
-$(TOP_VIEWS)/mrg_slice_fast.lib: $(TOP_VIEWS)/mrg_slice_slow.lib
-	MACROS=fakeregfile_128x64 SDC=$(TOP_SLICE_SDC) INPUT=$(SLICE)/placed.odb CORNER=fast \
-	  OUTPUT=$@ $(OPENROAD) flow/mrg_top/abstract.tcl > $(TOP)/logs/abstract_fast.log 2>&1
+$(SLICE)/mrg_slice.lef: $(SLICE)/mrg_slice_slow.lib
 
-abstract-slice: $(TOP_VIEWS)/mrg_slice_fast.lib
+$(SLICE)/mrg_slice_%.lib: $(SLICE)/mrg_slice_slow.lib
+	MACROS=fakeregfile_128x64 SDC=$(TOP_SLICE_SDC) INPUT=$(SLICE)/final.odb SPEF=$(SLICE)/final.spef CORNER=$* \
+	  OUTPUT=$@ $(OPENROAD) flow/mrg_slice/views.tcl > $(SLICE)/logs/views_$*.log 2>&1
+
+views-slice: $(SLICE_VIEWS)
 
 # TOP STAGES
 # The same stages as the slice's, with the top's own floorplan, pins,
 # macros, grid and chain order. Chains 0 to 8 run through the slices as
 # the netlist connects them, and the stitcher builds chains 9 to 13.
 TOP_MACROS := mrg_slice fakeram7_2048x39 fakeram_256x64 fakeregfile_128x64
-TOP_BLOCK_VIEWS := mrg_slice {lef $(TOP_VIEWS)/mrg_slice.lef slow $(TOP_VIEWS)/mrg_slice_slow.lib fast $(TOP_VIEWS)/mrg_slice_fast.lib}
+TOP_BLOCK_VIEWS := mrg_slice {lef $(SLICE)/mrg_slice.lef slow $(SLICE)/mrg_slice_slow.lib fast $(SLICE)/mrg_slice_fast.lib}
 TOP_SDC := constraints/mrg_top_func.sdc
 TOP_PLACE_SETTINGS := DONT_USE_CELLS='$(DONT_USE_CELLS)' PLACE_DENSITY=0.6 SIGNAL_LAYERS=M2-M7
 TOP_SCAN_SETTINGS := SCAN_CORE_CHAINS='9 10 11 12' SCAN_RING_CHAIN=13 SCAN_ENDS=west
+TOP_CLOCK_SETTINGS := CLOCK_ROOT_BUFFER=BUFx12_ASAP7_75t_L \
+  CLOCK_BUFFERS='BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L' HOLD_MARGIN=10
+TOP_ROUTE_SETTINGS := CLOCK_LAYERS=M4-M7 ROUTING_ADJUSTMENT=0.25
 TOP_ENV := MACROS='$(TOP_MACROS)' BLOCK_VIEWS='$(TOP_BLOCK_VIEWS)' SDC=$(TOP_SDC) \
   NETLIST=$(TOP)/synth.v CHAINS=$(TOP)/scan_chains.txt \
-  $(TOP_PLACE_SETTINGS) $(TOP_SCAN_SETTINGS)
+  $(TOP_PLACE_SETTINGS) $(TOP_SCAN_SETTINGS) $(TOP_CLOCK_SETTINGS) $(TOP_ROUTE_SETTINGS)
 
 $(TOP_STAMPS)/mrg_top_views.sha: $(TOP_STAMPS)/mrg_top_synth.sha $(TOP_STAMPS)/mrg_top_abstract.sha FORCE
 	$(call stamp,$(TOP_STAMPS)/mrg_top_synth.sha $(TOP_STAMPS)/mrg_top_abstract.sha,)
@@ -40,7 +44,7 @@ define top_stage
 $(TOP_STAMPS)/mrg_top_$(1).sha: $(TOP_STAMPS)/mrg_top_$(2).sha FORCE
 	$$(call stamp,$(3) $(4) flow/common/setup.tcl $(TOP_STAMPS)/mrg_top_$(2).sha,$(5))
 
-$(TOP)/$(1).odb: $(TOP_STAMPS)/mrg_top_$(1).sha $(if $(filter views,$(2)),$(TOP)/synth.v $(TOP_VIEWS)/mrg_slice_fast.lib,$(TOP)/$(2).odb)
+$(TOP)/$(1).odb: $(TOP_STAMPS)/mrg_top_$(1).sha $(if $(filter views,$(2)),$(TOP)/synth.v $(SLICE_VIEWS),$(TOP)/$(2).odb)
 	mkdir -p $(TOP)/logs
 	$(TOP_ENV) INPUT=$(TOP)/$(2).odb OUTPUT=$$@ $(OPENROAD) $(3) 2>&1 | tee $(TOP)/logs/$(1).log > /dev/null
 endef
@@ -61,15 +65,31 @@ $(TOP)/placed.odb: $(TOP)/9_place.odb scripts/check_flow.tcl $(TOP_SDC)
 
 place-top: $(TOP)/placed.odb
 
-# LAYOUT PICTURE
-# The DEF is written beside the slice abstract, because klayout reads every
-# LEF in the DEF's folder and the picture script knows only the kit's.
-runs/mrg_top_placed.png: $(TOP)/placed.odb scripts/layout_picture.py $(TOP_VIEWS)/mrg_slice.lef
-	echo 'read_db $<; write_def $(TOP_VIEWS)/placed.def' > $(TOP)/write_def.tcl
+$(eval $(call top_stage,10_clock_tree,9_place,flow/common/clock_tree.tcl,flow/common/clock_tools.tcl $(TOP_SDC),$(TOP_CLOCK_SETTINGS)))
+$(eval $(call top_stage,11_global_route,10_clock_tree,flow/common/global_route.tcl,$(TOP_SDC),$(TOP_ROUTE_SETTINGS)))
+$(eval $(call top_stage,12_detail_route,11_global_route,flow/common/detail_route.tcl,,$(TOP_ROUTE_SETTINGS)))
+$(eval $(call top_stage,final,12_detail_route,flow/common/finish.tcl,$(TOP_SDC)))
+$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb
+
+# The slices' own GDS is merged under their instances.
+TOP_MACRO_LEFS := $(SLICE)/mrg_slice.lef $(foreach macro,fakeram7_2048x39 fakeram_256x64 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+$(TOP)/final.gds: $(TOP)/final.odb $(SLICE)/final.gds
+	$(call stream_gds,$(TOP),mrg_top,$(TOP_MACRO_LEFS),$(SLICE)/final.gds)
+
+gds-top: $(TOP)/final.gds
+
+# LAYOUT PICTURES
+# The placed DEF is written beside the slice's LEF, because klayout reads
+# every LEF in the DEF's folder and the picture script knows only the kit's.
+runs/mrg_top_placed.png: $(TOP)/placed.odb scripts/layout_picture.py $(SLICE)/mrg_slice.lef
+	echo 'read_db $<; write_def $(SLICE)/top_placed.def' > $(TOP)/write_def.tcl
 	$(OPENROAD) $(TOP)/write_def.tcl > $(TOP)/logs/write_def.log 2>&1
-	MACROS='fakeram7_2048x39 fakeram_256x64 fakeregfile_128x64' DEF=$(TOP_VIEWS)/placed.def PNG=$@ \
+	MACROS='fakeram7_2048x39 fakeram_256x64 fakeregfile_128x64' DEF=$(SLICE)/top_placed.def PNG=$@ \
 	  klayout -b -r scripts/layout_picture.py
 
-picture-top: runs/mrg_top_placed.png
+runs/mrg_top_routed.png: $(TOP)/final.gds scripts/layout_picture.py
+	GDS=$< PNG=$@ klayout -b -r scripts/layout_picture.py
 
-.PHONY: abstract-slice place-top picture-top
+picture-top: runs/mrg_top_placed.png runs/mrg_top_routed.png
+
+.PHONY: views-slice place-top gds-top picture-top

@@ -5,7 +5,7 @@ source flow/common/setup.tcl
 # the fast view takes the slow clock-to-output and hides hold misses at the
 # top.
 set corner $::env(CORNER)
-set process [dict get {slow SS fast FF} $corner]
+set process [dict get {slow SS fast FF typical TT} $corner]
 source $platform_dir/liberty_suppressions.tcl
 define_corners $corner
 foreach flavour $vt_flavours {
@@ -41,28 +41,14 @@ close $copy
 if {$removed == 0} {
   error "no set_driving_cell found in $::env(SDC)"
 }
+set ::clock_tree_built 1
 read_sdc $copy_name
-set_parasitics
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(SPEF)
 
 # VIEWS
 write_timing_model -library_name mrg_slice_$corner -cell_name mrg_slice $::env(OUTPUT)
 
-# The placed slice has no clock tree yet, and the model gives its clock pin
-# a longest clock tree path of 2.3 ns at SS. A top with ideal clocks
-# subtracts that path from every slice output arc, so it is set to zero. The arcs already hold the slice's 230 ps of ideal
-# latency, which the top's SDC counts on.
-set view [open $::env(OUTPUT)]
-set text [read $view]
-close $view
-set tree_path {(timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[0-9.]+("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[0-9.]+}
-set count [regsub -all $tree_path $text {\10.00000\20.00000} text]
-if {$count != 2} {
-  error "found $count clock tree paths in the slice view, expected 2"
-}
-set view [open $::env(OUTPUT) w]
-puts -nonewline $view $text
-close $view
 if {[info exists ::env(LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(LEF)
 }
