@@ -8,13 +8,12 @@ create_clock -name ring_clk -period 4000 [get_ports ring_clk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Before the tree is built, the tree budget stands in as ideal latency: 560
-# ps to the top's own registers and 330 ps to each slice's clock pin, whose
-# view adds the slice's own 230 ps.
-set slice_clock_pins [get_pins {u_slice0/clk u_slice1/clk u_slice2/clk u_slice3/clk}]
+# Before the tree is built, the tree budget of 560 ps stands in as ideal
+# latency at every register, the slices' included. With an ideal clock the
+# slice view's arcs leave out the slice's own tree path, so the latency at
+# the slice pin is the latency of the slice's registers.
 if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
   set_clock_latency 560 [get_clocks clk]
-  set_clock_latency 330 $slice_clock_pins
 }
 
 # VARIATION

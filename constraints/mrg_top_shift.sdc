@@ -9,10 +9,8 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-set slice_clock_pins [get_pins {u_slice0/clk u_slice1/clk u_slice2/clk u_slice3/clk}]
 if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
   set_clock_latency 560 [get_clocks clk]
-  set_clock_latency 330 $slice_clock_pins
 }
 
 # VARIATION

@@ -29,7 +29,8 @@ The clock tree budget at SS is 330 ps from the top's clock pin to the slice's
 clock pin and 230 ps inside the slice, so every slice register is clocked
 about 560 ps after the top pin. The top's own registers are held to at most
 560 ps, so a top register is never clocked later than the slice registers it
-talks to. Before the tree is built, the 230 ps stand in as ideal latency.
+talks to. Before the tree is built, the budgets stand in as ideal latency
+(230 ps in the slice's SDC, 560 ps in the top's).
 
 Port budgets
 ------------

@@ -39,24 +39,20 @@ pin is placed above the slice pin that it feeds.
 Slice views
 -----------
 
-The top sees each slice through an abstract of the placed slice
-(``build/mrg_slice/placed.odb``), written with ``write_abstract_lef`` and
-``write_timing_model``. The Liberty views are written one corner to a
-session, because with both corners loaded the fast view takes the slow
-clock-to-output. They are written from a copy of the slice SDC without its
-``set_driving_cell``, which ``write_timing_model`` would otherwise count into
-every arc. The views carry the slice's 230 ps of ideal clock latency.
+The top sees each slice through the hand-off views of the routed slice
+(``build/mrg_slice/final.odb`` with its extracted parasitics), written with
+``write_abstract_lef`` and ``write_timing_model`` by
+``flow/mrg_slice/views.tcl``. The Liberty views (slow, fast and typical) are
+written one corner to a session, because with several corners loaded the
+fast view takes the slow clock-to-output. They are written from a copy of
+the slice SDC without its ``set_driving_cell``, which ``write_timing_model``
+would otherwise count into every arc.
 
-The slice has no clock tree yet, and ``write_timing_model`` gives its clock
-pin a longest clock tree path of 2.3 ns at SS (1.2 ns at FF). A top with
-ideal clocks subtracts that path from every clock-to-output arc of the
-slice, which made ``lane_credit`` and ``out_event`` arrive 1.7 ns before the
-clock edge. The script sets the path to zero in both views, and fails unless
-it finds exactly the two clock pins' paths. Once the slice has its tree, the
-views should be written from that database instead.
-
-The slice is neither routed nor clocked by a tree, so every top figure that
-rests on these views is an estimate.
+Each view gives the slice's clock pins their clock tree path (the slice's own
+insertion delay). The top's tree builder balances the slice pins against the
+top's registers with it. A top with an ideal clock leaves that path out of
+the slice's arcs, so before the tree the slices' registers are clocked at the
+ideal latency of their clock pin, 560 ps like the top's own registers.
 
 Outline
 -------
