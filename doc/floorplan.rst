@@ -169,6 +169,39 @@ SLVT under 28% of the cells. Buffer removal and power recovery can leave long
 nets too slow again (the scan enable among them), so a last electrical repair
 runs before the final legalization.
 
+Clock tree
+----------
+
+The root clock gate is moved to the row above the ``clk`` pin before the tree
+is built, so the gated tree (merge tree, duplicate filter, queue) and the
+ungated branch part at the pin. The ungated branch carries the leaf gates of
+the skid entries, the progress keys, the link sender and the registers, and
+the free-running flops beside them. The stock tree builder then builds a tree
+below the pin and below every gate, with SLVT buffers (BUFx4 to BUFx12) and
+clock wires estimated on M5. It balances the gates' branches against each
+other with delay buffers.
+
+The register files' clock pins are taken off before the tree is built and
+joined to the nearest leaf net of the register tree after it. Left in, they
+would get a macro tree of their own and be clocked well ahead of the flops
+around them.
+
+Once the tree is built, the SDC is read again, so the port budgets count
+from the tree's mean arrival, and the lane bands are removed. The setup
+repair (which may swap Vt), the hold repair (5 ps margin, both corners) and
+a last setup pass (sizing and buffering only) are each legalized before the
+next is judged.
+
+Routing
+-------
+
+Signals route on M2 to M6 and clocks on M4 to M6, with a 25% adjustment on
+every layer. Global routing repairs slew, setup and hold again with an
+incremental route after each repair. Detailed routing is followed by filler
+cells (no decap cells, which can break spacing to wires placed before them),
+the netlist, the DEF and the database, and then extraction with the kit's
+rules, which serve both corners.
+
 Checks
 ------
 
