@@ -100,7 +100,7 @@ define stream_gds
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(1)/klayout.lyt --lef-files $(CELL_LEFS) $(3) --reference-dir $(1) > $(1)/logs/gds.log 2>&1
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(2) -rd in_def=$(1)/final.def \
-	  -rd in_files="$(CELL_GDS) $(4)" -rd seal_file= -rd out_file=$$@ -rd tech_file=$(1)/klayout.lyt \
+	  -rd in_files="$(CELL_GDS) $(4)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(1)/klayout.lyt \
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py >> $(1)/logs/gds.log 2>&1
 endef
 

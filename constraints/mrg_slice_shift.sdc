@@ -60,3 +60,22 @@ set_input_delay {*}$ring_clock -max 4000 [get_ports {ring_in* ring_rst_n}]
 set_input_delay {*}$ring_clock -min 0 [get_ports {ring_in* ring_rst_n}]
 set_output_delay {*}$ring_clock -max 4000 [get_ports ring_out*]
 set_output_delay {*}$ring_clock -min 0 [get_ports ring_out*]
+
+# CROSSINGS BETWEEN THE CLOCKS
+# The chains never cross between clk and ring_clk, and the flops at either
+# end of a crossing take their scan input in shift. The crossings keep the
+# functional mode's structure with a bound of one shift period, and have no
+# hold check, as in the functional mode.
+set ring_request [get_cells {u_ring_node/request_toggle* u_ring_node/packet*}]
+set_max_delay 10000 -ignore_clock_latency -from $ring_request -to [get_clocks clk]
+set_false_path -hold -from $ring_request -to [get_clocks clk]
+
+# The synchronized ring reset enters a core synchronizer of its own.
+set ring_reset [get_cells u_ring_reset/rst_n_out*]
+set_max_delay 10000 -ignore_clock_latency -from $ring_reset -to [get_clocks clk]
+set_false_path -hold -from $ring_reset -to [get_clocks clk]
+
+# The acknowledge, read data and refused flag enter the ring side.
+set core_answer [get_cells {u_ring_node/acknowledge_toggle* u_ring_node/core_refused* u_ring_node/core_read_data*}]
+set_max_delay 10000 -ignore_clock_latency -from $core_answer -to [get_clocks ring_clk]
+set_false_path -hold -from $core_answer -to [get_clocks ring_clk]

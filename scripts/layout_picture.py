@@ -10,11 +10,22 @@ view.set_config("text-visible", "false")
 view.set_config("ghost-cells-visible", "false")
 
 # ROUTED LAYOUT
-# The GDS is drawn with the kit's layer colours, cells and wires together.
+# Metal layers only, from the GDS (ASAP7 numbers M2 to M7 as 20 to 70).
 if "GDS" in os.environ:
     view.load_layout(os.environ["GDS"], True)
-    view.load_layer_props(platform + "/KLayout/asap7.lyp")
     view.max_hier()
+    metals = {20: 0x3a7bd5, 30: 0x2e9d57, 40: 0x8a8a8a, 50: 0xc0392b, 60: 0xd2691e, 70: 0x6c3483}
+    layer = view.begin_layers()
+    while not layer.at_end():
+        properties = layer.current().dup()
+        number = properties.source_layer
+        properties.visible = number in metals and properties.source_datatype == 0
+        if properties.visible:
+            properties.fill_color = metals[number]
+            properties.frame_color = metals[number]
+            properties.dither_pattern = 1
+        view.set_layer_properties(layer, properties)
+        layer.next()
 
 # PLACED LAYOUT
 # Cells, macro rails, supply straps and pins, from the DEF.
