@@ -2,25 +2,31 @@ Runs
 ====
 
 Every run of the flow that reached a stage worth recording, newest last.
-Timing is at the SS corner with 5% derates and 25/8 ps uncertainty, with the
-clock ideal at the slice's 230 ps budget (no tree yet). Hold is at the FF
-corner before any hold repair. Overflow and DRC counts need global and detailed
-routing, which no run has reached yet.
+Timing is at the SS corner with 5% derates and 25/8 ps uncertainty. Up to
+placement the clock is ideal (230 ps in the slice, 560 ps at the top) and
+hold is at the FF corner before any hold repair. After the tree the clock is
+propagated and hold is the worst corner after repair. Routed figures are from
+the whole sign-off run on the final database (extracted parasitics). DRC
+counts the deck's markers outside the rules that stock blocks break too.
 
-=====  ==========  ========================  ===========  ========  ========  ========  ===  ============  ==============
-run    level       change                    stage        WNS ps    TNS ps    hold ps   DRC  overflow      area um2 (util)
-=====  ==========  ========================  ===========  ========  ========  ========  ===  ============  ==============
-s1     mrg_slice   first flow, RTL partial   placement    -50.0     -2219.4   -12.7     --   not routed    5102 (61%)
-s2     mrg_slice   full RTL, DUP_DEPTH 8     placement    -22.4     -814.8    -7.9      --   not routed    4757 (60%)
-s3     mrg_slice   DUP_DEPTH 4               placement    -12.9     -541.6    -5.8      --   not routed    4564 (60%)
-s4     mrg_slice   repair after legal.       placement    -12.1     -512.8    -5.7      --   not routed    4625 (61%)
-s5     mrg_slice   duplicate-drop gate term  placement    -4.1      -55.4     -8.9      --   not routed    4545 (60%)
-t1     mrg_top     first top flow            placement    -99.4     --        +14.8     --   not routed    43880 (45%)
-t2     mrg_top     top chain order           placement    -1.1      -3.3      +14.8     --   not routed    43880 (45%)
-t3     mrg_top     landing-register regions  placement    -330.4    -4357.6   +14.9     --   not routed    43883 (45%)
-t4     mrg_top     scan_out budget in func   placement    -1.0      -4.4      +14.9     --   not routed    43880 (45%)
-t5     mrg_top     scan_out 50 ps, s5 view   placement    -1.0      -4.4      +14.9     --   not routed    43880 (45%)
-=====  ==========  ========================  ===========  ========  ========  ========  ===  ============  ==============
+===  =========  ========================  ============  ======  =======  =======  ===  ==========  ===============
+run  level      change                    stage         WNS ps  TNS ps   hold ps  DRC  overflow    area um2 (util)
+===  =========  ========================  ============  ======  =======  =======  ===  ==========  ===============
+s1   mrg_slice  first flow, RTL partial   placement     -50.0   -2219.4  -12.7    --   not routed  5102 (61%)
+s2   mrg_slice  full RTL, DUP_DEPTH 8     placement     -22.4   -814.8   -7.9     --   not routed  4757 (60%)
+s3   mrg_slice  DUP_DEPTH 4               placement     -12.9   -541.6   -5.8     --   not routed  4564 (60%)
+s4   mrg_slice  repair after legal.       placement     -12.1   -512.8   -5.7     --   not routed  4625 (61%)
+s5   mrg_slice  duplicate-drop gate term  placement     -4.1    -55.4    -8.9     --   not routed  4545 (60%)
+s6   mrg_slice  first tree, no bands      global route  -32.3   -3863    +7.9     --   0           4901 (65%)
+s7   mrg_slice  bands 0.6, SLVT tree      global route  -69.6   -13672   -4.4     --   0           4817 (64%)
+s8   mrg_slice  lane bands 0.45           clock tree    -63.5   -7808    +1.9     --   not routed  4834 (64%)
+s9   mrg_slice  bands removed at tree     routed        -0.6    -0.6     +2.8     0    0           4817 (64%)
+t1   mrg_top    first top flow            placement     -99.4   --       +14.8    --   not routed  43880 (45%)
+t2   mrg_top    top chain order           placement     -1.1    -3.3     +14.8    --   not routed  43880 (45%)
+t3   mrg_top    landing-register regions  placement     -330.4  -4357.6  +14.9    --   not routed  43883 (45%)
+t4   mrg_top    scan_out budget in func   placement     -1.0    -4.4     +14.9    --   not routed  43880 (45%)
+t5   mrg_top    scan_out 50 ps, s5 view   placement     -1.0    -4.4     +14.9    --   not routed  43880 (45%)
+===  =========  ========================  ============  ======  =======  =======  ===  ==========  ===============
 
 Top areas include the four slices and seven SRAMs, and the top's timing rests
 on the Liberty view of the placed slice, so its figures are estimates. The
@@ -33,5 +39,8 @@ duplicate-drop term (one OR term; synthesis gave 26,210 cells). The top's
 ``scan_out`` budget moved from 0 to 50 ps, since sign-off wants an outside
 delay above 0.
 
+s9 is the first slice with a whole sign-off run. Its placement met timing
+(WNS +1.1 ps, TNS 0), the tree stage left +0.3 ps and global routing -1.3 ps.
+
 Records: ``slice_placement.rst`` (s1 to s4), ``top_placement.rst`` (t1 to
-t4).
+t4), ``slice_route.rst`` (s6 to s9).
