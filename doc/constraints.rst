@@ -109,7 +109,11 @@ refused flag (core to ring)                         ``ring_clk`` periods after t
 =======================================  =========  ===========================================
 
 Each bound is a ``set_max_delay -ignore_clock_latency`` with a
-``set_false_path -hold`` on the same paths.
+``set_false_path -hold`` on the same paths. The shift mode bounds the same
+three ring crossings by one shift period (10000 ps). No chain crosses between
+the clocks and the flops at both ends take their scan input in shift, but
+without the bounds the crossings were timed as synchronous, and 51 of them
+missed hold by up to 139 ps in the first whole sign-off run of the slice.
 
 Scan enable in the flow
 -----------------------
@@ -134,7 +138,8 @@ four slices in series and end in ``u_slice3``, about 480 um from the west
 edge, so a 400 ps outside delay left about 70 ps of wire (run t3). The tester
 samples ``scan_out`` only in shift mode, so in functional mode these outputs
 keep 50 ps of outside delay, nearly the whole period. Before the
-tree is built, the top's registers take 560 ps of ideal latency and the
-slices' clock pins 330 ps, since the slice's view adds its own 230 ps. The
+tree is built, every register takes 560 ps of ideal latency, the slices'
+included, because with an ideal clock the slice view's arcs leave out the
+slice's own tree path. The
 exceptions are the slice's, for the top's own ring node and reset
 synchronizers.
