@@ -10,10 +10,10 @@ mrg_slice,bench_workload_start_ns,419
 mrg_slice,cell_area_um2,4228.13
 mrg_slice,core_area_um2,7574.02
 mrg_slice,die_area_um2,8258.7
-mrg_slice,excepted_endpoints,174
-mrg_slice,exceptions,12
-mrg_slice,hold_slack_ns,-0.139341
-mrg_slice,max_delays_ns,4.889
+mrg_slice,excepted_endpoints,344
+mrg_slice,exceptions,18
+mrg_slice,hold_slack_ns,0.002771
+mrg_slice,max_delays_ns,14.889
 mrg_slice,period_ns,0.889
 mrg_slice,power_mw,29.2132
 mrg_slice,setup_slack_ns,-0.000563

@@ -61,14 +61,14 @@ s9: routed
 
 On the s7 placement, with the fix above:
 
-==========================  ==========  ==========  ========
-stage                       WNS ps      TNS ps      hold ps
-==========================  ==========  ==========  ========
-placement                   +1.1        0           +2.7
-clock tree and repair       +0.3        0           +5.0
-global route, before repair -36.5       --          -2.1
-global route, after repair  -1.3        -1.4        +3.1
-==========================  ==========  ==========  ========
+============================  ==========  ==========  ========
+stage                         WNS ps      TNS ps      hold ps
+============================  ==========  ==========  ========
+placement                     +1.1        0           +2.7
+clock tree and repair         +0.3        0           +5.0
+global route, before repair   -36.5       --          -2.1
+global route, after repair    -1.3        -1.4        +3.1
+============================  ==========  ==========  ========
 
 The tree stage added 1,014 hold buffers and global routing 216, most of them
 on lane ports, whose minimum input delay is 0 against the mean clock

@@ -7,14 +7,14 @@ taken through its clock tree, global and detailed routing to GDS. Timing is
 at SS with the propagated clock, 5% derates and 25/8 ps uncertainty, with
 the slices as their Liberty views.
 
-==========================  ==========  ==========  ========
-stage                       WNS ps      TNS ps      hold ps
-==========================  ==========  ==========  ========
-placement                   -1.0        -4.4        -0.6
-clock tree and repair       -39.8       -43650      +4.8
-global route, before repair -916.1      --          -14.8
-global route, after repair  -70.4       -25183      +4.7
-==========================  ==========  ==========  ========
+============================  ==========  ==========  ========
+stage                         WNS ps      TNS ps      hold ps
+============================  ==========  ==========  ========
+placement                     -1.0        -4.4        -0.6
+clock tree and repair         -39.8       -43650      +4.8
+global route, before repair   -916.1      --          -14.8
+global route, after repair    -70.4       -25183      +4.7
+============================  ==========  ==========  ========
 
 Global routing used 4.5% of the resources on M2 to M7 with no overflow.
 
