@@ -64,6 +64,23 @@ asynchronous reset into ``u_slice3``, bounded to one core period::
 The bound counts from the mean clock arrival, which is late for the reason
 above.
 
+Detailed routing
+----------------
+
+The router needed seven passes and about 90 minutes on 8 threads (8,965
+violations after the first pass, 705 after the third, 0 after the stubborn
+tiles pass). With extracted parasitics the worst setup paths end in the top's
+merge tree and landing buffers, and the worst hold misses (-30 ps) are scan
+paths between the link receivers' entries::
+
+  g_node[1].u_node/slot_event[1][45]$_SDFFCE_PN0P_/D    -46.53 (VIOLATED)
+  g_link[0].u_link_rx/head_stored[62]$_SDFFE_PN0P_/D    -40.84 (VIOLATED)
+  g_link[1].u_link_rx/g_entry[1].stored[38]$_DFF_P_/SI  -30.12 (VIOLATED)
+
+Hold was repaired at global routing with estimated wires, and the routed
+wires of the long link hops differ from those estimates. An ECO on the routed
+database, after a tree that meets the budget, is the next step.
+
 Not done in this run: a top tree that clocks the top's registers ahead of
 the slices' (the trunk and the top's gates need their own balancing against
 the slice view), and an ECO for the last violations.
