@@ -104,7 +104,7 @@ First review
      - minor
      - Top gates branch off the trunk before the slice branch point; clock
        estimated on M5 RC.
-     - not yet covered: the clock tree is not built, and the flat insertion-delay script is still to be written
+     - ``make clock-insertion`` on the routed design: 671 ps at SS, over the limit, with the top's registers clocked after the slices' (flat timing record); still open
 
 Second review
 -------------

@@ -72,10 +72,32 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
   puts $annotation
   fail "report_parasitic_annotation gave no counts"
 }
-if {$unannotated || $partial} {
-  puts [join [lrange [split $annotation "\n"] 0 20] "\n"]
-  fail "$unannotated nets without parasitics and $partial partly annotated"
+# A driver with no load (the tree's dummy loads, unused outputs) has no net
+# to extract and is left out of the count.
+set missing {}
+set floating 0
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] < 2} {
+      incr floating
+      continue
+    }
+  }
+  lappend missing $name
 }
+if {[llength $missing] + $floating != $unannotated + $partial} {
+  puts $annotation
+  fail "the unannotated drivers could not be parsed"
+}
+if {[llength $missing]} {
+  puts [join [lrange $missing 0 20] "\n"]
+  fail "[llength $missing] loaded nets without parasitics, or only partly annotated"
+}
+puts "parasitics: $floating drivers without a load left out"
 puts "parasitics: every driver annotated, [expr {[clock seconds] - $started}] s"
 
 # CONSTRAINTS

@@ -33,7 +33,13 @@ slice-facing port path its margin (see `runs/top_route.rst`).
 | slice clock-pin slew at TT | <= 60 ps | 75.6 ps at 18 pins | s9, sign-off |
 | slice static IR drop | <= 0.5% | 0.74% | s9, sign-off |
 | slice DRC, LVS, routing | clean | 0 router violations, DRC and LVS passed | s9, sign-off |
-TOP_ROWS
+| core clock at SS, top routed | 889 ps, WNS >= 0 | WNS -46.5 ps, TNS -7.3 ns (slices as views; estimate) | t6 |
+| hold, top routed | >= 0 | -30.1 ps (scan paths in the link receivers) | t6 |
+| flat timing, both levels | WNS >= 0, hold >= 0 | func SS WNS -105.4 ps (`rst_n` into `u_slice3`), hold -26.1 ps at FF | `make flat-timing` on s9 and t6 |
+| clock insertion, skew (flat, SS) | <= 595 ps, <= 100 ps | 671 ps, 177 ps | `make clock-insertion` on s9 and t6 |
+| SLVT share | <= 28% | slice 23.5%, top 23.0%, design 23.4% | `make slvt-share` on s9 and t6 |
+| idle standard-cell power | <= 15% of full load | slice 13.8%, design 18.3% | `make idle-power` on s9 and t6 |
+| scan shift through every chain | all chains | slice 9 chains, top 14 chains (24,288 flops), no mismatch | `make scan-shift-slice`, `scan-shift-top` |
 | results per 1000 cycles, `result_ready` high | 1000 | 1000 | `mrg_top:workload` |
 | lane port to bank write | <= 24 cycles | 21 (23 to `result_event`, bank write + 2) | `make latency` |
 | slice cells at synthesis | about 22,000 | 26,210 (DUP_DEPTH 4) | runs s5 |
@@ -44,7 +50,18 @@ TOP_ROWS
 | line and branch coverage | 90% | slice 99.4%, 99.4%; top 99.7%, 99.7% | signoff coverage, in CI |
 | no unknown control output after reset | none | none at either level | `make four-state` |
 
-FIGURE_NOTE
+The routed figures come from runs s9 (slice) and t6 (top), built by `make`
+from the RTL of commit `d60ecc0` and the flow scripts and constraints of
+commit `75479be`; the shift-mode constraints are those of commit `58d4002`.
+Figures that rest on the slice's Liberty views or on the register files'
+typical-only views are estimates. Run records are in `runs/`.
+
+The top's clock tree is the main open item: the tree builder clocks the top's
+registers after the slices' registers and 671 ps after the clock pin, which
+costs the insertion and skew limits, the lane and reset paths into the
+slices, and the flat timing. RTL freeze waits for the idle-power miss of the
+whole design, which may call for RTL changes at the top, and for a top tree
+that meets its budget.
 
 ## Layout of the repository
 
