@@ -28,7 +28,7 @@ slice-facing port path its margin (see `runs/top_route.rst`).
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock at SS, slice routed | 889 ps, WNS >= 0 | WNS -0.6 ps, 1 of 9,855 endpoints | s9, sign-off |
-| hold, slice routed | >= 0 | +2.8 ps (func, FF), shift met | s9, sign-off |
+| hold, slice routed | >= 0 | +2.8 ps (FF, both modes) | s9, sign-off |
 | slice clock latency and skew | 230 ps budget | 257 ps mean at SS, skew 50 ps, port skew 17 ps | s9, sign-off |
 | slice clock-pin slew at TT | <= 60 ps | 75.6 ps at 18 pins | s9, sign-off |
 | slice static IR drop | <= 0.5% | 0.74% | s9, sign-off |
