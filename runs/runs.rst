@@ -26,6 +26,7 @@ t2   mrg_top    top chain order           placement     -1.1    -3.3     +14.8  
 t3   mrg_top    landing-register regions  placement     -330.4  -4357.6  +14.9    --   not routed  43883 (45%)
 t4   mrg_top    scan_out budget in func   placement     -1.0    -4.4     +14.9    --   not routed  43880 (45%)
 t5   mrg_top    scan_out 50 ps, s5 view   placement     -1.0    -4.4     +14.9    --   not routed  43880 (45%)
+t6   mrg_top    s9 views, own tree        routed        -46.5   -7263    -30.1    --   0           44479 (46%)
 ===  =========  ========================  ============  ======  =======  =======  ===  ==========  ===============
 
 Top areas include the four slices and seven SRAMs, and the top's timing rests
@@ -42,5 +43,10 @@ delay above 0.
 s9 is the first slice with a whole sign-off run. Its placement met timing
 (WNS +1.1 ps, TNS 0), the tree stage left +0.3 ps and global routing -1.3 ps.
 
+t6 is the top placed again from the views of the routed slice s9 and taken to
+GDS. Its figures are the flow's own, with extracted parasitics and the slices
+as their views; flat figures are in ``flat_timing.rst``.
+
 Records: ``slice_placement.rst`` (s1 to s4), ``top_placement.rst`` (t1 to
-t4), ``slice_route.rst`` (s6 to s9).
+t4), ``slice_route.rst`` (s6 to s9), ``top_route.rst`` (t6),
+``flat_timing.rst`` (s9 and t6 together).
