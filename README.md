@@ -21,8 +21,10 @@ The design is not signed off, and RTL freeze is not declared. Both levels are
 built from the checkout to GDS by `make`. The slice's whole sign-off run
 ends SIGNOFF OPEN with three misses, all in `signoff/pending`: one endpoint
 0.6 ps short of setup, one clock leaf over the 60 ps slew limit at TT, and
-0.74% static IR drop against its 0.5% share. The top is routed with its
-registers clocked later than the slices' registers, which costs every
+0.74% static IR drop against its 0.5% share. The top's first whole run (DRC in a run of
+its own) leaves the top's timing, clock, slew and IR-drop misses open, and
+its `levels` check waits for a slice that passes. The top is routed with
+its registers clocked later than the slices' registers, which costs every
 slice-facing port path its margin (see `runs/top_route.rst`).
 
 | target | limit | measured | run |
@@ -39,6 +41,8 @@ slice-facing port path its margin (see `runs/top_route.rst`).
 | clock insertion, skew (flat, SS) | <= 595 ps, <= 100 ps | 671 ps, 177 ps | `make clock-insertion` on s9 and t6 |
 | SLVT share | <= 28% | slice 23.5%, top 23.0%, design 23.4% | `make slvt-share` on s9 and t6 |
 | idle standard-cell power | <= 15% of full load | slice 13.8%, design 18.3% | `make idle-power` on s9 and t6 |
+| top static IR drop | <= 1.5% | 4.52% (VDD), worst at `u_slice1` | t6, sign-off |
+| top DRC, LVS, routing | clean | 0 router violations, DRC and LVS passed | t6, sign-off |
 | scan shift through every chain | all chains | slice 9 chains, top 14 chains (24,288 flops), no mismatch | `make scan-shift-slice`, `scan-shift-top` |
 | results per 1000 cycles, `result_ready` high | 1000 | 1000 | `mrg_top:workload` |
 | lane port to bank write | <= 24 cycles | 21 (23 to `result_event`, bank write + 2) | `make latency` |
