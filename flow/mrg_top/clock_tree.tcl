@@ -19,16 +19,20 @@ foreach region [$block getRegions] {
 
 # MEMORY CLOCKS
 # The memories are taken off the clock before the tree is built and joined
-# to the register tree after it. The rule table stands at the east end, far
-# from any leaf buffer, so each pin joins the leaf net that has a pin
-# nearest to it, which is where the router will branch off.
-proc attach_to_nearest_leaf {block detached} {
+# to the register tree after it. Each pin gets a buffer of its own, driven
+# from the net above the leaf that has a pin nearest to it and placed
+# halfway between that leaf's buffer and the pin. Joined to the leaf itself,
+# the rule table's pin put 87 um of wire and its pin load on a leaf of
+# registers and made them up to 70 ps late.
+proc attach_to_nearest_leaf {block detached buffer_cell} {
+  set master [[ord::get_db] findMaster $buffer_cell]
   foreach pair $detached {
     lassign $pair iterm net_name
     lassign [$iterm getAvgXY] found pin_x pin_y
     set best ""
     set best_distance 0
     foreach leaf [clock_leaf_nets $block $net_name] {
+      if {[string match memory_clock_* [$leaf getName]]} continue
       foreach other [$leaf getITerms] {
         lassign [$other getAvgXY] found x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
@@ -41,8 +45,25 @@ proc attach_to_nearest_leaf {block detached} {
     if {$best eq ""} {
       error "no register leaf below $net_name"
     }
-    $iterm connect $best
-    puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] joins [$best getName], [ord::dbu_to_microns $best_distance] um from its nearest pin"
+
+    # A leaf driven by a clock gate keeps the gate in the memory's path.
+    set driver [net_driver $best]
+    set source $best
+    if {[string match BUF* [[$driver getMaster] getName]]} {
+      set source [[$driver findITerm A] getNet]
+    }
+    set name "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"
+    regsub -all {[^A-Za-z0-9_]} $name _ name
+    set buffer [odb::dbInst_create $block $master memory_clock_$name]
+    lassign [$driver getLocation] driver_x driver_y
+    $buffer setLocation [expr {($driver_x + $pin_x) / 2}] [expr {($driver_y + $pin_y) / 2}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block memory_clock_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] gets [$buffer getName] on [$source getName], [ord::dbu_to_microns $best_distance] um from the nearest pin of [$best getName]"
   }
 }
 set macro_clocks [detach_macro_clocks $block]
@@ -57,7 +78,7 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -balance_levels \
   -repair_clock_nets
-attach_to_nearest_leaf $block $macro_clocks
+attach_to_nearest_leaf $block $macro_clocks $::env(CLOCK_ROOT_BUFFER)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
@@ -66,6 +87,18 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# BALANCE
+# The window is in placement estimates, which read the routed tree 10 to
+# 20% late.
+source flow/mrg_top/clock_balance.tcl
+for {set round 1} {$round <= 3} {incr round} {
+  set removed [balance_clock $block clk $::env(CLOCK_WINDOW) $::env(CLOCK_SLICE_WINDOW)]
+  estimate_parasitics -placement
+  if {$removed == 0} break
+}
+detailed_placement
 estimate_parasitics -placement
 report_clock_arrivals clk
 report_clock_arrivals ring_clk

@@ -30,7 +30,8 @@ TOP_SDC := constraints/mrg_top_func.sdc
 TOP_PLACE_SETTINGS := DONT_USE_CELLS='$(DONT_USE_CELLS)' PLACE_DENSITY=0.6 SIGNAL_LAYERS=M2-M7
 TOP_SCAN_SETTINGS := SCAN_CORE_CHAINS='9 10 11 12' SCAN_RING_CHAIN=13 SCAN_ENDS=west
 TOP_CLOCK_SETTINGS := CLOCK_ROOT_BUFFER=BUFx12_ASAP7_75t_SL \
-  CLOCK_BUFFERS='BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL' HOLD_MARGIN=5
+  CLOCK_BUFFERS='BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL' HOLD_MARGIN=5 \
+  CLOCK_WINDOW='560 625' CLOCK_SLICE_WINDOW='330 355'
 TOP_ROUTE_SETTINGS := CLOCK_LAYERS=M4-M7 ROUTING_ADJUSTMENT=0.25
 TOP_ENV := MACROS='$(TOP_MACROS)' BLOCK_VIEWS='$(TOP_BLOCK_VIEWS)' SDC=$(TOP_SDC) \
   NETLIST=$(TOP)/synth.v CHAINS=$(TOP)/scan_chains.txt \
@@ -65,7 +66,7 @@ $(TOP)/placed.odb: $(TOP)/9_place.odb scripts/check_flow.tcl $(TOP_SDC)
 
 place-top: $(TOP)/placed.odb
 
-$(eval $(call top_stage,10_clock_tree,9_place,flow/mrg_top/clock_tree.tcl,flow/common/clock_tools.tcl $(TOP_SDC),$(TOP_CLOCK_SETTINGS)))
+$(eval $(call top_stage,10_clock_tree,9_place,flow/mrg_top/clock_tree.tcl,flow/common/clock_tools.tcl flow/mrg_top/clock_balance.tcl $(TOP_SDC),$(TOP_CLOCK_SETTINGS)))
 $(eval $(call top_stage,11_global_route,10_clock_tree,flow/common/global_route.tcl,$(TOP_SDC),$(TOP_ROUTE_SETTINGS)))
 $(eval $(call top_stage,12_detail_route,11_global_route,flow/common/detail_route.tcl,,$(TOP_ROUTE_SETTINGS)))
 $(eval $(call top_stage,final,12_detail_route,flow/common/finish.tcl,$(TOP_SDC)))
