@@ -104,7 +104,7 @@ First review
      - minor
      - Top gates branch off the trunk before the slice branch point; clock
        estimated on M5 RC.
-     - ``make clock-insertion`` on the routed design: 671 ps at SS, over the limit, with the top's registers clocked after the slices' (flat timing record); still open
+     - ``make clock-insertion`` on the routed design: 671 ps at SS in run t6, with the top's registers clocked after the slices'; 570.4 ps and 89.5 ps of skew in run t7, after the top's delay buffers were trimmed into a window (flat timing record)
 
 Second review
 -------------

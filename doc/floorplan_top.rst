@@ -18,7 +18,7 @@ own:
 ============================  =============================================
 stage                         script
 ============================  =============================================
-slice views                   ``flow/mrg_top/abstract.tcl``
+slice views                   ``flow/mrg_slice/views.tcl``
 floorplan and tie cells       ``flow/mrg_top/floorplan.tcl``
 slices, SRAMs, keep-outs,     ``flow/mrg_top/macros.tcl``
 taps
@@ -32,7 +32,7 @@ port buffers, repair, legal   ``flow/common/place.tcl``
 placement
 ============================  =============================================
 
-``make abstract-slice`` writes the slice views and ``make place-top`` runs the
+``make views-slice`` writes the slice views and ``make place-top`` runs the
 stages in order. The pins come after the macros here, because every lane
 pin is placed above the slice pin that it feeds.
 
@@ -160,28 +160,59 @@ The regions are not exclusive, so other cells can share them.
 Power grid
 ----------
 
-=========  ===========  ==========  ===============================
-layer      width        pitch       use
-=========  ===========  ==========  ===============================
-M1, M2     18 nm        0.54 um     rails along the rows
-M5         0.12 um      5.4 um      vertical straps
-M6         0.288 um     5.4 um      horizontal straps
-M7         0.544 um     10.8 um     vertical straps, over the slices
-                                    too
-M8         1.6 um       21.6 um     horizontal mesh
-M9         1.6 um       43.2 um     vertical mesh, the top's supply
-                                    pins
-=========  ===========  ==========  ===============================
+=========  ========  ========  ==========================================
+layer      width     pitch     use
+=========  ========  ========  ==========================================
+M1, M2     18 nm     0.54 um   rails along the rows
+M5         0.12 um   5.4 um    vertical straps, 2.16 um over the SRAMs
+M6         0.288 um  5.4 um    horizontal straps
+M7         0.544 um  10.8 um   vertical straps, 5.4 um over the slices,
+                               the register files and the result banks
+M8         1.6 um    5.4 um    horizontal mesh
+M9         1.6 um    10.8 um   vertical mesh, the top's supply pins
+=========  ========  ========  ==========================================
 
-The M1 to M6 straps stop at the slices, whose abstracts block those layers.
-The M7 straps cross every slice and meet its M6 supply straps in a macro
-grid. The SRAMs' M4 rails meet the M5 straps that cross them. The V6 and V8
-cuts are given a pitch of 0.078 um and 0.114 um, because pdngen's default
-arrays break the kit's via spacing there. M8 and M9 have no resistance in
-the platform, so any drop analysis of this grid needs a ``set_layer_rc`` for
-both first.
+The slices draw most of the current. Sign-off gives each slice its own
+signed-off power of 29.2 mW (42 mA a rail), against 10.5 mW for the rule
+table, 8.9 mW for each count register file and 7.5 mW for each result
+bank, and 10.6 mW for all the top's own cells. The top's share of the
+drop is 1.5% of 0.7 V, about 10.5 mV a rail. Sign-off feeds each rail
+over all its M9 pins and puts a macro's current at the middle of each of
+its supply pin shapes, which for a slice is the centre line of its
+eleven M6 straps.
 
-Signals route on M2 to M7.
+A first grid with M8 at 21.6 um, M9 at 43.2 um and M7 at 10.8 um over the
+slices dropped 31.6 mV (4.5%) at ``u_slice1``. About 16 mV of it built up
+along M8 between the M9 straps, 12 mV along the slice's M6 straps to the
+nearest M7 strap and 4 mV along M7, and the vias took under 1 mV. The
+count register files came next at 20 mV, fed through the single M5 strap
+that crossed each of them, its two-cut V4 and V5 vias and the M6 straps
+beyond. The present grid is sized against these paths:
+
+* M9 at 10.8 um and M8 at 5.4 um carry no signals.
+* Over each slice, a macro grid adds M7 straps at 5.4 um, and its middle
+  pair flanks the slice's centre line 0.272 um to either side.
+* The SRAMs get M5 straps at 2.16 um, so every M4 rail has several V4
+  and V5 joins, and the register files and result banks get M7 straps at
+  5.4 um.
+
+OpenROAD's drop analysis of this grid, with the currents and the M9 feeds
+that sign-off uses, reads 0.83% on VDD and 0.88% on VSS, against 4.51% for
+the first grid in the same analysis and 4.52% in sign-off (run t6). The
+grid has not yet been through a routed run or sign-off's own drop check.
+
+The M1 to M6 straps stop at the slices, whose abstracts block those
+layers. The core's M7 straps also stop at each slice's halo, and above the
+slices they are only short stubs. The M8 pair (1.0 um apart) is placed so
+that both nets have a strap in that band, because pdngen stops otherwise
+(PDN-0179). The V6 and V8 cuts are given a pitch of 0.078 um and
+0.114 um, because pdngen's default arrays break the kit's via spacing
+there. M8 and M9 have no resistance in the platform, so any drop analysis
+of this grid needs a ``set_layer_rc`` for both first.
+
+Signals route on M2 to M7. The denser M7 lies only over the slices and
+the smaller SRAMs, and the area under the slices keeps the core's M7
+pitch of 10.8 um.
 
 Scan
 ----
@@ -220,3 +251,54 @@ Placement
 Global placement is timing and routability driven at a target density of
 0.6. Port buffers, electrical repair, legal placement and the two setup
 repairs follow as in the slice.
+
+Clock tree
+----------
+
+The stock tree builder starts the tree at the west ``clk`` pin. The slice
+clock pins are sinks whose timing views give the slices' own tree path
+(199 to 261 ps at SS), and the builder pads the top's branches with delay
+buffers to meet it. It balances the branches behind the top's 46 clock
+gates only coarsely, though. In run t6 the top's registers were clocked 494
+to 671 ps after the pin (flat, SS, derated), with the link receivers last,
+while the slices' registers were clocked 499 to 580 ps after it.
+
+After the tree is built, ``flow/mrg_top/clock_balance.tcl`` takes delay
+buffers out of the branches that end late:
+
+* Every sink's arrival is read at SS with the clock wires estimated on M5.
+* The tree is walked from the root. A delay buffer is removed, and its
+  loads moved to its input net, where a sink below it ends after its window
+  and no sink below it would move before its window.
+* The window is 560 to 625 ps for the top's registers and memories and 330
+  to 355 ps for the slice clock pins, whose registers come a tree path
+  later. Three rounds at most, each timed again.
+
+The windows are placement estimates. The routed tree of run t6 read 10 to
+21% earlier than its estimate after the tree, least in the delay-buffer
+chains and most in the long trunk to the slices, so the windows place the
+estimate where the routed tree lands inside the slices' range.
+
+The memories' clock pins are taken off before the tree is built. Each then
+gets a buffer of its own, driven from the net above the register leaf that
+has a pin nearest to it, halfway between that leaf's buffer and the pin.
+The rule table's pin is 87 um from the nearest register.
+
+In run t7 the balance took out 16 of the tree's delay buffers. Timed flat
+with both levels' extracted parasitics (SS, derated), every register and
+memory of the design is clocked 480.8 to 570.4 ps after the top's pin:
+
+==========  =====================  =====================
+level       t6, ps                 t7, ps
+==========  =====================  =====================
+top         494.4 to 671.0         480.8 to 565.4
+u_slice0    502.6 to 559.1         499.5 to 556.0
+u_slice1    523.6 to 580.2         494.9 to 551.5
+u_slice2    513.9 to 570.5         494.9 to 551.5
+u_slice3    498.8 to 555.3         513.8 to 570.4
+all         insertion 671.0,       insertion 570.4,
+            skew 176.7             skew 89.5
+==========  =====================  =====================
+
+The earliest sink is a result bank's clock pin and the latest a register
+file's read clock in ``u_slice3``.

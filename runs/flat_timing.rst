@@ -1,5 +1,8 @@
-Flat timing and clock insertion, runs s9 and t6
-===============================================
+Flat timing and clock insertion
+===============================
+
+Runs s9 and t6
+--------------
 
 Both levels were timed flat in OpenSTA (``make flat-timing``): the top's
 netlist and the slice's netlist four times, the top's SPEF and the slice's
@@ -51,5 +54,52 @@ The limits are 595 ps and 100 ps at SS, and both are missed. The earliest
 register at SS is in the top's merge tree (494.4 ps), the latest in a link
 receiver's hop register. The slice's own tree takes 261 ps of the insertion.
 
-Not run: a rebudget of the slice ports from these figures, since the top's
-tree has to be rebuilt first.
+Runs s9 and t7
+--------------
+
+t7 is the top with its tree balanced (see the top run record), on the same
+slice s9. The nine memory clock nets of t7 first stopped the parasitics
+check, because each had the name of its own buffer. Renamed, every loaded
+net was annotated.
+
+=========  ========  =========  ========  ===========
+run        WNS ps    TNS ps     hold ps   hold TNS ps
+=========  ========  =========  ========  ===========
+func SS    -106.4    -7021.4    -24.7     -619.6
+func FF    +153.0    0          -24.9     -22905.3
+shift SS   +4856.8   0          -24.7     -613.8
+shift FF   +5366.0   0          -24.9     -11137.7
+=========  ========  =========  ========  ===========
+
+==========  ==========================  ===========================
+instance    setup                       hold
+==========  ==========================  ===========================
+u_slice0    -11.2 ps, lane_event[354]   -6.1 ps, lane_event[33]
+u_slice1    -15.7 ps, lane_event[355]   +2.0 ps, lane_event[167]
+u_slice2    -44.9 ps, rst_n             +1.2 ps, lane_event[167]
+u_slice3    -106.4 ps, rst_n            -24.0 ps, lane_event[33]
+==========  ==========================  ===========================
+
+The reset into ``u_slice3`` still takes the whole period. It is bounded
+from the ``rst_n`` pin, whose input delay is the mean clock arrival
+(522 ps), through 480 um of buffered wire (436 ps) to the slice's first
+synchronizer flop. The top's own budget for that pin and the slice's
+budget for its ``rst_n`` are each met, so this is a budget split that the
+rebudget has to settle. The second setup miss, ``result_ready`` into the
+result queue (-38.9 ps), is inside the top. The hold misses are scan
+paths into the link receivers' entries, at both corners, and the lane
+inputs into ``u_slice3``. The hold TNS at FF grew from -3.4 to -22.9 ns,
+with the same scan paths at its head. Both kinds are left for an ECO on
+the routed top.
+
+======  =========  ================  ====================================
+corner  insertion  skew              latest register or memory
+======  =========  ================  ====================================
+SS      570.4 ps   89.5 ps           u_slice3/u_queue/g_bank[0].u_rf/u_mem
+FF      386.7 ps   74.1 ps           u_rule_check/u_table/u_mem
+======  =========  ================  ====================================
+
+Both limits are met at SS, with 24.6 ps of insertion and 10.5 ps of skew
+to spare. The earliest sink is a result bank's clock pin (480.8 ps).
+
+Not run: a rebudget of the slice ports from these figures.

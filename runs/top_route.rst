@@ -1,5 +1,5 @@
-Top clock tree and routing, run t6
-==================================
+Top clock tree and routing, runs t6 and t7
+==========================================
 
 The top was placed again from the views of the routed slice (run s9), with
 the ideal latency of 560 ps at every register before the tree, and then
@@ -84,3 +84,76 @@ database, after a tree that meets the budget, is the next step.
 Not done in this run: a top tree that clocks the top's registers ahead of
 the slices' (the trunk and the top's gates need their own balancing against
 the slice view), and an ECO for the last violations.
+
+Run t7: balanced tree
+---------------------
+
+t7 starts from the placement of t6, with the same slice views (s9). Only the
+clock tree stage changed (``flow/mrg_top/clock_balance.tcl``, described in
+the top floorplan note). We first set the window from the placement
+estimate alone. In a trial with the top's registers at 490 to 550 ps (and
+the delay buffers resized to BUFx4), the balance took out 56 delay buffers
+and the hold repair then needed 5,260 buffers, because the deep tree behind the pipeline gate, which has no delay
+buffers, stayed at 600 to 715 ps. We then compared the estimate at the
+tree stage of t6 with its routed tree, branch by branch (SS, derated):
+
+===============================  ===========  ===========  =====
+branch of t6                     estimate ps  routed ps    ratio
+===============================  ===========  ===========  =====
+link entry registers             650 to 654   584 to 589   0.90
+link hop registers               728 to 731   667 to 671   0.92
+landing registers                636 to 662   550 to 604   0.87
+overlap filter entries           615 to 619   525 to 531   0.86
+pipeline gate                    594 to 717   494 to 599   0.83
+slice clock pins                 345 to 360   270 to 301   0.79
+===============================  ===========  ===========  =====
+
+Global-route parasitics read these branches 3 to 5% later than the
+placement estimate, and an estimate on M7 RC 6 to 10% earlier, with the
+same spread between branches. We kept the plan's M5 estimate and set the
+windows of t7 (560 to 625 ps for the top, 330 to 355 ps for the slice
+pins) from the ratios.
+The balance took out 16 delay buffers (99 to 83).
+
+============================  ==========  ==========  ========
+stage                         WNS ps      TNS ps      hold ps
+============================  ==========  ==========  ========
+clock tree and repair         -28.4       -13815      +4.8
+global route, after repair    -42.1       -645        -24.8
+routed, extracted             -37.6       -4144       -24.9
+============================  ==========  ==========  ========
+
+The tree stage needed 2,582 hold buffers against 3,069 in t6. Global routing
+had no overflow. The router took 76 minutes on 8 threads (9,134 violations
+after the first pass, 12 after the fourth, 0 after the eighth).
+
+With extracted parasitics, the worst setup paths end in the result queue's
+slot registers and the worst hold misses are scan paths into the link
+entries, as in t6::
+
+  u_result_queue/slot[0][74]$_SDFFCE_PN0P_/D                 -37.61 (VIOLATED)
+  g_link[3].u_link_rx/g_entry[5].stored[8]$_DFF_P_/SI        -24.90 (VIOLATED)
+
+The flow's global-route hold of -24.8 ps is on the lane inputs into
+``u_slice3``, which the hold repair could not mend there. The extracted
+figures still show 18 slew misses over 320 ps (``u_ring_node`` and result
+queue nets, 88 in t6). These are left for an ECO on the routed top.
+
+The first flat timing of t7 stopped on its parasitics check: nine memory
+clock nets were only partly annotated::
+
+  Warning 1652: build/mrg_top/final.spef line 1837572, pin
+    memory_clock_u_rule_check_g_count__1___u_counts_u_mem_wclk:8 not found.
+  FAIL: the unannotated drivers could not be parsed
+
+Each memory's clock buffer and its output net had the same name, and
+OpenSTA's SPEF reader took the net's nodes for pins of the buffer. The nine
+nets of t7 were renamed on the routed database (``memory_clock_*_net``) and
+the final stage was run again, and the tree stage now names them so. Flat
+timing then annotated every loaded net.
+
+Flat, with s9 and t7 and both levels' extracted parasitics, every register
+and memory is clocked 480.8 to 570.4 ps after the top's pin at SS (limits
+595 and 100 ps of skew), against 494.4 to 671.0 ps in t6. The table by
+level is in the top floorplan note.
+

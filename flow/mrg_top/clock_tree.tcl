@@ -58,7 +58,8 @@ proc attach_to_nearest_leaf {block detached buffer_cell} {
     lassign [$driver getLocation] driver_x driver_y
     $buffer setLocation [expr {($driver_x + $pin_x) / 2}] [expr {($driver_y + $pin_y) / 2}]
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block memory_clock_$name]
+    # A net and an instance of one name stop OpenSTA's SPEF reader.
+    set net [odb::dbNet_create $block memory_clock_${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $net
