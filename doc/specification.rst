@@ -233,6 +233,23 @@ a two-flop synchronizer (``mrg_sync``) of the toggle.
   toggles settle to 0 from any start state and no loop forms.
 * The synchronizer flops take no reset.
 
+The core side of the node holds the registers below. The access registers sit
+on a leaf gate of their own (``u_access_gate``), which is open during the core
+reset and while the synchronized request differs from the acknowledge. That
+covers every cycle in which they load, because an access ends, and a request
+is refused, while the request is still open. The handshake flops, from which
+the enable is built, stay on the free-running branch.
+
+==========================================  ===========  ============================================
+register                                    clock        loaded
+==========================================  ===========  ============================================
+``reg_valid``                               ``clk``      at the start and end of an access, core reset
+``acknowledge_toggle``                      ``clk``      at the end of an access, either reset
+``abandoned``                               ``clk``      at the start of an access, either reset
+``reg_write``, ``reg_addr``, ``reg_wdata``  access gate  at the start of an access, core reset
+``core_refused``, ``core_read_data``        access gate  at the end of an access, refusal in reset
+==========================================  ===========  ============================================
+
 Clocking and idle
 -----------------
 
@@ -244,8 +261,10 @@ buffer, the tree, the filter or the queue, while a link transfer is pending, dur
 the core reset, and while ``scan_en`` is high. Each skid entry sits on a leaf gate of its own, opened by ``lane_valid`` for
 that write slot, and the progress keys on leaf gates enabled by ``lane_valid``.
 The slice registers sit on their own leaf gate, opened by a counter event or a
-ring access, because the root gate is closed during idle markers. Synchronizers, credit logic and
-gate control are on the ungated branch. Every pop or accept from the ungated
+ring access, because the root gate is closed during idle markers. The ring
+node's access registers have a leaf gate that is open only during a register
+access or the core reset. Synchronizers, credit logic, gate control and the ring
+node's handshake flops are on the ungated branch. Every pop or accept from the ungated
 side into the gated side is qualified by the gate's latched enable, so no hit is
 popped in a cycle that the gated flops do not see. Waking costs one cycle. The
 reset terms open every gate, so the synchronous reset reaches every flop.
@@ -299,3 +318,11 @@ has eight ``clk`` chains and one ``ring_clk`` chain; the top stitches chain
 ``k`` of the four slices in series and adds four ``clk`` chains and one
 ``ring_clk`` chain. No chain crosses a clock domain or ends on a synchronizer's
 first stage. Clock gates open on ``scan_en``.
+
+RTL freeze
+----------
+
+The RTL is frozen from the change that put the ring node's access registers
+on their own leaf gate, the last change that the routed runs called for.
+Later changes reach the layout as ECOs, or reopen the freeze with a written
+reason.

@@ -6,6 +6,7 @@ module mrg_ring_node (
   output logic [9:0]  ring_out,     // registered
   input  logic        clk,
   input  logic        rst_n,        // synchronized to clk
+  input  logic        scan_en,
   output logic        reg_valid,    // core-domain request, held until reg_done
   output logic        reg_write,
   output logic [15:0] reg_addr,
@@ -186,21 +187,30 @@ module mrg_ring_node (
   assign copy_request = !rst_n || !ring_rst_n_synced;
   assign start = !copy_request && !reg_valid && !reg_done && request_synced != acknowledge_toggle;
 
-  // The address and data are copied when the access starts, so a ring reset
-  // during a long access cannot change them under it.
+  // ACCESS CLOCK GATE
+  // Opens in the core reset and while a request is open, which covers every
+  // load of the access registers below. An access ends, and a request is
+  // refused, in a cycle in which the request is still open.
+  logic access_enable;
+  logic access_clk;
+
+  assign access_enable = !rst_n || request_synced != acknowledge_toggle;
+
+  mrg_clock_gate u_access_gate (
+    .clk       (clk),
+    .enable    (access_enable),
+    .scan_en   (scan_en),
+    .gated_clk (access_clk)
+  );
+
+  // ACCESS HANDSHAKE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reg_valid <= 1'b0;
-      reg_write <= 1'b0;
-      reg_addr <= 16'd0;
-      reg_wdata <= 32'd0;
       abandoned <= 1'b0;
     end else begin
       if (start) begin
         reg_valid <= 1'b1;
-        reg_write <= packet_write;
-        reg_addr <= packet[15:0];
-        reg_wdata <= packet[47:16];
       end else if (reg_done) begin
         reg_valid <= 1'b0;
       end
@@ -212,6 +222,20 @@ module mrg_ring_node (
     end
   end
 
+  // The address and data are copied when the access starts, so a ring reset
+  // during a long access cannot change them under it.
+  always_ff @(posedge access_clk) begin
+    if (!rst_n) begin
+      reg_write <= 1'b0;
+      reg_addr <= 16'd0;
+      reg_wdata <= 32'd0;
+    end else if (start) begin
+      reg_write <= packet_write;
+      reg_addr <= packet[15:0];
+      reg_wdata <= packet[47:16];
+    end
+  end
+
   // While either reset holds, the acknowledge follows the request, and an
   // open request is answered as refused. The read data and refused flag are
   // left alone when no request is open, because the ring side may be sampling
@@ -219,12 +243,18 @@ module mrg_ring_node (
   always_ff @(posedge clk) begin
     if (copy_request) begin
       acknowledge_toggle <= request_synced;
+    end else if (reg_valid && reg_done && !abandoned) begin
+      acknowledge_toggle <= !acknowledge_toggle;
+    end
+  end
+
+  always_ff @(posedge access_clk) begin
+    if (copy_request) begin
       if (request_synced != acknowledge_toggle) begin
         core_refused <= 1'b1;
         core_read_data <= 32'd0;
       end
     end else if (reg_valid && reg_done && !abandoned) begin
-      acknowledge_toggle <= !acknowledge_toggle;
       core_refused <= 1'b0;
       core_read_data <= reg_rdata;
     end

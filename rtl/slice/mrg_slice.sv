@@ -301,6 +301,7 @@ module mrg_slice
     .ring_out   (ring_out),
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .reg_valid  (reg_valid),
     .reg_write  (reg_write),
     .reg_addr   (reg_addr),

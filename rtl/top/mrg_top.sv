@@ -417,6 +417,7 @@ module mrg_top
     .ring_out   (ring_chain[1]),
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .reg_valid  (reg_valid),
     .reg_write  (reg_write),
     .reg_addr   (reg_addr),

@@ -1,0 +1,73 @@
+Idle power
+==========
+
+``make idle-power`` on runs s9 and t6 measured the whole design's idle
+standard-cell power at 18.3% of full load, against the 15% limit, while a
+slice on its own bench read 13.8%. We split the idle run's power by group
+with ``report_power`` and the per-instance power of OpenSTA, on the same
+databases, parasitics, corner (typical) and activity files as the check.
+
+Where it goes
+-------------
+
+The design idles at 9.39 mW of standard-cell power against 51.4 mW under
+the top bench's workload. The top's own cells take 2.50 mW of it and each
+slice about 1.72 mW.
+
+=======================================================  ========  =========
+top, idle                                                mW        share
+=======================================================  ========  =========
+delay-buffer chains of the tree (93 BUFx12, ungated)     1.044     42%
+ungated leaf tree of the 132 free-running flops          0.489     20%
+trunk and leaf buffers to the gates and slices           0.188     8%
+other ungated clock buffers, ``ring_clk`` tree           0.161     6%
+free-running flops (``clk`` and ``ring_clk``)            0.234     9%
+combinational cells                                      0.240     10%
+gated clock, gated flops, gates, dummy loads             0.145     6%
+=======================================================  ========  =========
+
+===================================================  ============  ============
+one slice (``u_slice1``)                             idle, mW      workload, mW
+===================================================  ============  ============
+ungated clock (chains, leaf tree, trunk, ring)       0.920         0.920
+free-running flops                                   0.355         0.359
+gated clock and gated flops                          0.278         7.067
+combinational cells and gates                        0.137         0.993
+total                                                1.690         9.338
+===================================================  ============  ============
+
+Four fifths of the idle power is clock that runs whether or not a hit
+arrives. The slice's idle power is the same in both benches. Its ratio
+differs because the top bench's workload gives each slice a quarter of
+the design's one result a cycle, while the slice bench drives one hit a
+cycle through the slice, so the slice's own 13.8% does not hold inside the
+design, where each slice reads 18.1%.
+
+Of the top's 132 free-running flops, 80 are the ring node's address, write
+data and read data registers, and each slice has the same 80. They load
+only at the start and the end of a register access, yet they take a clock
+edge every cycle in all five ring nodes, about 1.1 mW in all.
+
+What we change
+--------------
+
+==========================================================  ==========  ========
+change                                                      saved, mW   design
+==========================================================  ==========  ========
+none (runs s9 and t6)                                       --          18.3%
+the top's delay-buffer chains rebuilt from BUFx4            0.66        17.2%
+the ring node's access registers on a leaf gate (RTL)       1.1         16.5%
+the slices' and the top's chains from BUFx4, smaller        2.97        13.3%
+ungated leaf buffers, no ungated dummy loads
+the RTL change and the layout changes together              about 4.1   about 11%
+==========================================================  ==========  ========
+
+The savings are estimates from the libraries' tables and the measured
+activity, not from a new tree. The layout changes need the slice's tree to
+be built again. Moving the ungated clock buffers from SLVT to LVT would save
+1.1 mW more, at 12 to 16% more delay a stage, and is not planned.
+
+The RTL change is made: the ring node's access registers sit on a leaf gate
+that opens in the core reset and while a ring request is open. The top's
+tree of run t7 removes 16 of its delay buffers, which is part of the first
+row. The check has not been run again on a layout with either change.
