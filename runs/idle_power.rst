@@ -68,6 +68,9 @@ be built again. Moving the ungated clock buffers from SLVT to LVT would save
 1.1 mW more, at 12 to 16% more delay a stage, and is not planned.
 
 The RTL change is made: the ring node's access registers sit on a leaf gate
-that opens in the core reset and while a ring request is open. The top's
+that opens in the core reset and while a ring request is open. Its reset
+term is held by the rule that every gate opens in reset, not by a test:
+with that term removed, the bench and the four-state check still pass,
+because the reset values of those registers reach no output. The top's
 tree of run t7 removes 16 of its delay buffers, which is part of the first
 row. The check has not been run again on a layout with either change.

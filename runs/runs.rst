@@ -27,6 +27,8 @@ t3   mrg_top    landing-register regions  placement     -330.4  -4357.6  +14.9  
 t4   mrg_top    scan_out budget in func   placement     -1.0    -4.4     +14.9    --   not routed  43880 (45%)
 t5   mrg_top    scan_out 50 ps, s5 view   placement     -1.0    -4.4     +14.9    --   not routed  43880 (45%)
 t6   mrg_top    s9 views, own tree        routed        -46.5   -7263    -30.1    --   0           44479 (46%)
+s10  mrg_slice  ECO on s9's routing       ECO route     --      --       --       --   --          --
+t7   mrg_top    tree balanced in window   routed        -37.7   -4165    -24.9    0    0           44447 (46%)
 ===  =========  ========================  ============  ======  =======  =======  ===  ==========  ===============
 
 Top areas include the four slices and seven SRAMs, and the top's timing rests
@@ -47,6 +49,21 @@ t6 is the top placed again from the views of the routed slice s9 and taken to
 GDS. Its figures are the flow's own, with extracted parasitics and the slices
 as their views; flat figures are in ``flat_timing.rst``.
 
+s10 was an ECO on the routed database of s9, to mend its one setup
+endpoint and its slow clock leaf: two leaf buffers upsized and one leaf
+split, four gates upsized and 78 hold buffers, after which every net whose
+pins changed lost its wires. The router stopped twice in its third pass on
+a pin that it could no longer reach::
+
+  [ERROR DRT-1231] Pin u_regs/lane_errors\[2\]\[23\]$_SDFFCE_PN0P_/SE does not have access point
+
+The second time, the wires of every cell within 1 um of a changed cell were
+taken off as well (2,488 nets). The pin's flop was not changed. The ECO
+stage is not in the flow, and s9 remains the slice.
+
+t7 is t6 with the top's tree balanced into a window (the top run record).
+Its figures are sign-off's (SS setup, FF hold, DRC).
+
 Records: ``slice_placement.rst`` (s1 to s4), ``top_placement.rst`` (t1 to
-t4), ``slice_route.rst`` (s6 to s9), ``top_route.rst`` (t6),
-``flat_timing.rst`` (s9 and t6 together).
+t4), ``slice_route.rst`` (s6 to s9), ``top_route.rst`` (t6, t7),
+``flat_timing.rst`` (s9 with t6 and with t7), ``idle_power.rst``.

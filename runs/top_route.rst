@@ -157,3 +157,31 @@ and memory is clocked 480.8 to 570.4 ps after the top's pin at SS (limits
 595 and 100 ps of skew), against 494.4 to 671.0 ps in t6. The table by
 level is in the top floorplan note.
 
+
+The whole sign-off run of t7 (signoff 1.6d, with the slice views of s9)
+took 95 minutes on 10 jobs::
+
+  OPEN  slack        29 of 36 items passed
+  OPEN  clocks       14 of 16 items passed
+  OPEN  electrical   9 of 13 items passed
+  OPEN  ir           0 of 2 items passed
+  OPEN  crossings    7 of 8 items passed
+  OPEN  levels       0 of 1 items passed
+  SIGNOFF OPEN mrg_top (not signed off): 24 passed; open: crossings, ir,
+  slack, clocks, electrical, levels
+
+=============================  ==========================  ==========================
+item                           t6                          t7
+=============================  ==========================  ==========================
+setup at SS                    -46.5 ps, 1,541 endpoints   -37.7 ps, 257 endpoints
+hold at FF                     -26.1 ps, 336 endpoints     -24.9 ps, 439 endpoints
+port-register skew at SS       73.6 ps (limit 44.5)        passes at every corner
+clock-pin slew at TT           113 ps at 46 pins           113.8 ps at 32 pins
+slew at SS                     0.45 ns at 86 pins          0.434 ns at 17 pins
+static IR drop                 4.52%                       4.52% (same grid)
+=============================  ==========================  ==========================
+
+DRC, LVS, routing, macros, grid, power, equivalence, the RTL match, the
+gate-level runs, corners, parasitics, sdc, constrained, exceptions and
+record pass. Crossings stays a ``tool:`` row, and ``levels`` waits for the
+slice.

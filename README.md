@@ -17,15 +17,24 @@ ring, clock and scan pins are at the middle of the south edge.
 
 ## Status
 
-The design is not signed off, and RTL freeze is not declared. Both levels are
-built from the checkout to GDS by `make`. The slice's whole sign-off run
-ends SIGNOFF OPEN with three misses, all in `signoff/pending`: one endpoint
-0.6 ps short of setup, one clock leaf over the 60 ps slew limit at TT, and
-0.74% static IR drop against its 0.5% share. The top's first whole run (DRC in a run of
-its own) leaves the top's timing, clock, slew and IR-drop misses open, and
-its `levels` check waits for a slice that passes. The top is routed with
-its registers clocked later than the slices' registers, which costs every
-slice-facing port path its margin (see `runs/top_route.rst`).
+The design is not signed off. RTL freeze is declared at commit `408da30`
+(see below). Both levels are built from the checkout to GDS by `make`.
+
+The slice's whole sign-off run (s9) ends SIGNOFF OPEN with three misses, all
+in `signoff/pending`: one endpoint 0.6 ps short of setup, one clock leaf over
+the 60 ps slew limit at TT, and 0.74% static IR drop against its 0.5% share.
+An ECO on its routed database (s10) stopped in detailed routing and is not
+in the flow.
+
+The top's clock tree now meets its budget. With its delay buffers trimmed
+into a window (run t7), every register and memory of the design is clocked
+480.8 to 570.4 ps after the top's pin at SS, flat, within the 595 ps and
+100 ps limits (t6: 671.0 ps and 176.7 ps of skew). The top's whole sign-off
+run of t7 passes DRC, LVS, routing, macros, grid, power, equivalence and the
+gate-level runs, and leaves setup (-37.7 ps), hold (-24.9 ps, scan paths),
+slew at 17 pins, clock-pin slew at TT (113.8 ps at 32 pins against 60 ps)
+and IR drop (4.52%, on the old grid) open; its port-register skew now passes. A denser
+grid is in the flow but not yet built.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -35,37 +44,42 @@ slice-facing port path its margin (see `runs/top_route.rst`).
 | slice clock-pin slew at TT | <= 60 ps | 75.6 ps at 18 pins | s9, sign-off |
 | slice static IR drop | <= 0.5% | 0.74% | s9, sign-off |
 | slice DRC, LVS, routing | clean | 0 router violations, DRC and LVS passed | s9, sign-off |
-| core clock at SS, top routed | 889 ps, WNS >= 0 | WNS -46.5 ps, TNS -7.3 ns (slices as views; estimate) | t6 |
-| hold, top routed | >= 0 | -30.1 ps (scan paths in the link receivers) | t6 |
-| flat timing, both levels | WNS >= 0, hold >= 0 | func SS WNS -105.4 ps (`rst_n` into `u_slice3`), hold -26.1 ps at FF | `make flat-timing` on s9 and t6 |
-| clock insertion, skew (flat, SS) | <= 595 ps, <= 100 ps | 671 ps, 177 ps | `make clock-insertion` on s9 and t6 |
-| SLVT share | <= 28% | slice 23.5%, top 23.0%, design 23.4% | `make slvt-share` on s9 and t6 |
-| idle standard-cell power | <= 15% of full load | slice 13.8%, design 18.3% | `make idle-power` on s9 and t6 |
-| top static IR drop | <= 1.5% | 4.52% (VDD), worst at `u_slice1` | t6, sign-off |
-| top DRC, LVS, routing | clean | 0 router violations, DRC and LVS passed | t6, sign-off |
-| scan shift through every chain | all chains | slice 9 chains, top 14 chains (24,288 flops), no mismatch | `make scan-shift-slice`, `scan-shift-top` |
+| core clock at SS, top routed | 889 ps, WNS >= 0 | WNS -37.7 ps, 257 endpoints, TNS -4.2 ns (slices as views; estimate) | t7, sign-off |
+| hold, top routed | >= 0 | -24.9 ps at FF, 439 endpoints (scan paths into the link receivers) | t7, sign-off |
+| flat timing, both levels | WNS >= 0, hold >= 0 | func SS WNS -106.4 ps (`rst_n` into `u_slice3`), hold -24.9 ps at FF | `make flat-timing` on s9 and t7 |
+| clock insertion, skew (flat, SS) | <= 595 ps, <= 100 ps | 570.4 ps, 89.5 ps | `make clock-insertion` on s9 and t7 |
+| SLVT share | <= 28% | slice 23.5%, top 24.3%, design 23.7% | `make slvt-share` on s9 and t7 |
+| idle standard-cell power | <= 15% of full load | slice 13.8%, design 18.0% | `make idle-power` on s9 and t7 |
+| top static IR drop | <= 1.5% | 4.52% (VDD), worst at `u_slice1`; new grid 0.83% in OpenROAD's analysis, not routed | t7, sign-off |
+| top DRC, LVS, routing | clean | 0 router violations, DRC and LVS passed | t7, sign-off |
+| top clock-pin slew at TT, port skew | <= 60 ps, within 44.5 ps of the mean | 113.8 ps at 32 pins, worst at the window counter; port skew passes at every corner | t7, sign-off |
+| scan shift through every chain | all chains | slice 9 chains, top 14 chains (24,288 flops), no mismatch | `make scan-shift-slice` on s9, `scan-shift-top` on t7 |
 | results per 1000 cycles, `result_ready` high | 1000 | 1000 | `mrg_top:workload` |
 | lane port to bank write | <= 24 cycles | 21 (23 to `result_event`, bank write + 2) | `make latency` |
-| slice cells at synthesis | about 22,000 | 26,210 (DUP_DEPTH 4) | runs s5 |
-| top cells at synthesis (slices aside) | about 17,000 | 23,548 | top synthesis |
+| slice cells at synthesis | about 22,000 | 26,481 (DUP_DEPTH 4; 26,210 in run s5) | synthesis of the frozen RTL |
+| top cells at synthesis (slices aside) | about 17,000 | 23,519 (23,548 in run t6) | synthesis of the frozen RTL |
 | slice starting utilization | 54% | 54.2%, die 128.52 x 64.26 um | runs s4 |
-| mutants caught, slice | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | signoff mutants |
-| mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | signoff mutants |
-| line and branch coverage | 90% | slice 99.4%, 99.4%; top 99.7%, 99.7% | signoff coverage, in CI |
+| mutants caught, slice | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | signoff mutants, frozen RTL |
+| mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | signoff mutants, frozen RTL |
+| line and branch coverage | 90% | slice 99.5%, 99.5%; top 99.7%, 99.7% | signoff coverage, frozen RTL, in CI |
 | no unknown control output after reset | none | none at either level | `make four-state` |
 
-The routed figures come from runs s9 (slice) and t6 (top), built by `make`
-from the RTL of commit `d60ecc0` and the flow scripts and constraints of
-commit `75479be`; the shift-mode constraints are those of commit `58d4002`.
+The routed figures come from runs s9 (slice) and t7 (top). s9 was built by
+`make` from the RTL of commit `d60ecc0` and the flow scripts and
+constraints of commit `75479be` (shift-mode constraints of commit
+`58d4002`). t7 is the top of commit `3df820d`, built from the placement
+of t6 with s9's views; its nine memory clock nets were then renamed on the
+routed database as the later flow names them (see `runs/top_route.rst`).
 Figures that rest on the slice's Liberty views or on the register files'
 typical-only views are estimates. Run records are in `runs/`.
 
-The top's clock tree is the main open item: the tree builder clocks the top's
-registers after the slices' registers and 671 ps after the clock pin, which
-costs the insertion and skew limits, the lane and reset paths into the
-slices, and the flat timing. RTL freeze waits for the idle-power miss of the
-whole design, which may call for RTL changes at the top, and for a top tree
-that meets its budget.
+RTL freeze is declared at commit `408da30`. Its last change put the ring
+node's access registers on a leaf clock gate, from the idle-power breakdown
+in `runs/idle_power.rst`. Neither routed run has that change yet: both
+levels are to be built again from the frozen RTL, with the top's new grid.
+Until then the open items are the top's hold and setup misses and its slew
+(an ECO on the routed top), the IR drop at both levels, idle power, and
+the rebudget of the slice ports from flat timing.
 
 ## Layout of the repository
 
