@@ -14,7 +14,7 @@ OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 
-.PHONY: signoff signoff-slice signoff-top own-checks
+.PHONY: signoff signoff-slice signoff-top signoff-own-checks own-checks
 .PHONY: four-state model all synth-slice floorplan-slice place-slice check-slice early-slice picture-slice gds-slice \
   synth-top early-top ci clean-slice clean-top FORCE
 all: place-slice
@@ -167,13 +167,30 @@ ci: check-slice early-slice early-top
 # Every level is built to GDS from the checkout, the slice first, and each
 # level gets a whole sign-off run in every mode and corner. The project's own
 # checks follow. Use make -k to see every failure in one run.
-signoff: signoff-slice signoff-top own-checks
+# Each level's run leaves its exit status in build/signoff/status, so the
+# top's run follows the slice's whatever its outcome (the top's levels check
+# reads the slice's report), and each target then fails on its own status.
+# With make -j2 the slice's run overlaps the top's flow.
+SIGNOFF_STATUS := build/signoff/status
+SLICE_SIGNOFF_CORES ?= 6
+TOP_SIGNOFF_CORES ?= 12
+signoff: signoff-slice signoff-top signoff-own-checks
 
-signoff-slice: $(SLICE)/final.gds $(SLICE)/final.odb $(SLICE)/synth.v
-	signoff run signoff/mrg_slice.toml
+# The own checks read both levels' final databases, so under make -j they
+# wait for the top's run.
+signoff-own-checks: $(SIGNOFF_STATUS)/mrg_top
+	$(MAKE) --no-print-directory -k own-checks
 
-signoff-top: signoff-slice $(TOP)/final.gds $(TOP)/final.odb $(TOP)/synth.v $(SLICE_VIEWS)
-	signoff run signoff/mrg_top.toml
+$(SIGNOFF_STATUS)/mrg_slice: $(SLICE)/final.gds $(SLICE)/final.odb $(SLICE)/synth.v FORCE
+	mkdir -p $(@D)
+	rc=0; signoff run -j $(SLICE_SIGNOFF_CORES) signoff/mrg_slice.toml || rc=$$?; echo $$rc > $@
+
+$(SIGNOFF_STATUS)/mrg_top: $(SIGNOFF_STATUS)/mrg_slice $(TOP)/final.gds $(TOP)/final.odb $(TOP)/synth.v $(SLICE_VIEWS) FORCE
+	mkdir -p $(@D)
+	rc=0; signoff run -j $(TOP_SIGNOFF_CORES) signoff/mrg_top.toml || rc=$$?; echo $$rc > $@
+
+signoff-slice signoff-top: signoff-%: $(SIGNOFF_STATUS)/mrg_%
+	@test "$$(cat $<)" = 0 || { echo "mrg_$*: signoff run exited $$(cat $<)"; exit 1; }
 
 own-checks: scan-shift-slice scan-shift-top flat-timing clock-insertion slvt-share idle-power latency
 

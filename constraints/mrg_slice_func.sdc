@@ -44,8 +44,8 @@ set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival ring_clk]
 
 # Lane links
-set_input_delay {*}$core_clock -max 430 [get_ports {lane_valid* lane_event*}]
-set_input_delay {*}$core_clock -min 0 [get_ports {lane_valid* lane_event*}]
+set_input_delay {*}$core_clock -max 460 [get_ports {lane_valid* lane_event*}]
+set_input_delay {*}$core_clock -min -30 [get_ports {lane_valid* lane_event*}]
 set_output_delay {*}$core_clock -max 530 [get_ports lane_credit*]
 set_output_delay {*}$core_clock -min 0 [get_ports lane_credit*]
 
@@ -86,11 +86,13 @@ if {$scan_free} {
 
 # RESETS
 # rst_n and ring_rst_n are asynchronous and reach only the first stage of
-# their own synchronizer. They are bounded to one period of that clock, so a
-# release is seen within the minimum reset length, and have no hold check.
-set_input_delay {*}$core_clock 0 [get_ports rst_n]
-set_input_delay {*}$ring_clock 0 [get_ports ring_rst_n]
-set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
+# their own synchronizer. Their bounds count from the pin, so the input
+# delays take no reference pin. The slice keeps 300 ps of the top's one
+# period from its rst_n pin, and the top's wire to the farthest slice has
+# the rest. They have no hold check.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
+set_max_delay 300 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 4000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]

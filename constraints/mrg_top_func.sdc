@@ -98,9 +98,10 @@ if {$scan_free} {
 # rst_n and ring_rst_n are asynchronous. They reach the first stage of the
 # top's own synchronizers and the slices' reset pins, and are bounded to one
 # period of their clock, so a release is seen within the minimum reset
-# length. They have no hold check.
-set_input_delay {*}$core_clock 0 [get_ports rst_n]
-set_input_delay {*}$ring_clock 0 [get_ports ring_rst_n]
+# length. The bounds count from the pin, so the input delays take no
+# reference pin. They have no hold check.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 4000 -ignore_clock_latency -from [get_ports ring_rst_n]

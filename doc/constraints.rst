@@ -44,15 +44,16 @@ top's landing register for ``out_`` sits under the middle of each slice's
 south edge. The long hop toward the merge starts at that register and is the
 top's own path.
 
-Every ``-min`` is 0. The top's own budgets have a ``-min`` of 0, and the
-top's buffer and wire only add to it.
+Every ``-min`` is 0 except the lane inputs' (-30 ps, see the rebudget
+below). The top's own budgets have a ``-min`` of 0, and the top's buffer and
+wire only add to it.
 
 ====================  ========  ========  ==========================================
 ports                 clock     max (ps)  derivation
 ====================  ========  ========  ==========================================
-``lane_valid``,       clk       430       the top's 400 ps, plus up to 30 ps for the
+``lane_valid``,       clk       460       the top's 400 ps, plus up to 30 ps for the
 ``lane_event``                            top's port buffer and the wire down to the
-                                          slice pin
+                                          slice pin, and 30 ps from the rebudget
 ``lane_credit``       clk       530       the top's 400 ps and 30 ps of buffer and
                                           wire, plus up to 100 ps by which the slice
                                           registers may trail the top's mean arrival
@@ -80,6 +81,63 @@ wire between two nodes more than 2 ns.
 
 In shift mode every port keeps 4000 ps, 40% of the period, on each side.
 
+Rebudget from flat timing
+-------------------------
+
+The budgets were moved once, from the flat timing of the routed slice s9
+under the routed top t7 (``make flat-timing``, recorded in the flat timing
+run record). The table gives every functional-mode budget before and after,
+beside the flat slack of the port group in each instance: the worst setup
+slack at SS and the worst hold slack at SS or FF, in ps. The slack of every
+single port in every mode and corner is in ``runs/flat_slice_ports_t7.tsv``,
+which ``make flat-timing`` writes (``scripts/flat_timing.tcl``).
+
+=================  ==============  =============  ==============  ==============  ==============  ==============
+ports              before min/max  after min/max  ``u_slice0``    ``u_slice1``    ``u_slice2``    ``u_slice3``
+=================  ==============  =============  ==============  ==============  ==============  ==============
+``lane_event``     0 / 430         -30 / 460      -11.2 / -6.1    -15.7 / 2.0     -15.6 / 1.2     -12.7 / -24.0
+``lane_valid``     0 / 430         -30 / 460      2.5 / 14.1      8.1 / 20.6      7.2 / 19.5      -7.9 / -3.7
+``lane_credit``    0 / 530         0 / 530        241.7 / 75.8    246.8 / 68.1    246.3 / 69.7    226.8 / 91.6
+``out_valid``      0 / 200         0 / 200        426.8 / 58.0    470.8 / 62.6    447.7 / 52.2    422.0 / 92.1
+``out_event``      0 / 200         0 / 200        459.7 / 23.6    483.6 / 12.1    484.0 / 15.9    453.2 / 39.2
+``out_credit``     0 / 250         0 / 250        426.9 / 91.6    441.7 / 86.2    428.3 / 103.6   465.9 / 34.8
+``ring_in``        0 / 1600        0 / 1600       2952.5 / 224.5  3092.5 / 200.5  3150.9 / 129.3  3182.9 / 102.7
+``ring_out``       0 / 1600        0 / 1600       3092.5 / 200.5  3150.9 / 129.3  3182.9 / 102.7  1630.0 / 347.9
+``scan_in[7:0]``   0 / 400         0 / 400        150.9 / 28.0    155.1 / 190.7   149.6 / 178.3   181.7 / 144.0
+``scan_out[7:0]``  0 / 400         0 / 400        155.1 / 190.7   149.6 / 178.3   181.7 / 144.0   59.5 / 327.0
+``scan_in[8]``     0 / 1600        0 / 1600       2162.2 / 19.0   3458.8 / 216.3  3486.1 / 184.1  3584.7 / 111.8
+``scan_out[8]``    0 / 1600        0 / 1600       3458.8 / 216.3  3486.1 / 184.1  3584.7 / 111.8  1651.1 / 372.4
+``scan_en``        0 / 300         0 / 300        untimed         untimed         untimed         untimed
+``rst_n``          889 from mean   300 from pin   140.6           60.8            -44.9           -106.4
+``ring_rst_n``     4000 from mean  4000 from pin  3387.3          3226.2          3067.1          2896.6
+=================  ==============  =============  ==============  ==============  ==============  ==============
+
+The lane inputs missed in every instance. The slice alone met them with
+-0.3 ps (``lane_event``) and 20.9 ps (``lane_valid``) of setup and 6.0 ps
+and 21.4 ps of hold at FF, so flat timing read up to 29 ps less setup and
+30 ps less hold. Most of the difference is the clock. A lane input counts
+from the mean arrival with the late derate over the whole insertion delay
+(about 520 ps), and the slice register that captures it takes the early
+derate. The slice alone sees that split only over its own tree of about
+260 ps. The rest is the spread between instances (``u_slice3``'s registers
+trail ``u_slice1``'s by 19 ps) and, for ``lane_valid`` into ``u_slice3``,
+a hold buffer that the top put in front of the slice pin. The lane budgets
+therefore grow by 30 ps at each end. The top's own lane budget (400 ps) is
+the specification's and is unchanged.
+
+``rst_n`` into ``u_slice3`` missed by 106.4 ps because its input delay
+counted from the mean arrival (522 ps), although its bound of one period is
+meant from the pin. Both levels now give the reset pins an input delay
+without a reference pin. The slice keeps 300 ps from its ``rst_n`` pin to
+its synchronizer, and the top's wire to each slice has the rest of the
+889 ps. The top cannot check its share at the slice pin, because the slice
+view's setup arc for ``rst_n`` already subtracts the slice's own tree
+latency, so flat timing holds the sum. ``ring_rst_n`` is treated the same
+way on ``ring_clk`` and keeps its 4000 ps.
+
+The output and ring budgets keep their values. Their flat slack is large,
+and the top's own budgets for the same paths are the specification's.
+
 Drivers and loads
 -----------------
 
@@ -96,8 +154,10 @@ them is a false path for setup.
 =======================================  =========  ===========================================
 paths                                    bound      reason
 =======================================  =========  ===========================================
-``rst_n`` to its synchronizer            889 ps     an asynchronous pin, seen within one
-                                                    cycle, so the minimum reset length holds
+``rst_n`` to its synchronizer            300 ps     an asynchronous pin, seen within one
+                                                    cycle of the top's pin, so the minimum
+                                                    reset length holds. The top's wire to
+                                                    the slice has the other 589 ps
 ``ring_rst_n`` to its synchronizer       4000 ps    the same on ``ring_clk``
 request toggle and held request (ring    889 ps     the core loads the request two edges
 to core)                                            after the synchronizer samples the toggle,

@@ -19,7 +19,7 @@ output_ns = [0.0, 0.2]
 [[timing.port]]
 name = "lane_*"
 modes = ["func"]
-input_ns = [0.0, 0.43]
+input_ns = [-0.03, 0.46]
 output_ns = [0.0, 0.53]
 
 [[timing.port]]

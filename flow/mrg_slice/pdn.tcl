@@ -20,9 +20,13 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # REGISTER FILES
-# Their supply rails are on M4 and meet the M5 straps that cross them.
+# Their supply rails are on M4. M5 straps at 2.16 um cross them and meet
+# the core's M6 straps: at the core's 5.4 um the drop into the east
+# register file was 0.74% (routed run s9).
 define_pdn_grid -name banks -voltage_domains CORE -macro -orient {R0 MY} -halo {1.0 1.0 1.0 1.0} -default
+add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
 
 pdngen
 
