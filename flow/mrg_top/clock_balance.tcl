@@ -190,3 +190,99 @@ proc report_clock_window {title} {
     [tcl::mathfunc::min {*}$slice_times] [tcl::mathfunc::max {*}$slice_times] \
     $early $late [array size arrival]]
 }
+
+# CLOCK LEAVES
+# The builder leaves some sparse leaves with long wires, whose clock pins
+# missed sign-off's slew limit by up to 54 ps at TT (run t7). A leaf whose
+# estimated slew is over the limit gets the largest buffer, or when it has
+# it already, a second one of that size beside it for the farther half of
+# its sinks. A buffer with one sink moves toward it. Leaves behind a clock
+# gate keep their gate alone and are reported.
+proc clock_pin_slews {} {
+  set slews [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set slew [get_property $pin slew_max]
+    if {![dict exists $slews $net] || [dict get $slews $net] < $slew} {
+      dict set slews $net $slew
+    }
+  }
+  return $slews
+}
+
+proc split_clock_leaf {block net master} {
+  set driver [net_driver $net]
+  lassign [$driver getLocation] driver_x driver_y
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
+  }
+  set far [lrange [lsort -integer -decreasing -index 0 $sinks] 0 [expr {[llength $sinks] / 2 - 1}]]
+  if {![llength $far]} return
+  regsub -all {[^A-Za-z0-9_]} [$driver getName] _ base
+  set count 1
+  while {[$block findInst ${base}_split$count] ne "NULL" || [$block findNet ${base}_split${count}_net] ne "NULL"} {
+    incr count
+  }
+  set name ${base}_split$count
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set split_net [odb::dbNet_create $block ${name}_net]
+  $split_net setSigType CLOCK
+  set sum_x 0
+  set sum_y 0
+  foreach sink $far {
+    lassign $sink distance iterm x y
+    $iterm disconnect
+    $iterm connect $split_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $split_net
+}
+
+# A buffer with a single sink goes three quarters of the way to it.
+proc move_toward_sink {net driver} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found sink_x sink_y
+    }
+  }
+  lassign [$driver getLocation] x y
+  $driver setLocation [expr {$x + 3 * ($sink_x - $x) / 4}] [expr {$y + 3 * ($sink_y - $y) / 4}]
+}
+
+proc repair_clock_leaves {block limit buffers} {
+  set changed 0
+  dict for {net slew} [clock_pin_slews] {
+    if {$slew <= $limit} continue
+    set net_name [$net getName]
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      puts [format "clock leaf %s: %.1f ps, driven by a port" $net_name $slew]
+      continue
+    }
+    set driver_master [[$driver getMaster] getName]
+    if {![string match BUF* $driver_master]} {
+      puts [format "clock leaf %s: %.1f ps behind %s, left" $net_name $slew $driver_master]
+      continue
+    }
+    set size [lsearch -exact $buffers $driver_master]
+    if {$size >= 0 && $size < [llength $buffers] - 1} {
+      replace_cell [$driver getName] [lindex $buffers end]
+      puts [format "clock leaf %s: %.1f ps, %s to %s" $net_name $slew $driver_master [lindex $buffers end]]
+    } elseif {[llength [$net getITerms]] < 3} {
+      move_toward_sink $net $driver
+      puts [format "clock leaf %s: %.1f ps, one sink, buffer moved toward it" $net_name $slew]
+    } else {
+      split_clock_leaf $block $net $driver_master
+      puts [format "clock leaf %s: %.1f ps, split with a second %s" $net_name $slew $driver_master]
+    }
+    incr changed
+  }
+  return $changed
+}

@@ -101,6 +101,18 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# CLOCK LEAVES
+# The limit is in placement estimates at SS. The worst pin of run t7 at
+# sign-off (113.8 ps at TT, against 60 ps) reads 115.4 ps in them, and the
+# others read more here than at sign-off.
+set leaf_slew_limit 55
+for {set round 1} {$round <= 6} {incr round} {
+  set changed [repair_clock_leaves $block $leaf_slew_limit $::env(CLOCK_BUFFERS)]
+  detailed_placement
+  estimate_parasitics -placement
+  if {$changed == 0} break
+}
 report_clock_arrivals clk
 report_clock_arrivals ring_clk
 
