@@ -76,3 +76,31 @@ arrival. Global routing used 27.6% of the resources on M2 to M6 with no
 overflow. The clock reached the slice's registers 241 to 333 ps after the
 clock pin at SS (the latest being a register file's read clock) and 146 to
 202 ps at FF.
+
+s11: frozen RTL, rebudgeted lane inputs, denser grid over the register files
+------------------------------------------------------------------------------
+
+s11 is the slice built by ``make signoff`` from the frozen RTL, with the
+lane inputs at -30/460 ps (the rebudget in the constraints note) and M5
+straps at 2.16 um over the two register files.
+
+============================  ==========  ==========  ========
+stage                         WNS ps      TNS ps      hold ps
+============================  ==========  ==========  ========
+placement                     -11.8       -18.7       -6.7
+clock tree and repair         +0.2        0           +0.3
+global route, before repair   -38.2       --          -2.6
+global route, after repair    -15.4       -441.9      -13.6
+routed, flow's own reading    -1.6        -5.7        -19.0
+============================  ==========  ==========  ========
+
+The lane inputs' -30 ps minimum took the hold buffers from 1,230 (s9) to
+2,551, and the cell area from 4,817 to 4,964 um2 (66%). Global routing used
+28.3% of M2 to M6 with no overflow, and the router ended with 0 violations.
+The flow's hold repair left one endpoint::
+
+  [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+It is ``lane_event[382]`` into ``g_lane[5].u_lane_rx/lane_credit``, whose
+input buffer also feeds the lane's parity tree. Its setup slack is 44 ps, so
+a delay cell on that one load pin can mend it in the ECO.
