@@ -15,7 +15,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 
 .PHONY: signoff signoff-slice signoff-top signoff-own-checks own-checks
-.PHONY: four-state model all synth-slice floorplan-slice place-slice check-slice early-slice picture-slice gds-slice \
+.PHONY: four-state model all synth-slice floorplan-slice place-slice check-slice early-slice picture-slice gds-slice eco-slice \
   synth-top early-top ci clean-slice clean-top FORCE
 all: place-slice
 
@@ -108,6 +108,17 @@ $(SLICE)/final.gds: $(SLICE)/final.odb
 	$(call stream_gds,$(SLICE),mrg_slice,$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef,)
 
 gds-slice: $(SLICE)/final.gds
+
+# ECO STAGE
+# The ECO stage runs on the routed slice into a folder of its own and is not
+# yet in the chain of stages: on run s11 it routes clean and mends hold and
+# the clock leaves, but leaves setup short (the slice run record).
+SLICE_ECO := build/mrg_slice_eco
+SLICE_ECO_SETTINGS := CLOCK_SLEW_LIMIT=60 CLOCK_SLEW_MARGIN=5 SLOW_SLEW_RATIO=1.25 SETUP_MARGIN=10
+eco-slice: $(SLICE)/12_detail_route.odb
+	mkdir -p $(SLICE_ECO)
+	$(SLICE_ENV) $(SLICE_ECO_SETTINGS) INPUT=$< OUTPUT=$(SLICE_ECO)/13_eco.odb \
+	  $(OPENROAD) flow/common/eco.tcl 2>&1 | tee $(SLICE_ECO)/13_eco.log > /dev/null
 
 floorplan-slice: $(SLICE)/4_pdn.odb
 

@@ -103,3 +103,55 @@ Both limits are met at SS, with 24.6 ps of insertion and 10.5 ps of skew
 to spare. The earliest sink is a result bank's clock pin (480.8 ps).
 
 Not run: a rebudget of the slice ports from these figures.
+
+Runs s11 and t8
+---------------
+
+s11 and t8 are both levels built by ``make signoff`` from the frozen RTL
+after the rebudget (see the constraints note), and t8 has the top's clock
+leaves repaired after the balance.
+
+=========  ========  =========  ========  ===========
+run        WNS ps    TNS ps     hold ps   hold TNS ps
+=========  ========  =========  ========  ===========
+func SS    -27.1     -1471.2    -7.6      -19.0
+func FF    +168.4    0          -11.7     -442.8
+shift SS   +4870.9   0          -7.6      -19.0
+shift FF   +5369.5   0          -11.7     -434.3
+=========  ========  =========  ========  ===========
+
+==========  ==========================  ===========================
+instance    setup                       hold
+==========  ==========================  ===========================
+u_slice0    +1.9 ps, lane_event[432]    -3.9 ps, lane_event[382]
+u_slice1    0.0 ps, lane_event[424]     +5.8 ps, lane_event[382]
+u_slice2    +3.2 ps, lane_event[403]    +3.6 ps, lane_event[382]
+u_slice3    +0.7 ps, lane_event[424]    +4.5 ps, lane_event[382]
+==========  ==========================  ===========================
+
+Every slice port now meets setup in every instance, and ``rst_n`` into
+``u_slice3`` has 156.3 ps to spare (-106.4 ps before). The one slice port
+short of hold is ``lane_event[382]`` into ``u_slice0``, on the path into
+``g_lane[5].u_lane_rx/lane_credit`` that the slice's own run leaves 18.5 ps
+short at FF. The setup misses are the top's own, ``result_ready`` into the
+result queue, and the hold misses are the top's scan paths between its link
+receivers' registers, as in the top's own run.
+
+======  =========  ================  ===============================
+corner  insertion  skew              latest register or memory
+======  =========  ================  ===============================
+SS      607.6 ps   118.9 ps          g_link[1].u_link_rx/hop_valid
+FF      412.2 ps   96.1 ps           g_link[1].u_link_rx/hop_valid
+======  =========  ================  ===============================
+
+Both limits are missed at SS again. Five top registers are clocked after
+595 ps (``g_link[1].u_link_rx/hop_valid``, ``u_core_reset``'s two flops and
+two registers of ``g_link[2]``). All five hang on one buffer that the leaf
+repair added beside a wire buffer of the tree (``wire2993_split1``), which
+reaches them over up to 67 um. They were already among the 52 sinks that the
+balance left after its window (663 ps for ``event_landed`` in the estimate,
+against 625 ps). The balance takes a delay buffer out only where no sink
+below it would then come before the window, and it kept those above them. The slices' registers came 521.8 to 576.5 ps after the
+top's pin (494.9 to 570.4 ps in t7), and the earliest sink is a result
+bank's clock pin (488.8 ps). The next top needs those few late sinks moved
+above the shared delay buffers, or their leaf driven from an earlier net.

@@ -74,3 +74,22 @@ with that term removed, the bench and the four-state check still pass,
 because the reset values of those registers reach no output. The top's
 tree of run t7 removes 16 of its delay buffers, which is part of the first
 row. The check has not been run again on a layout with either change.
+
+Runs s11 and t8
+---------------
+
+``make idle-power`` on s11 and t8, the first layouts with the ring node's
+access gate, and with t8's tree balanced and its leaves repaired:
+
+=====================  ==============  ==============  ==========
+level                  idle, mW        full load, mW   share
+=====================  ==============  ==============  ==========
+slice alone            1.412           12.0            11.8%
+design (top bench)     7.786           49.6            15.7%
+=====================  ==============  ==============  ==========
+
+Each slice instance takes 1.40 to 1.46 mW idle in the top bench, and the
+top's own cells 2.03 mW. The design's share fell from 18.0% (s9 and t7) to
+15.7%, against 15%. The slices' and the top's delay-buffer chains and
+ungated leaf buffers (the last rows of the table above) are not yet
+changed.

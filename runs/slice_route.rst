@@ -104,3 +104,68 @@ The flow's hold repair left one endpoint::
 It is ``lane_event[382]`` into ``g_lane[5].u_lane_rx/lane_credit``, whose
 input buffer also feeds the lane's parity tree. Its setup slack is 44 ps, so
 a delay cell on that one load pin can mend it in the ECO.
+
+The whole sign-off run of s11 (signoff 1.6d, 6 jobs, then again on 4 jobs
+with ``--record``) ends::
+
+  OPEN  slack        33 of 36 items passed
+  OPEN  clocks       14 of 16 items passed
+  SIGNOFF OPEN mrg_slice (not signed off): 25 passed; open: slack, clocks
+
+=============================  ==========================  ==========================
+item                           s9                          s11
+=============================  ==========================  ==========================
+setup at SS                    -0.6 ps, 1 endpoint         -2.3 ps, 8 endpoints
+hold at FF                     +2.8 ps                     -18.5 ps, 5 endpoints
+clock-pin slew at TT           75.6 ps at 18 pins          66.7 ps at 20 pins
+static IR drop                 0.74%                       0.39%
+cell area                      4,228 um2                   4,375 um2
+=============================  ==========================  ==========================
+
+DRC, LVS, routing, equivalence, the RTL match, the gate-level runs,
+crossings, coverage, mutants and power pass.
+
+s12: the ECO stage on s11
+-------------------------
+
+The ECO stage (``flow/common/eco.tcl``, ``make eco-slice``) reads the routed
+database, upsizes or splits the clock leaves over the slew limit, repairs
+slew, setup and hold with a 10 ps setup margin, legalizes with unchanged
+cells locked, takes the wires off every net whose pins changed and routes
+again. On s9's routing with s9's own SDC it routed clean in 22 minutes on
+4 threads and left setup +9.9 ps, hold +4.9 ps and the worst clock pin at
+50.1 ps at TT, by its own reading.
+
+On s11 the router first stopped again in its third pass::
+
+  [ERROR DRT-1231] Pin g_lane\[7\].u_lane_rx/g_entry\[2\].entry\[41\]$_DFF_P_/SI does not have access point
+
+The flop and its scan-in net were untouched, and a fresh pin access on the
+same database gives the pin its access point. The net's kept M2 wire runs
+along the pin's M2 shape across a gcell line, where the router cuts its
+windows. A piece of the pin with the wire's end lies in a window that holds
+none of the pin's access points, and when a fault in that window rips the
+net up, the route stops. The earlier stop of s10 on
+``u_regs/lane_errors[2][23]/SE`` has the same geometry. This was read from
+the layout of the two failures, not from the router's source. The stage
+therefore also takes the wires off the 114 kept nets that run along one of
+their pins across a gcell line. It also takes the clock tree's non-default
+rules off for the route, since the router otherwise judged the kept clock
+wires at double spacing and found faults at their vias all over the block.
+
+=============================  ==========================  ==========================
+item                           s11                         after the ECO
+=============================  ==========================  ==========================
+setup at SS                    -1.6 ps                     -12.0 ps
+hold at FF                     -19.0 ps                    +4.3 ps
+clock-pin slew at TT           66.7 ps at 20 pins          50.6 ps, none over 60
+routing                        0 violations                0 violations in 33 minutes
+=============================  ==========================  ==========================
+
+These are the stage's own readings after extraction (sign-off was not run on
+it). The stage added 192 hold buffers and 39 upsized cells and fails on the
+setup that is left: the worst path runs from ``lane_valid[5]`` through a new
+hold buffer to ``g_lane[5].u_lane_rx/state[2]``. The repair judged the new
+nets by wire load models (EST-0027) and read +0.4 ps before routing. The
+stage is not in the chain of stages until it meets setup as well, so s11
+stays the slice.
