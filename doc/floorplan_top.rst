@@ -198,8 +198,9 @@ beyond. The present grid is sized against these paths:
 
 OpenROAD's drop analysis of this grid, with the currents and the M9 feeds
 that sign-off uses, reads 0.83% on VDD and 0.88% on VSS, against 4.51% for
-the first grid in the same analysis and 4.52% in sign-off (run t6). The
-grid has not yet been through a routed run or sign-off's own drop check.
+the first grid in the same analysis and 4.52% in sign-off (run t6). In
+the routed run t8, sign-off's own drop check reads 0.82%, against the top's
+1.5% share, and global routing put no signal on M7.
 
 The M1 to M6 straps stop at the slices, whose abstracts block those
 layers. The core's M7 straps also stop at each slice's halo, and above the

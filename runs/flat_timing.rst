@@ -133,9 +133,10 @@ Every slice port now meets setup in every instance, and ``rst_n`` into
 ``u_slice3`` has 156.3 ps to spare (-106.4 ps before). The one slice port
 short of hold is ``lane_event[382]`` into ``u_slice0``, on the path into
 ``g_lane[5].u_lane_rx/lane_credit`` that the slice's own run leaves 18.5 ps
-short at FF. The setup misses are the top's own, ``result_ready`` into the
-result queue, and the hold misses are the top's scan paths between its link
-receivers' registers, as in the top's own run.
+short at FF. The setup misses are the top's own, worst from ``hop_event``
+into ``head_stored`` in ``g_link[3]``'s link receiver, and the hold misses
+are the top's scan paths between its link receivers' registers, as in the
+top's own run.
 
 ======  =========  ================  ===============================
 corner  insertion  skew              latest register or memory

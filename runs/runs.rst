@@ -29,6 +29,9 @@ t5   mrg_top    scan_out 50 ps, s5 view   placement     -1.0    -4.4     +14.9  
 t6   mrg_top    s9 views, own tree        routed        -46.5   -7263    -30.1    --   0           44479 (46%)
 s10  mrg_slice  ECO on s9's routing       ECO route     --      --       --       --   --          --
 t7   mrg_top    tree balanced in window   routed        -37.7   -4165    -24.9    0    0           44447 (46%)
+s11  mrg_slice  frozen RTL, rebudget      routed        -2.3    -10.7    -18.5    0    0           4964 (66%)
+t8   mrg_top    frozen RTL, leaf repair   routed        -27.5   -1409    -11.7    0    0           44300 (45%)
+s12  mrg_slice  ECO stage on s11          ECO route     -12.0   -47.5    +4.3     --   --          --
 ===  =========  ========================  ============  ======  =======  =======  ===  ==========  ===============
 
 Top areas include the four slices and seven SRAMs, and the top's timing rests
@@ -64,6 +67,13 @@ stage is not in the flow, and s9 remains the slice.
 t7 is t6 with the top's tree balanced into a window (the top run record).
 Its figures are sign-off's (SS setup, FF hold, DRC).
 
+s11 and t8 are both levels built by ``make signoff`` from the frozen RTL,
+after the rebudget of the slice ports, with the denser grids at both levels
+and the top's clock leaves repaired after the balance. Their figures are
+sign-off's. s12 is the ECO stage run on s11's routing, with the stage's own
+readings after extraction. It routed clean but left setup short, and s11
+remains the slice.
+
 Records: ``slice_placement.rst`` (s1 to s4), ``top_placement.rst`` (t1 to
-t4), ``slice_route.rst`` (s6 to s9), ``top_route.rst`` (t6, t7),
-``flat_timing.rst`` (s9 with t6 and with t7), ``idle_power.rst``.
+t4), ``slice_route.rst`` (s6 to s12), ``top_route.rst`` (t6 to t8),
+``flat_timing.rst`` (s9 with t6 and t7, s11 with t8), ``idle_power.rst``.

@@ -185,3 +185,72 @@ DRC, LVS, routing, macros, grid, power, equivalence, the RTL match, the
 gate-level runs, corners, parasitics, sdc, constrained, exceptions and
 record pass. Crossings stays a ``tool:`` row, and ``levels`` waits for the
 slice.
+
+t8: frozen RTL, new grid, clock leaves repaired
+-----------------------------------------------
+
+t8 is the top built by ``make signoff`` from the frozen RTL, on the views of
+the slice s11, with the denser grid and the clock leaves repaired after the
+balance (``flow/mrg_top/clock_balance.tcl``).
+
+============================  ==========  ==========  ========
+stage                         WNS ps      TNS ps      hold ps
+============================  ==========  ==========  ========
+placement                     -2.0        -10.4       +5.9
+clock tree and repair         +0.1        0           +4.8
+global route, after repair    -39.3       -630.3      +4.2
+routed, flow's own reading    -27.5       -1386.6     -11.7
+============================  ==========  ==========  ========
+
+The balance took 16 delay buffers out and left 52 of 4,875 sinks after its
+window in the estimate (694 in t7). The leaf repair then split, upsized or
+moved the buffers of 10 leaves in its first round and 5 more in four later
+rounds, and its sixth round found no clock pin over 55 ps in the
+estimate. The tree stage added 939 hold buffers and global routing 180
+(2,164 in the final netlist, 2,954 in t7). Global routing used 4.4% of M2 to
+M7 with no overflow and nothing on M7, so the denser M7 straps over the
+slices cost no routing. Detailed routing took 85 minutes on 8 threads and
+ended with 0 violations. The worst setup path at global route, 39.3 ps short,
+is the flow's own bound on ``scan_en`` (4000 ps while it is free) into
+``u_slice3``, whose view asks for 1248 ps of setup. Sign-off holds
+``scan_en`` constant in both modes.
+
+With the typical libraries and the final SPEF, no register clock pin of the
+top is over 60 ps (worst 37.0 ps at ``g_link[1].u_link_rx/out_credit``),
+against 113.8 ps at 32 pins in t7. That was run by hand on the final
+database; sign-off's figure is below.
+
+The flow's own final report already showed the worst slew miss of the
+run: ``scan_en`` reaches the scan enables of ``g_link[3]``'s receiver (173
+pins on one net) with up to 0.73 ns, against 0.32 ns. The net's driver has
+35 ps and the net 211 fF, so its wire resistance is the cause, and the
+repair at global route read 0.56 ns there and left it.
+
+The whole sign-off run of t8 (signoff 1.6d, 10 jobs, ``--record``, with the
+views of s11) took 107 minutes beside the project's own checks::
+
+  OPEN  crossings    7 of 8 items passed
+  OPEN  electrical   7 of 13 items passed
+  OPEN  slack        29 of 36 items passed
+  OPEN  levels       0 of 1 items passed
+  SIGNOFF OPEN mrg_top (not signed off): 25 passed; open: crossings, slack,
+  electrical, levels
+
+=============================  ==========================  ==========================
+item                           t7                          t8
+=============================  ==========================  ==========================
+setup at SS                    -37.7 ps, 257 endpoints     -27.5 ps, 97 endpoints
+hold at FF                     -24.9 ps, 439 endpoints     -11.7 ps, 119 endpoints
+clock-pin slew at TT           113.8 ps at 32 pins         37.0 ps, passes
+port-register skew             passes                      passes
+slew at SS                     0.434 ns at 17 pins         0.67 ns at 178 pins
+static IR drop                 4.52%                       0.82%
+=============================  ==========================  ==========================
+
+The worst setup path runs from ``hop_event`` into ``head_stored`` in
+``g_link[3]``'s link receiver, and the hold misses are scan paths between
+that receiver's registers. The slew misses are the ``scan_en`` net above.
+DRC, LVS, routing, macros, grid, IR drop, clocks, power, equivalence, the
+RTL match, the gate-level runs, corners, parasitics, sdc, constrained and
+exceptions pass. Crossings stays a ``tool:`` row (the same result with
+signoff 1.6d), and ``levels`` waits for the slice.

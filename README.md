@@ -18,45 +18,55 @@ ring, clock and scan pins are at the middle of the south edge.
 ## Status
 
 The design is not signed off. RTL freeze is declared at commit `408da30`
-(see below). Both levels are built from the checkout to GDS by `make`.
+(see below). Both levels were built from the frozen RTL by `make signoff`
+(runs s11 and t8), after one rebudget of the slice ports from flat timing.
 
-The slice's whole sign-off run (s9) ends SIGNOFF OPEN with three misses, all
-in `signoff/pending`: one endpoint 0.6 ps short of setup, one clock leaf over
-the 60 ps slew limit at TT, and 0.74% static IR drop against its 0.5% share.
-An ECO on its routed database (s10) stopped in detailed routing and is not
-in the flow.
+The slice's whole sign-off run (s11) ends SIGNOFF OPEN with 25 checks passed
+and two open, both in `signoff/pending`: setup 2.3 ps short at 8 lane-input
+endpoints, hold 18.5 ps short at FF on one lane path that the flow's hold
+repair left, and 20 clock pins over the 60 ps slew limit at TT (66.7 ps).
+Its IR drop now passes (0.39%, from 0.74%) with M5 straps at 2.16 um over
+the register files. An ECO stage (`make eco-slice`, not yet in the chain of
+stages) routes clean on s11 and mends hold and the clock leaves, but leaves
+setup 12.0 ps short.
 
-The top's clock tree now meets its budget. With its delay buffers trimmed
-into a window (run t7), every register and memory of the design is clocked
-480.8 to 570.4 ps after the top's pin at SS, flat, within the 595 ps and
-100 ps limits (t6: 671.0 ps and 176.7 ps of skew). The top's whole sign-off
-run of t7 passes DRC, LVS, routing, macros, grid, power, equivalence and the
-gate-level runs, and leaves setup (-37.7 ps), hold (-24.9 ps, scan paths),
-slew at 17 pins, clock-pin slew at TT (113.8 ps at 32 pins against 60 ps)
-and IR drop (4.52%, on the old grid) open; its port-register skew now passes. A denser
-grid is in the flow but not yet built.
+The top's whole sign-off run (t8) ends SIGNOFF OPEN with 25 checks passed.
+DRC, LVS, routing, macros, grid, IR drop (0.82%, from 4.52% on the old
+grid), clocks (the worst clock pin 37.0 ps at TT, from 113.8 ps), power,
+equivalence and the gate-level runs pass. Open, all in `signoff/pending`:
+setup 27.5 ps short at 97 endpoints and hold 11.7 ps short at FF at 119
+(the link receivers), slew at 178 pins (nearly all on one `scan_en` net),
+`levels` (the slice is open) and the crossings check as a `tool:` row.
+
+After the rebudget every slice port meets setup in every instance in flat
+timing, and `rst_n` into `u_slice3` has 156 ps to spare (-106.4 ps before).
+The flat misses left are the top's own paths, one lane input's hold in
+`u_slice0`, and the clock insertion and skew, which five late top registers
+now break. Idle power is 15.7% of full load over the design (18.0% before
+the ring node's access gate), against 15%.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, slice routed | 889 ps, WNS >= 0 | WNS -0.6 ps, 1 of 9,855 endpoints | s9, sign-off |
-| hold, slice routed | >= 0 | +2.8 ps (FF, both modes) | s9, sign-off |
-| slice clock latency and skew | 230 ps budget | 257 ps mean at SS, skew 50 ps, port skew 17 ps | s9, sign-off |
-| slice clock-pin slew at TT | <= 60 ps | 75.6 ps at 18 pins | s9, sign-off |
-| slice static IR drop | <= 0.5% | 0.74% | s9, sign-off |
-| slice DRC, LVS, routing | clean | 0 router violations, DRC and LVS passed | s9, sign-off |
-| core clock at SS, top routed | 889 ps, WNS >= 0 | WNS -37.7 ps, 257 endpoints, TNS -4.2 ns (slices as views; estimate) | t7, sign-off |
-| hold, top routed | >= 0 | -24.9 ps at FF, 439 endpoints (scan paths into the link receivers) | t7, sign-off |
-| flat timing, both levels | WNS >= 0, hold >= 0 | func SS WNS -106.4 ps (`rst_n` into `u_slice3`), hold -24.9 ps at FF | `make flat-timing` on s9 and t7 |
-| clock insertion, skew (flat, SS) | <= 595 ps, <= 100 ps | 570.4 ps, 89.5 ps | `make clock-insertion` on s9 and t7 |
-| SLVT share | <= 28% | slice 23.5%, top 24.3%, design 23.7% | `make slvt-share` on s9 and t7 |
-| idle standard-cell power | <= 15% of full load | slice 13.8%, design 18.0% | `make idle-power` on s9 and t7 |
-| top static IR drop | <= 1.5% | 4.52% (VDD), worst at `u_slice1`; new grid 0.83% in OpenROAD's analysis, not routed | t7, sign-off |
-| top DRC, LVS, routing | clean | 0 router violations, DRC and LVS passed | t7, sign-off |
-| top clock-pin slew at TT, port skew | <= 60 ps, within 44.5 ps of the mean | 113.8 ps at 32 pins, worst at the window counter; port skew passes at every corner | t7, sign-off |
-| scan shift through every chain | all chains | slice 9 chains, top 14 chains (24,288 flops), no mismatch | `make scan-shift-slice` on s9, `scan-shift-top` on t7 |
+| core clock at SS, slice routed | 889 ps, WNS >= 0 | WNS -2.3 ps, 8 of 9,856 endpoints, TNS -10.7 ps | s11, sign-off |
+| hold, slice routed | >= 0 | -18.5 ps at FF, 5 endpoints (one lane path); shift mode passes | s11, sign-off |
+| slice clock latency and skew | 230 ps budget | 250 ps mean at SS, skew 41 ps, port skew 19 ps | s11, sign-off |
+| slice clock-pin slew at TT | <= 60 ps | 66.7 ps at 20 pins | s11, sign-off |
+| slice static IR drop | <= 0.5% | 0.39% | s11, sign-off |
+| slice DRC, LVS, routing | clean | 0 router violations, DRC and LVS passed | s11, sign-off |
+| core clock at SS, top routed | 889 ps, WNS >= 0 | WNS -27.5 ps, 97 of 12,786 endpoints, TNS -1.4 ns (slices as views; estimate) | t8, sign-off |
+| hold, top routed | >= 0 | -11.7 ps at FF, 119 endpoints (scan paths in the link receivers) | t8, sign-off |
+| top static IR drop | <= 1.5% | 0.82% | t8, sign-off |
+| top DRC, LVS, routing | clean | 0 router violations, DRC and LVS passed | t8, sign-off |
+| top clock-pin slew at TT, port skew | <= 60 ps, within 44.5 ps of the mean | 37.0 ps; port skew passes at every corner | t8, sign-off |
+| top slew at SS | <= 320 ps | 0.67 ns at 178 pins (`scan_en` into `g_link[3]`) | t8, sign-off |
+| flat timing, both levels | WNS >= 0, hold >= 0 | func SS WNS -27.1 ps (the top's own paths), hold -11.7 ps at FF; every slice port meets setup, one misses hold by 3.9 ps | `make flat-timing` on s11 and t8 |
+| clock insertion, skew (flat, SS) | <= 595 ps, <= 100 ps | 607.6 ps, 118.9 ps (five top registers after 595 ps) | `make clock-insertion` on s11 and t8 |
+| SLVT share | <= 28% | slice 23.2%, top 22.6%, design 23.1% | `make slvt-share` on s11 and t8 |
+| idle standard-cell power | <= 15% of full load | slice 11.8%, design 15.7% | `make idle-power` on s11 and t8 |
+| scan shift through every chain | all chains | slice 9 chains, top 14 chains (24,288 flops), no mismatch | `make scan-shift-slice`, `scan-shift-top` on s11 and t8 |
 | results per 1000 cycles, `result_ready` high | 1000 | 1000 | `mrg_top:workload` |
 | lane port to bank write | <= 24 cycles | 21 (23 to `result_event`, bank write + 2) | `make latency` |
-| slice cells at synthesis | about 22,000 | 26,481 (DUP_DEPTH 4; 26,210 in run s5) | synthesis of the frozen RTL |
+| slice cells at synthesis | about 22,000 | 26,479 (DUP_DEPTH 4) | synthesis of the frozen RTL |
 | top cells at synthesis (slices aside) | about 17,000 | 23,519 (23,548 in run t6) | synthesis of the frozen RTL |
 | slice starting utilization | 54% | 54.2%, die 128.52 x 64.26 um | runs s4 |
 | mutants caught, slice | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | signoff mutants, frozen RTL |
@@ -64,22 +74,21 @@ grid is in the flow but not yet built.
 | line and branch coverage | 90% | slice 99.5%, 99.5%; top 99.7%, 99.7% | signoff coverage, frozen RTL, in CI |
 | no unknown control output after reset | none | none at either level | `make four-state` |
 
-The routed figures come from runs s9 (slice) and t7 (top). s9 was built by
-`make` from the RTL of commit `d60ecc0` and the flow scripts and
-constraints of commit `75479be` (shift-mode constraints of commit
-`58d4002`). t7 is the top of commit `3df820d`, built from the placement
-of t6 with s9's views; its nine memory clock nets were then renamed on the
-routed database as the later flow names them (see `runs/top_route.rst`).
-Figures that rest on the slice's Liberty views or on the register files'
-typical-only views are estimates. Run records are in `runs/`.
+The routed figures come from runs s11 (slice) and t8 (top), built by
+`make -j2 -k signoff` from the RTL of commit `408da30` and the flow and
+constraints of commit `239e300` (the top's clock leaf repair), with the
+rebudget of commit `9da65c1`. The top's sign-off run was started by hand
+with `--record` after make had built it, so its figures went into
+`runs/signoff.csv`. Figures that rest on the slice's Liberty views or on the
+register files' typical-only views are estimates. Run records are in
+`runs/`.
 
 RTL freeze is declared at commit `408da30`. Its last change put the ring
 node's access registers on a leaf clock gate, from the idle-power breakdown
-in `runs/idle_power.rst`. Neither routed run has that change yet: both
-levels are to be built again from the frozen RTL, with the top's new grid.
-Until then the open items are the top's hold and setup misses and its slew
-(an ECO on the routed top), the IR drop at both levels, idle power, and
-the rebudget of the slice ports from flat timing.
+in `runs/idle_power.rst`. The open items are the slice's lane paths and clock
+leaves (the ECO stage), the top's setup and hold misses, its `scan_en` slew
+and its few late clock leaves, and idle power (smaller ungated clock buffers
+at both levels).
 
 ## Layout of the repository
 
@@ -117,13 +126,16 @@ its own checks, the floorplan and scan check, top synthesis, and
 
 ## Build and sign-off
 
-    make -k signoff
+    make -j2 -k signoff
 
 This builds the slice to GDS and its hand-off views (LEF, and Liberty at
 slow, fast and typical, each written in a session of its own), then the top
 to GDS, and runs `signoff run` on the slice and then the top in every mode
-and corner. The project's own checks follow, for the targets that `signoff`
-does not measure:
+and corner. With `-j2` the slice's run overlaps the top's flow. Each run's
+exit status goes to `build/signoff/status/`, so the top's run follows the
+slice's whatever its outcome. The flow runs on 8 threads (`NUM_CORES`), the
+slice's sign-off on 6 and the top's on 12. The project's own checks follow,
+for the targets that `signoff` does not measure:
 
 | target | check |
 |---|---|
