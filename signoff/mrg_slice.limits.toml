@@ -30,3 +30,7 @@ uncertainty_ns = [0.008, 0.025]
 
 [power]
 macro_mw.fakeregfile_128x64 = 4.0
+
+[[goal]]
+figure = "die_area_um2"        # outline at RTL freeze: 128.52 x 64.26 um, 54% starting utilization
+max = 8260

@@ -58,3 +58,7 @@ macro_mw.fakeram7_2048x39 = 8.0
 [[goal]]
 figure = "bench_results_per_kcycle"    # one result a cycle, 72 Gb/s at 1.125 GHz
 min = 1000
+
+[[goal]]
+figure = "die_area_um2"        # outline at RTL freeze: 575.91 x 174.42 um, four slices in a row, rule table height
+max = 100500

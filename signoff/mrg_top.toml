@@ -116,7 +116,14 @@ from = ["u_ring_node*core_read_data*", "u_ring_node*core_refused*"]
 reason = "read data and refused flag are held from the acknowledge toggle until the next request, and loaded when the synchronized acknowledge matches"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_slice*.rst_n", "u_slice*.ring_rst_n"]
+modes = ["func"]
+reason = "raw pin resets into the hardened slices' reset pins; inside each slice the pin enters its own two-flop synchronizer, which the slice's run checks as a reset crossing"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "asynchronous pin resets, each into the top's own two-flop synchronizer and the slices' reset pins"
+reason = "asynchronous pin resets, each into the top's own two-flop synchronizer"
