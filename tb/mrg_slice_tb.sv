@@ -1270,6 +1270,38 @@ module mrg_slice_tb;
     drain();
     check_counters();
     $display("case link_backpressure passed");
+
+    // Every stage fills under backpressure whatever the order of arrival. A
+    // batch from one lane first settles in the queue, and the lanes then fill
+    // the rest. Batch sizes around the queue depth leave the queue just full
+    // with the filter stages empty behind it.
+    for (int batch = QUEUE_DEPTH + LINK_CREDITS - 1; batch <= QUEUE_DEPTH + LINK_CREDITS + 4; batch++) begin
+      level = highest_generator_key() + FAR;
+      markers_except(0, level + FAR);
+      generator_key[0] = level;
+      tick(30);
+      link_hold = 1'b1;
+      for (int i = 0; i < batch; i++) begin
+        void'(push_hit(0, next_key(0)));
+      end
+      wait_lanes_sent(2 * batch);
+      tick(40);
+      set_generators(level + FAR + FAR);
+      set_modes(MODE_FULL, 100);
+      tick(600);
+      if (pending_count() != held) begin
+        fail($sformatf("the slice held %0d hits after a batch of %0d, and %0d when filled at full rate",
+                       pending_count(), batch, held));
+      end
+      for (int n = 0; n < LANES; n++) begin
+        if (lane_credits[n] != 0) begin
+          fail($sformatf("lane %0d still holds a credit after a batch of %0d", n, batch));
+        end
+      end
+      drain();
+    end
+    check_counters();
+    $display("case fill_order passed: %0d hits held after each batch", held);
   endtask
 
   // TEST: LATENCY OF ISOLATED HITS

@@ -10,6 +10,7 @@ module mrg_top_tb;
   localparam int RING_RESET_CYCLES = 12;
   localparam int RING_RESPONSE_LIMIT = 46;     // 40 in the node, 5 node hops, 1 sampling edge
   localparam int RING_RESET_LATE = 3;          // a node runs late after its ring reset
+  localparam int RING_FORWARD_DELAY = 5;       // one ring_clk cycle in each of the five nodes
   localparam int CREDIT_GRANT_EDGE = 10;
   localparam int RESET_OUTPUT_EDGE = 4;        // synchronizer and one register
   localparam int NORMAL_RULES = 1024;          // limit from the fill
@@ -2409,6 +2410,42 @@ module mrg_top_tb;
       note("ring/late_flits", "lone flits after gaps of 0 to 3 cycles behind a request at the end of a ring reset");
     endtask
 
+    // Each node adds one ring_clk cycle, so a request that no node claims
+    // leaves ring_out a fixed number of cycles after it entered ring_in,
+    // whatever its hop count and content.
+    task case_forward_delay();
+      logic [31:0] data;
+      logic [15:0] address;
+      logic [5:0] hop;
+      packet_t packet;
+      int waited;
+      for (int index = 0; index < 6; index++) begin
+        hop = 6'(SLICES + 1 + 11 * index);
+        address = 16'($urandom());
+        data = $urandom();
+        ring_send(hop, index[0], address, data);
+        waited = 0;
+        while (ring_rx.size() == 0) begin
+          @(posedge ring_clk);
+          waited++;
+          if (waited > 40) begin
+            fail($sformatf("ring/forward_delay: request with hop count %0d did not come back", hop));
+          end
+        end
+        packet = ring_rx.pop_front();
+        if (packet.bytes !== {data, address, 1'b0, index[0], 6'(hop - SLICES - 1)}) begin
+          fail($sformatf("ring/forward_delay: request with hop count %0d came back as %h", hop, packet.bytes));
+        end
+        if (packet.first_cycle - ring_first_flit_cycle != RING_FORWARD_DELAY) begin
+          fail($sformatf("ring/forward_delay: request with hop count %0d took %0d ring cycles through the ring, expected %0d",
+                         hop, packet.first_cycle - ring_first_flit_cycle, RING_FORWARD_DELAY));
+        end
+        repeat (4) @(posedge ring_clk);
+      end
+      note("ring/forward_delay", $sformatf("six unclaimed requests, each %0d ring cycles from ring_in to ring_out",
+                                           RING_FORWARD_DELAY));
+    endtask
+
     // Accesses of every hop with a core reset in each ring cycle from the end
     // of the request to the response, twice, so that the request toggle takes
     // either value. The top takes RULE writes, whose effect outlives the
@@ -2500,6 +2537,7 @@ module mrg_top_tb;
       logic [31:0] new_value;
       logic [31:0] mask;
       init_tables(32'h00C0_FFEE);
+      case_forward_delay();
       ring_access(4, 1'b0, ADDR_ID, '0, value, refused, answered);
       span = ring_cycle - ring_first_flit_cycle;
       note("ring/span", $sformatf("an access to hop 4 spans %0d ring cycles", span));
