@@ -15,7 +15,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 
 .PHONY: signoff signoff-slice signoff-top signoff-own-checks own-checks
-.PHONY: four-state model all synth-slice floorplan-slice place-slice check-slice early-slice picture-slice gds-slice eco-slice \
+.PHONY: four-state model all synth-slice floorplan-slice place-slice check-slice early-slice picture-slice gds-slice \
   synth-top early-top ci clean-slice clean-top FORCE
 all: place-slice
 
@@ -57,10 +57,11 @@ SLICE_REGION_SETTINGS := LANE_BAND_DENSITY=0.6
 SLICE_CLOCK_SETTINGS := ROOT_GATE=u_root_gate/u_icg CLOCK_ROOT_BUFFER=BUFx12_ASAP7_75t_SL \
   CLOCK_BUFFERS='BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL' HOLD_MARGIN=5
 SLICE_ROUTE_SETTINGS := CLOCK_LAYERS=M4-M6 ROUTING_ADJUSTMENT=0.25
+SLICE_ECO_SETTINGS := CLOCK_SLEW_LIMIT=60 CLOCK_SLEW_MARGIN=5 SLOW_SLEW_RATIO=1.25 SETUP_MARGIN=10
 SLICE_ENV := MACROS=fakeregfile_128x64 SDC=constraints/mrg_slice_func.sdc \
   NETLIST=$(SLICE)/synth.v CHAINS=$(SLICE)/scan_chains.txt \
   $(SLICE_REGION_SETTINGS) $(SLICE_PLACE_SETTINGS) $(SLICE_SCAN_SETTINGS) $(SLICE_CLOCK_SETTINGS) \
-  $(SLICE_ROUTE_SETTINGS)
+  $(SLICE_ROUTE_SETTINGS) $(SLICE_ECO_SETTINGS)
 SLICE_SDC := constraints/mrg_slice_func.sdc
 
 # $(1) stage, $(2) previous stage, $(3) script, $(4) other inputs, $(5) settings
@@ -85,7 +86,10 @@ $(eval $(call slice_stage,9_place,8_scan_stitch,flow/common/place.tcl,$(SLICE_SD
 $(eval $(call slice_stage,10_clock_tree,9_place,flow/common/clock_tree.tcl,flow/common/clock_tools.tcl $(SLICE_SDC),$(SLICE_CLOCK_SETTINGS)))
 $(eval $(call slice_stage,11_global_route,10_clock_tree,flow/common/global_route.tcl,$(SLICE_SDC),$(SLICE_ROUTE_SETTINGS)))
 $(eval $(call slice_stage,12_detail_route,11_global_route,flow/common/detail_route.tcl,,$(SLICE_ROUTE_SETTINGS)))
-$(eval $(call slice_stage,final,12_detail_route,flow/common/finish.tcl,$(SLICE_SDC)))
+# The ECO stage repairs the routed database from its extracted parasitics
+# and routes the changed nets again (the slice run record).
+$(eval $(call slice_stage,13_eco,12_detail_route,flow/common/eco.tcl,$(SLICE_SDC),$(SLICE_ECO_SETTINGS) $(SLICE_CLOCK_SETTINGS) $(SLICE_ROUTE_SETTINGS)))
+$(eval $(call slice_stage,final,13_eco,flow/common/finish.tcl,$(SLICE_SDC)))
 $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef: $(SLICE)/final.odb
 
 # GDS
@@ -108,17 +112,6 @@ $(SLICE)/final.gds: $(SLICE)/final.odb
 	$(call stream_gds,$(SLICE),mrg_slice,$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef,)
 
 gds-slice: $(SLICE)/final.gds
-
-# ECO STAGE
-# The ECO stage runs on the routed slice into a folder of its own and is not
-# yet in the chain of stages: on run s11 it routes clean and mends hold and
-# the clock leaves, but leaves setup short (the slice run record).
-SLICE_ECO := build/mrg_slice_eco
-SLICE_ECO_SETTINGS := CLOCK_SLEW_LIMIT=60 CLOCK_SLEW_MARGIN=5 SLOW_SLEW_RATIO=1.25 SETUP_MARGIN=10
-eco-slice: $(SLICE)/12_detail_route.odb
-	mkdir -p $(SLICE_ECO)
-	$(SLICE_ENV) $(SLICE_ECO_SETTINGS) INPUT=$< OUTPUT=$(SLICE_ECO)/13_eco.odb \
-	  $(OPENROAD) flow/common/eco.tcl 2>&1 | tee $(SLICE_ECO)/13_eco.log > /dev/null
 
 floorplan-slice: $(SLICE)/4_pdn.odb
 
@@ -181,11 +174,12 @@ ci: check-slice early-slice early-top
 # Each level's run leaves its exit status in build/signoff/status, so the
 # top's run follows the slice's whatever its outcome (the top's levels check
 # reads the slice's report), and each target then fails on its own status.
-# With make -j2 the slice's run overlaps the top's flow.
+# With make -j2 the slice's run overlaps the top's flow. Each run writes its
+# figures to runs/signoff.csv, which the record check compares.
 SIGNOFF_STATUS := build/signoff/status
 SLICE_SIGNOFF_CORES ?= 6
 TOP_SIGNOFF_CORES ?= 12
-signoff: signoff-slice signoff-top signoff-own-checks
+signoff: signoff-slice signoff-top signoff-own-checks handoff
 
 # The own checks read both levels' final databases, so under make -j they
 # wait for the top's run.
@@ -194,11 +188,11 @@ signoff-own-checks: $(SIGNOFF_STATUS)/mrg_top
 
 $(SIGNOFF_STATUS)/mrg_slice: $(SLICE)/final.gds $(SLICE)/final.odb $(SLICE)/synth.v FORCE
 	mkdir -p $(@D)
-	rc=0; signoff run -j $(SLICE_SIGNOFF_CORES) signoff/mrg_slice.toml || rc=$$?; echo $$rc > $@
+	rc=0; signoff run -j $(SLICE_SIGNOFF_CORES) --record signoff/mrg_slice.toml || rc=$$?; echo $$rc > $@
 
 $(SIGNOFF_STATUS)/mrg_top: $(SIGNOFF_STATUS)/mrg_slice $(TOP)/final.gds $(TOP)/final.odb $(TOP)/synth.v $(SLICE_VIEWS) FORCE
 	mkdir -p $(@D)
-	rc=0; signoff run -j $(TOP_SIGNOFF_CORES) signoff/mrg_top.toml || rc=$$?; echo $$rc > $@
+	rc=0; signoff run -j $(TOP_SIGNOFF_CORES) --record signoff/mrg_top.toml || rc=$$?; echo $$rc > $@
 
 signoff-slice signoff-top: signoff-%: $(SIGNOFF_STATUS)/mrg_%
 	@test "$$(cat $<)" = 0 || { echo "mrg_$*: signoff run exited $$(cat $<)"; exit 1; }

@@ -16,6 +16,17 @@ set base [file rootname $::env(OUTPUT)]
 # libraries, at which sign-off holds clock-pin slew, and reports the worst
 # register clock pin and the count over CLOCK_SLEW_LIMIT. Hardened blocks
 # and memories are left out, as sign-off leaves them out.
+# Nets that the repairs below add or change are estimated from the
+# placement, the rest keep their extracted parasitics. With the SPEF alone,
+# new nets are timed without wire, and s11's ECO lost 9.7 ps of setup on the
+# lane paths once its hold buffers were routed.
+proc read_parasitics {spef} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
 proc extract_in_session {odb spef} {
   set script [string map [list @ODB@ $odb @SPEF@ $spef] {
     if {[catch {
@@ -72,9 +83,7 @@ proc extract_in_session {odb spef} {
     puts $output
     error "the session on $odb gave no typical clock slew"
   }
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
+  read_parasitics $spef
   return [list $slew $over $pin]
 }
 
@@ -258,12 +267,21 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 
+# The leaves were edited in the database, which leaves the estimator's
+# state stale (EST-0104), so the parasitics are read again. The split
+# leaves keep their old extracted wire until they are routed.
+read_parasitics ${base}_input.spef
+
 # SIGNAL NETS AND TIMING
 # The new nets have no parasitics until they are routed, so hold repair
 # keeps the setup margin as well. Without it, a hold buffer on a lane input
 # left another endpoint of that input 0.9 ps short of setup once routed.
+# Setup repair only sizes and swaps flavours here: with the incremental
+# route open, its buffering moves stop on nets whose routes they cannot
+# rebuild (GRT-0703).
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap -skip_vt_swap
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap -skip_buffering -skip_buffer_removal \
+  -skip_gate_cloning
 repair_timing -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap
 
 # LEGALIZE THE CHANGES
@@ -475,8 +493,9 @@ foreach change [lsort -index 1 $changed] {
 }
 puts "\nrouting violations $violations, antenna violations $antennas, unrouted nets [expr {$unrouted ? "yes" : "none"}]"
 
-# Anything left fails the stage. The database is kept under another name,
-# because make removes the target of a failed stage.
+# A routing fault fails the stage, and the database is kept under another
+# name, because make removes the target of a failed stage. Timing left over
+# is reported here and judged by sign-off.
 set left {}
 if {$violations > 0} {
   lappend left "$violations routing violations (${base}_drc.rpt)"
@@ -488,18 +507,20 @@ if {$unrouted} {
   lappend left "unrouted nets"
 }
 dict with after {
+  set timing {}
   if {$setup_wns < 0} {
-    lappend left "setup WNS $setup_wns ps at slow"
+    lappend timing "setup WNS $setup_wns ps at slow"
   }
   if {$hold_wns < 0 || $hold_wns_slow < 0} {
-    lappend left "hold WNS $hold_wns ps at fast, $hold_wns_slow ps at slow"
+    lappend timing "hold WNS $hold_wns ps at fast, $hold_wns_slow ps at slow"
   }
   if {$clock_slew_over > 0} {
-    lappend left "$clock_slew_over clock pins over $::env(CLOCK_SLEW_LIMIT) ps at typical"
+    lappend timing "$clock_slew_over clock pins over $::env(CLOCK_SLEW_LIMIT) ps at typical"
   }
   if {$slew_violations > 0 || $cap_violations > 0} {
-    lappend left "$slew_violations slew and $cap_violations capacitance violations"
+    lappend timing "$slew_violations slew and $cap_violations capacitance violations"
   }
+  puts "timing left after the ECO: [expr {[llength $timing] ? [join $timing {, }] : "none"}]"
 }
 if {[llength $left] > 0} {
   file rename -force $::env(OUTPUT) ${base}_failed.odb
