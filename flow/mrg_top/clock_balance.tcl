@@ -197,10 +197,14 @@ proc report_clock_window {title} {
 # estimated slew is over the limit gets the largest buffer, or when it has
 # it already, a second one of that size beside it for the farther half of
 # its sinks. A buffer with one sink moves toward it. Leaves behind a clock
-# gate keep their gate alone and are reported.
+# gate keep their gate alone and are reported. Slices and memories are
+# left out, as sign-off's clock-pin slew leaves them out, and their pins
+# stay on their buffer: a split buffer's input wire made the slices up to
+# 32 ps later than their own window.
 proc clock_pin_slews {} {
   set slews [dict create]
   foreach pin [all_registers -clock_pins] {
+    if {[[[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]] isBlock]} continue
     set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
     set slew [get_property $pin slew_max]
     if {![dict exists $slews $net] || [dict get $slews $net] < $slew} {
@@ -215,12 +219,14 @@ proc split_clock_leaf {block net master} {
   lassign [$driver getLocation] driver_x driver_y
   set sinks {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
+    if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
     lassign [$iterm getAvgXY] found x y
     lappend sinks [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
   }
   set far [lrange [lsort -integer -decreasing -index 0 $sinks] 0 [expr {[llength $sinks] / 2 - 1}]]
-  if {![llength $far]} return
+  if {![llength $far]} {
+    return 0
+  }
   regsub -all {[^A-Za-z0-9_]} [$driver getName] _ base
   set count 1
   while {[$block findInst ${base}_split$count] ne "NULL" || [$block findNet ${base}_split${count}_net] ne "NULL"} {
@@ -243,6 +249,7 @@ proc split_clock_leaf {block net master} {
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect [[$driver findITerm A] getNet]
   [$buffer findITerm Y] connect $split_net
+  return [llength $far]
 }
 
 # A buffer with a single sink goes three quarters of the way to it.
@@ -278,11 +285,116 @@ proc repair_clock_leaves {block limit buffers} {
     } elseif {[llength [$net getITerms]] < 3} {
       move_toward_sink $net $driver
       puts [format "clock leaf %s: %.1f ps, one sink, buffer moved toward it" $net_name $slew]
+    } elseif {[split_clock_leaf $block $net $driver_master] == 0} {
+      puts [format "clock leaf %s: %.1f ps, too few register sinks to split, left" $net_name $slew]
+      continue
     } else {
-      split_clock_leaf $block $net $driver_master
       puts [format "clock leaf %s: %.1f ps, split with a second %s" $net_name $slew $driver_master]
     }
     incr changed
   }
   return $changed
+}
+
+# LATE SINKS
+# A register that stays after the window, because the buffers above it
+# also serve registers that would then come early, joins the nearest leaf
+# on the same clock gates whose registers all lie inside the window. Run
+# t8 had five such registers on a trunk net that the leaf repair split,
+# 40 ps after the window at SS once routed.
+proc clock_gates_above {inst} {
+  set gates {}
+  while {$inst ne "NULL"} {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      lappend gates [$inst getName]
+      set input [$inst findITerm CLK]
+    } elseif {[string match BUF* $master] || [string match INV* $master]} {
+      set input [$inst findITerm A]
+    } else {
+      break
+    }
+    set net [$input getNet]
+    if {$net eq "NULL"} break
+    set inst [net_driver $net]
+  }
+  return $gates
+}
+
+proc node_output {block node} {
+  if {$node eq "root"} {
+    return [$block findNet clk]
+  }
+  set pin [expr {[string match ICG* [[$node getMaster] getName]] ? "GCLK" : "Y"}]
+  return [[$node findITerm $pin] getNet]
+}
+
+# The tree's nodes from the root, without those that the balance removed.
+proc tree_nodes {} {
+  upvar #0 clock_children children
+  set nodes {}
+  set queue {root}
+  while {[llength $queue]} {
+    set queue [lassign $queue node]
+    lappend nodes $node
+    lappend queue {*}$children($node)
+  }
+  return $nodes
+}
+
+proc move_late_sinks {block max_distance} {
+  upvar #0 clock_sinks sinks clock_arrival arrival clock_window window
+  set nodes [tree_nodes]
+  set leaves {}
+  foreach node $nodes {
+    if {$node eq "root" || [llength $sinks($node)] == 0} continue
+    set inside 1
+    foreach pin $sinks($node) {
+      if {![info exists arrival($pin)]} continue
+      lassign $window($pin) low high
+      if {$arrival($pin) < $low || $arrival($pin) > $high - 10} {
+        set inside 0
+      }
+    }
+    if {$inside} {
+      lappend leaves [list $node [clock_gates_above $node]]
+    }
+  }
+
+  set moved 0
+  foreach node $nodes {
+    set gates [expr {$node eq "root" ? {} : [clock_gates_above $node]}]
+    foreach pin $sinks($node) {
+      if {![info exists arrival($pin)] || [string match u_slice*/clk $pin]} continue
+      lassign $window($pin) low high
+      if {$arrival($pin) <= $high} continue
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+      set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+      lassign [$iterm getAvgXY] found x y
+      set best ""
+      set best_distance 0
+      foreach leaf $leaves {
+        lassign $leaf candidate candidate_gates
+        if {$candidate eq $node || $candidate_gates ne $gates} continue
+        lassign [$candidate getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $candidate
+          set best_distance $distance
+        }
+      }
+      if {$best eq "" || [ord::dbu_to_microns $best_distance] > $max_distance} {
+        puts [format "late clock pin %s at %.1f ps: no leaf inside the window within %s um" $pin $arrival($pin) $max_distance]
+        continue
+      }
+      $iterm disconnect
+      $iterm connect [node_output $block $best]
+      puts [format "late clock pin %s at %.1f ps joins the leaf of %s, %.1f um away" $pin $arrival($pin) \
+        [$best getName] [ord::dbu_to_microns $best_distance]]
+      incr moved
+    }
+  }
+  return $moved
 }

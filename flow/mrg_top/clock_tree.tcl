@@ -90,28 +90,49 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# BALANCE
-# The window is in placement estimates, which read the routed tree 10 to
-# 20% late.
-source flow/mrg_top/clock_balance.tcl
-for {set round 1} {$round <= 3} {incr round} {
-  set removed [balance_clock $block clk $::env(CLOCK_WINDOW) $::env(CLOCK_SLICE_WINDOW)]
-  estimate_parasitics -placement
-  if {$removed == 0} break
+# DELAY BUFFERS
+# The builder pads branches with chains of its root buffer, which run every
+# cycle whether their registers are gated or not. In run t8's idle power the
+# chains took 42% of the top's own share, so each pad inside a chain
+# becomes the smaller CLOCK_DELAY_BUFFER, and the balance below trims the
+# chains again. The last pad of a chain drives the branch and keeps its size.
+set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
+set pads 0
+foreach inst [$block getInsts] {
+  if {![string match *delaybuf_* [$inst getName]]} continue
+  set inside 1
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isOutputSignal] && ![string match *delaybuf_* [[$iterm getInst] getName]]} {
+      set inside 0
+    }
+  }
+  if {$inside} {
+    $inst swapMaster $delay_master
+    incr pads
+  }
 }
+puts "$pads delay buffers now $::env(CLOCK_DELAY_BUFFER)"
 detailed_placement
 estimate_parasitics -placement
 
-# CLOCK LEAVES
-# The limit is in placement estimates at SS. The worst pin of run t7 at
-# sign-off (113.8 ps at TT, against 60 ps) reads 115.4 ps in them, and the
-# others read more here than at sign-off.
+# BALANCE AND CLOCK LEAVES
+# One step, repeated until neither changes anything: a leaf repair can make
+# its registers late, and a trimmed chain changes the leaves' slew. Both are
+# judged in placement estimates at SS. The window reads the routed tree 10
+# to 20% late. The leaf limit stands for sign-off's 60 ps at TT: the worst
+# pin of run t7 (113.8 ps at TT) read 115.4 ps in these estimates, and the
+# others more.
+source flow/mrg_top/clock_balance.tcl
 set leaf_slew_limit 55
-for {set round 1} {$round <= 6} {incr round} {
+for {set round 1} {$round <= 8} {incr round} {
+  set removed [balance_clock $block clk $::env(CLOCK_WINDOW) $::env(CLOCK_SLICE_WINDOW)]
+  set moved [move_late_sinks $block 40]
+  estimate_parasitics -placement
   set changed [repair_clock_leaves $block $leaf_slew_limit $::env(CLOCK_BUFFERS)]
   detailed_placement
   estimate_parasitics -placement
-  if {$changed == 0} break
+  puts "balance round $round: $removed delay buffers removed, $moved late pins moved, $changed leaves repaired"
+  if {$removed == 0 && $moved == 0 && $changed == 0} break
 }
 report_clock_arrivals clk
 report_clock_arrivals ring_clk

@@ -25,17 +25,19 @@ views-slice: $(SLICE_VIEWS)
 # macros, grid and chain order. Chains 0 to 8 run through the slices as
 # the netlist connects them, and the stitcher builds chains 9 to 13.
 TOP_MACROS := mrg_slice fakeram7_2048x39 fakeram_256x64 fakeregfile_128x64
-TOP_BLOCK_VIEWS := mrg_slice {lef $(SLICE)/mrg_slice.lef slow $(SLICE)/mrg_slice_slow.lib fast $(SLICE)/mrg_slice_fast.lib}
+TOP_BLOCK_VIEWS := mrg_slice {lef $(SLICE)/mrg_slice.lef slow $(SLICE)/mrg_slice_slow.lib fast $(SLICE)/mrg_slice_fast.lib \
+  typical $(SLICE)/mrg_slice_typical.lib}
 TOP_SDC := constraints/mrg_top_func.sdc
 TOP_PLACE_SETTINGS := DONT_USE_CELLS='$(DONT_USE_CELLS)' PLACE_DENSITY=0.6 SIGNAL_LAYERS=M2-M7
 TOP_SCAN_SETTINGS := SCAN_CORE_CHAINS='9 10 11 12' SCAN_RING_CHAIN=13 SCAN_ENDS=west
 TOP_CLOCK_SETTINGS := CLOCK_ROOT_BUFFER=BUFx12_ASAP7_75t_SL \
   CLOCK_BUFFERS='BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL' HOLD_MARGIN=5 \
-  CLOCK_WINDOW='560 625' CLOCK_SLICE_WINDOW='330 355'
+  CLOCK_WINDOW='560 625' CLOCK_SLICE_WINDOW='330 355' CLOCK_DELAY_BUFFER=BUFx4_ASAP7_75t_SL
 TOP_ROUTE_SETTINGS := CLOCK_LAYERS=M4-M7 ROUTING_ADJUSTMENT=0.25
+TOP_ECO_SETTINGS := CLOCK_SLEW_LIMIT=60 CLOCK_SLEW_MARGIN=5 SLOW_SLEW_RATIO=1.25 SETUP_MARGIN=10
 TOP_ENV := MACROS='$(TOP_MACROS)' BLOCK_VIEWS='$(TOP_BLOCK_VIEWS)' SDC=$(TOP_SDC) \
   NETLIST=$(TOP)/synth.v CHAINS=$(TOP)/scan_chains.txt \
-  $(TOP_PLACE_SETTINGS) $(TOP_SCAN_SETTINGS) $(TOP_CLOCK_SETTINGS) $(TOP_ROUTE_SETTINGS)
+  $(TOP_PLACE_SETTINGS) $(TOP_SCAN_SETTINGS) $(TOP_CLOCK_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS)
 
 $(TOP_STAMPS)/mrg_top_views.sha: $(TOP_STAMPS)/mrg_top_synth.sha $(TOP_STAMPS)/mrg_top_abstract.sha FORCE
 	$(call stamp,$(TOP_STAMPS)/mrg_top_synth.sha $(TOP_STAMPS)/mrg_top_abstract.sha,)
@@ -58,7 +60,10 @@ $(eval $(call top_stage,5_scan_swap,4_pdn,flow/common/scan_swap.tcl))
 $(eval $(call top_stage,6_regions,5_scan_swap,flow/mrg_top/regions.tcl))
 $(eval $(call top_stage,7_global_place,6_regions,flow/common/global_place.tcl,$(TOP_SDC),$(TOP_PLACE_SETTINGS)))
 $(eval $(call top_stage,8_scan_stitch,7_global_place,flow/common/scan_stitch.tcl,,$(TOP_SCAN_SETTINGS)))
-$(eval $(call top_stage,9_place,8_scan_stitch,flow/common/place.tcl,$(TOP_SDC),$(TOP_PLACE_SETTINGS)))
+# The scan enable gets a buffered tree of its own before the repairs, so no
+# scan-enable net depends on them (run t8 broke the slew limit on one).
+$(eval $(call top_stage,8_scan_enable,8_scan_stitch,flow/common/scan_enable.tcl,$(TOP_SDC)))
+$(eval $(call top_stage,9_place,8_scan_enable,flow/common/place.tcl,$(TOP_SDC),$(TOP_PLACE_SETTINGS)))
 
 $(TOP)/placed.odb: $(TOP)/9_place.odb scripts/check_flow.tcl $(TOP_SDC)
 	$(TOP_ENV) INPUT=$< $(OPENROAD) scripts/check_flow.tcl 2>&1 | tee $(TOP)/logs/check_flow.log
@@ -69,7 +74,8 @@ place-top: $(TOP)/placed.odb
 $(eval $(call top_stage,10_clock_tree,9_place,flow/mrg_top/clock_tree.tcl,flow/common/clock_tools.tcl flow/mrg_top/clock_balance.tcl $(TOP_SDC),$(TOP_CLOCK_SETTINGS)))
 $(eval $(call top_stage,11_global_route,10_clock_tree,flow/common/global_route.tcl,$(TOP_SDC),$(TOP_ROUTE_SETTINGS)))
 $(eval $(call top_stage,12_detail_route,11_global_route,flow/common/detail_route.tcl,,$(TOP_ROUTE_SETTINGS)))
-$(eval $(call top_stage,final,12_detail_route,flow/common/finish.tcl,$(TOP_SDC)))
+$(eval $(call top_stage,13_eco,12_detail_route,flow/common/eco.tcl,$(TOP_SDC),$(TOP_ECO_SETTINGS) $(TOP_CLOCK_SETTINGS) $(TOP_ROUTE_SETTINGS)))
+$(eval $(call top_stage,final,13_eco,flow/common/finish.tcl,$(TOP_SDC)))
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb
 
 # The slices' own GDS is merged under their instances.
