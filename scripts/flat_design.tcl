@@ -24,13 +24,8 @@ if {$corner ni {SS FF}} {
 # SRAMs have only a typical view, which stands in at both corners.
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 suppress_msg 1212
-foreach flavour {L R SL} {
-  foreach group {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120} {
-    lassign [split $group _] name date
-    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_${name}_${flavour}VT_${corner}_nldm_$date.lib.gz
-  }
-  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavour}VT_${corner}_nldm_220123.lib
-}
+source scripts/cell_libraries.tcl
+read_cell_libraries $corner
 foreach macro {fakeram7_2048x39 fakeram_256x64 fakeregfile_128x64} {
   read_liberty $platform_dir/lib/NLDM/$macro.lib
 }

@@ -1,0 +1,195 @@
+# HAND-OFF VIEWS
+# One folder for each level under HANDOFF, written from the final databases.
+# HANDOFF_SLICE and HANDOFF_TOP name the folders that hold each level's
+# final.odb, final.v, final.spef, final.gds and scan_chains.txt, and the
+# slice's Liberty and LEF views. With the defaults, make rebuilds what is
+# out of date there first.
+HANDOFF ?= build/handoff
+HANDOFF_SLICE ?= $(SLICE)
+HANDOFF_TOP ?= $(TOP)
+HANDOFF_THREADS ?= 1
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_LOGS := $(HANDOFF)/logs
+HANDOFF_OPENROAD := openroad -no_init -threads $(HANDOFF_THREADS) -exit
+HANDOFF_STA := sta -no_init -threads 1 -exit
+
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+OUT_SLICE := $(HANDOFF)/mrg_slice
+OUT_TOP := $(HANDOFF)/mrg_top
+
+HANDOFF_SLICE_FILES := $(OUT_SLICE)/mrg_slice.gds $(OUT_SLICE)/mrg_slice.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(OUT_SLICE)/mrg_slice_$(corner).lib) \
+  $(OUT_SLICE)/mrg_slice.v $(OUT_SLICE)/mrg_slice.spef $(OUT_SLICE)/scan_chains.txt \
+  $(foreach mode,$(HANDOFF_MODES),$(OUT_SLICE)/mrg_slice_$(mode).sdc)
+HANDOFF_TOP_FILES := $(OUT_TOP)/mrg_top.gds $(OUT_TOP)/mrg_top.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(OUT_TOP)/mrg_top_$(corner).lib) \
+  $(OUT_TOP)/mrg_top.v $(OUT_TOP)/mrg_top.spef $(OUT_TOP)/scan_chains.txt \
+  $(foreach mode,$(HANDOFF_MODES),$(OUT_TOP)/mrg_top_$(mode).sdc) \
+  $(OUT_TOP)/mrg_top_flat.v $(OUT_TOP)/mrg_slice.spef
+
+.PHONY: handoff handoff-slice handoff-top handoff-check handoff-flat-check handoff-liberty-check budget-table
+
+handoff: handoff-slice handoff-top budget-table
+handoff-slice: $(HANDOFF_SLICE_FILES)
+handoff-top: $(HANDOFF_TOP_FILES)
+handoff-check: handoff-flat-check handoff-liberty-check
+
+# SLICE
+# The slice's Liberty and LEF are the views that the top was built and
+# signed off with, so they are taken as the flow wrote them.
+$(OUT_SLICE)/mrg_slice.gds: $(HANDOFF_SLICE)/final.gds
+$(OUT_SLICE)/mrg_slice.v: $(HANDOFF_SLICE)/final.v
+$(OUT_SLICE)/mrg_slice.spef: $(HANDOFF_SLICE)/final.spef
+$(OUT_SLICE)/scan_chains.txt: $(HANDOFF_SLICE)/scan_chains.txt
+$(OUT_SLICE)/mrg_slice.lef: $(HANDOFF_SLICE)/mrg_slice.lef
+
+$(OUT_SLICE)/mrg_slice.gds $(OUT_SLICE)/mrg_slice.v $(OUT_SLICE)/mrg_slice.spef $(OUT_SLICE)/scan_chains.txt \
+  $(OUT_SLICE)/mrg_slice.lef:
+	mkdir -p $(@D)
+	cp $< $@
+
+$(OUT_SLICE)/mrg_slice_%.lib: $(HANDOFF_SLICE)/mrg_slice_%.lib
+	mkdir -p $(@D)
+	cp $< $@
+
+# Each mode's SDC as sign-off reads it on the final database.
+$(OUT_SLICE)/mrg_slice_%.sdc: $(HANDOFF_SLICE)/final.odb $(HANDOFF_SLICE)/final.spef constraints/mrg_slice_%.sdc \
+  scripts/handoff_sdc.tcl flow/common/setup.tcl
+	mkdir -p $(@D) $(HANDOFF_LOGS)
+	MACROS=fakeregfile_128x64 INPUT=$(HANDOFF_SLICE)/final.odb SPEF=$(HANDOFF_SLICE)/final.spef \
+	  SDC=constraints/mrg_slice_$*.sdc MODE=$* OUTPUT=$@ \
+	  $(HANDOFF_OPENROAD) scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/mrg_slice_$*_sdc.log 2>&1
+
+# TOP
+# The top's views read the slice's views of the same corner for the four
+# instances. The SRAMs have only a typical view, which stands in at every
+# corner.
+HANDOFF_TOP_MACROS := mrg_slice fakeram7_2048x39 fakeram_256x64 fakeregfile_128x64
+HANDOFF_BLOCK_VIEWS := mrg_slice {lef $(OUT_SLICE)/mrg_slice.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(corner) $(OUT_SLICE)/mrg_slice_$(corner).lib)}
+HANDOFF_TOP_ENV := MACROS='$(HANDOFF_TOP_MACROS)' BLOCK_VIEWS='$(HANDOFF_BLOCK_VIEWS)' \
+  INPUT=$(HANDOFF_TOP)/final.odb SPEF=$(HANDOFF_TOP)/final.spef
+
+$(OUT_TOP)/mrg_top.gds: $(HANDOFF_TOP)/final.gds
+$(OUT_TOP)/mrg_top.v: $(HANDOFF_TOP)/final.v
+$(OUT_TOP)/mrg_top.spef: $(HANDOFF_TOP)/final.spef
+$(OUT_TOP)/scan_chains.txt: $(HANDOFF_TOP)/scan_chains.txt
+$(OUT_TOP)/mrg_slice.spef: $(HANDOFF_SLICE)/final.spef
+
+$(OUT_TOP)/mrg_top.gds $(OUT_TOP)/mrg_top.v $(OUT_TOP)/mrg_top.spef $(OUT_TOP)/scan_chains.txt $(OUT_TOP)/mrg_slice.spef:
+	mkdir -p $(@D)
+	cp $< $@
+
+$(OUT_TOP)/mrg_top_%.lib: $(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/final.spef $(OUT_SLICE)/mrg_slice_%.lib \
+  $(OUT_SLICE)/mrg_slice.lef constraints/mrg_top_func.sdc scripts/handoff_views.tcl flow/common/setup.tcl
+	mkdir -p $(@D) $(HANDOFF_LOGS)
+	$(HANDOFF_TOP_ENV) DESIGN=mrg_top SDC=constraints/mrg_top_func.sdc CORNER=$* OUTPUT=$@ WORK=$(HANDOFF_WORK) \
+	  $(if $(filter slow,$*),LEF=$(OUT_TOP)/mrg_top.lef) \
+	  $(HANDOFF_OPENROAD) scripts/handoff_views.tcl > $(HANDOFF_LOGS)/mrg_top_$*_views.log 2>&1
+
+$(OUT_TOP)/mrg_top.lef: $(OUT_TOP)/mrg_top_slow.lib
+
+$(OUT_TOP)/mrg_top_%.sdc: $(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/final.spef $(OUT_SLICE)/mrg_slice_slow.lib \
+  $(OUT_SLICE)/mrg_slice_fast.lib $(OUT_SLICE)/mrg_slice.lef constraints/mrg_top_%.sdc scripts/handoff_sdc.tcl \
+  flow/common/setup.tcl
+	mkdir -p $(@D) $(HANDOFF_LOGS)
+	$(HANDOFF_TOP_ENV) SDC=constraints/mrg_top_$*.sdc MODE=$* OUTPUT=$@ \
+	  $(HANDOFF_OPENROAD) scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/mrg_top_$*_sdc.log 2>&1
+
+# FLAT NETLIST
+# mrg_top with the slice's netlist under its four instances. Its parasitics
+# are the top's SPEF and the slice's, read once for each instance with
+# read_spef -path.
+$(OUT_TOP)/mrg_top_flat.v: $(HANDOFF_SLICE)/final.v $(HANDOFF_TOP)/final.v scripts/handoff_flat.tcl
+	mkdir -p $(@D) $(HANDOFF_LOGS)
+	SLICE_NETLIST=$(HANDOFF_SLICE)/final.v TOP_NETLIST=$(HANDOFF_TOP)/final.v OUTPUT=$@ \
+	  $(HANDOFF_STA) scripts/handoff_flat.tcl > $(HANDOFF_LOGS)/mrg_top_flat.log 2>&1
+
+# FLAT READ-BACK
+# The flat timing script runs in func mode at SS and FF twice: on the
+# levels' own netlists and SPEFs, and on the hand-off's flat netlist (read
+# as both netlists) and its two SPEFs. Every figure must be the same.
+HANDOFF_FLAT := $(HANDOFF_WORK)/flat
+HANDOFF_FLAT_RUNS := $(foreach source,levels handoff,$(foreach corner,SS FF,$(HANDOFF_FLAT)/$(source)_$(corner)/figures.tsv))
+HANDOFF_FLAT_SCRIPTS := scripts/flat_timing.tcl scripts/flat_design.tcl constraints/mrg_top_func.sdc constraints/mrg_slice_func.sdc
+
+$(HANDOFF_FLAT)/levels_%/figures.tsv: $(HANDOFF_SLICE)/final.v $(HANDOFF_SLICE)/final.spef $(HANDOFF_TOP)/final.v \
+  $(HANDOFF_TOP)/final.spef $(HANDOFF_FLAT_SCRIPTS)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	TOP_NETLIST=$(HANDOFF_TOP)/final.v TOP_SPEF=$(HANDOFF_TOP)/final.spef \
+	  SLICE_NETLIST=$(HANDOFF_SLICE)/final.v SLICE_SPEF=$(HANDOFF_SLICE)/final.spef \
+	  MODE=func CORNER=$* OUTPUT=$(@D) $(HANDOFF_STA) scripts/flat_timing.tcl > $(@D).log 2>&1
+
+$(HANDOFF_FLAT)/handoff_%/figures.tsv: $(OUT_TOP)/mrg_top_flat.v $(OUT_TOP)/mrg_top.spef $(OUT_TOP)/mrg_slice.spef \
+  $(HANDOFF_FLAT_SCRIPTS)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	TOP_NETLIST=$(OUT_TOP)/mrg_top_flat.v TOP_SPEF=$(OUT_TOP)/mrg_top.spef \
+	  SLICE_NETLIST=$(OUT_TOP)/mrg_top_flat.v SLICE_SPEF=$(OUT_TOP)/mrg_slice.spef \
+	  MODE=func CORNER=$* OUTPUT=$(@D) $(HANDOFF_STA) scripts/flat_timing.tcl > $(@D).log 2>&1
+
+handoff-flat-check: $(HANDOFF_FLAT_RUNS)
+	tclsh scripts/handoff_flat_compare.tcl $(HANDOFF_FLAT) SS FF | tee $(HANDOFF_FLAT)/summary.txt
+
+# LIBERTY AGAINST LAYOUT
+# A few ports of each level, timed through its Liberty in a wrapper and in
+# its routed layout (the top flat), at SS for setup and clock-to-output and
+# at FF for hold. DERATE_PCT=0 takes out the derates on both sides.
+HANDOFF_TOLERANCE_PS ?= 5
+DERATE_PCT ?= 5
+HANDOFF_LIBERTY := $(HANDOFF_WORK)/liberty_check
+SLICE_CHECK_PORTS := CHECK_INPUTS='lane_valid[0] lane_event[0] out_credit ring_in[0]' \
+  CHECK_OUTPUTS='lane_credit[0] out_valid out_event[0] ring_out[0]'
+TOP_CHECK_PORTS := CHECK_INPUTS='result_ready lane_valid[0] lane_event[0] lane_valid[31] lane_event[2047] ring_in[0]' \
+  CHECK_OUTPUTS='result_valid result_event[63] lane_credit[0] lane_credit[31] ring_out[0]'
+SLICE_CHECK_LAYOUT := NETLIST=$(OUT_SLICE)/mrg_slice.v SPEF=$(OUT_SLICE)/mrg_slice.spef
+TOP_CHECK_LAYOUT := NETLIST=$(OUT_TOP)/mrg_top_flat.v SPEF=$(OUT_TOP)/mrg_top.spef BLOCK_SPEF=$(OUT_TOP)/mrg_slice.spef
+HANDOFF_LIBERTY_FILES := $(foreach level,mrg_slice mrg_top,$(foreach side,liberty layout,$(foreach corner,SS FF,\
+  $(HANDOFF_LIBERTY)/$(level)/$(side)_$(corner).tsv)))
+
+# The sessions run on every call, since DERATE_PCT is a setting.
+# $(1) level, $(2) side, $(3) ports, $(4) inputs
+define liberty_check
+$(HANDOFF_LIBERTY)/$(1)/$(2)_%.tsv: scripts/handoff_liberty_check.tcl FORCE
+	mkdir -p $$(@D)
+	DESIGN=$(1) SIDE=$(2) CORNER=$$* DERATE_PCT=$(DERATE_PCT) WORK=$$(@D) OUTPUT=$$@ $(3) $(4) \
+	  $(HANDOFF_STA) scripts/handoff_liberty_check.tcl > $$(basename $$@).log 2>&1
+endef
+
+$(eval $(call liberty_check,mrg_slice,liberty,$(SLICE_CHECK_PORTS),LIBERTY=$(OUT_SLICE)/mrg_slice_$$(if $$(filter SS,$$*),slow,fast).lib))
+$(eval $(call liberty_check,mrg_top,liberty,$(TOP_CHECK_PORTS),LIBERTY=$(OUT_TOP)/mrg_top_$$(if $$(filter SS,$$*),slow,fast).lib))
+$(eval $(call liberty_check,mrg_slice,layout,$(SLICE_CHECK_PORTS),$(SLICE_CHECK_LAYOUT)))
+$(eval $(call liberty_check,mrg_top,layout,$(TOP_CHECK_PORTS),$(TOP_CHECK_LAYOUT)))
+
+$(HANDOFF_LIBERTY)/mrg_slice/liberty_SS.tsv: $(OUT_SLICE)/mrg_slice_slow.lib
+$(HANDOFF_LIBERTY)/mrg_slice/liberty_FF.tsv: $(OUT_SLICE)/mrg_slice_fast.lib
+$(HANDOFF_LIBERTY)/mrg_top/liberty_SS.tsv: $(OUT_TOP)/mrg_top_slow.lib
+$(HANDOFF_LIBERTY)/mrg_top/liberty_FF.tsv: $(OUT_TOP)/mrg_top_fast.lib
+$(addprefix $(HANDOFF_LIBERTY)/mrg_slice/layout_,SS.tsv FF.tsv): $(OUT_SLICE)/mrg_slice.v $(OUT_SLICE)/mrg_slice.spef
+$(addprefix $(HANDOFF_LIBERTY)/mrg_top/layout_,SS.tsv FF.tsv): $(OUT_TOP)/mrg_top_flat.v $(OUT_TOP)/mrg_top.spef \
+  $(OUT_TOP)/mrg_slice.spef
+
+handoff-liberty-check: $(HANDOFF_LIBERTY_FILES)
+	status=0; \
+	for level in mrg_slice mrg_top; do \
+	  echo "$$level, derates $(DERATE_PCT)%:"; \
+	  tclsh scripts/handoff_liberty_compare.tcl $(HANDOFF_TOLERANCE_PS) $(HANDOFF_LIBERTY)/$$level/summary.txt \
+	    $(HANDOFF_LIBERTY)/$$level/liberty_SS.tsv $(HANDOFF_LIBERTY)/$$level/liberty_FF.tsv \
+	    $(HANDOFF_LIBERTY)/$$level/layout_SS.tsv $(HANDOFF_LIBERTY)/$$level/layout_FF.tsv || status=1; \
+	done; \
+	exit $$status
+
+# BUDGET TABLE
+# Every slice port budget before and after the rebudget, beside each port
+# group's worst flat slack in every instance. BUDGET_FLAT_PORTS lists the
+# flat timing tables (scripts/flat_timing_table.tcl), one table each.
+BUDGET_BEFORE ?= 9da65c1^
+BUDGET_FLAT_PORTS ?= runs/flat_slice_ports_t7.tsv $(FLAT)/slice_ports.tsv
+
+budget-table: $(HANDOFF)/budget_table.rst
+
+$(HANDOFF)/budget_table.rst: scripts/budget_table.py signoff/mrg_slice.toml constraints/mrg_slice_func.sdc $(BUDGET_FLAT_PORTS)
+	mkdir -p $(@D)
+	python3 scripts/budget_table.py --before $(BUDGET_BEFORE) --output $@ $(BUDGET_FLAT_PORTS)
