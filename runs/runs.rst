@@ -32,6 +32,7 @@ t7   mrg_top    tree balanced in window   routed        -37.7   -4165    -24.9  
 s11  mrg_slice  frozen RTL, rebudget      routed        -2.3    -10.7    -18.5    0    0           4964 (66%)
 t8   mrg_top    frozen RTL, leaf repair   routed        -27.5   -1409    -11.7    0    0           44300 (45%)
 s12  mrg_slice  ECO stage on s11          ECO route     -12.0   -47.5    +4.3     --   --          --
+s13  mrg_slice  ECO stage in the chain    routed        +0.4    0        +2.3     0    0           4951 (66%)
 ===  =========  ========================  ============  ======  =======  =======  ===  ==========  ===============
 
 Top areas include the four slices and seven SRAMs, and the top's timing rests
@@ -74,6 +75,10 @@ sign-off's. s12 is the ECO stage run on s11's routing, with the stage's own
 readings after extraction. It routed clean but left setup short, and s11
 remains the slice.
 
+s13 is s11's routing taken through the ECO stage, which is now part of the
+chain of stages. Its whole sign-off run passes (SIGNOFF PASS, 28 checks),
+and its views are the ones that t9 is built on.
+
 Records: ``slice_placement.rst`` (s1 to s4), ``top_placement.rst`` (t1 to
-t4), ``slice_route.rst`` (s6 to s12), ``top_route.rst`` (t6 to t8),
+t4), ``slice_route.rst`` (s6 to s13), ``top_route.rst`` (t6 to t8),
 ``flat_timing.rst`` (s9 with t6 and t7, s11 with t8), ``idle_power.rst``.

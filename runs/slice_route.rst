@@ -169,3 +169,74 @@ hold buffer to ``g_lane[5].u_lane_rx/state[2]``. The repair judged the new
 nets by wire load models (EST-0027) and read +0.4 ps before routing. The
 stage is not in the chain of stages until it meets setup as well, so s11
 stays the slice.
+
+s13: the ECO stage in the chain
+-------------------------------
+
+The ECO stage now runs in the chain of ``make signoff`` as ``13_eco``,
+between detailed routing and ``final``. s13 is s11's routing (unchanged
+stages 1 to 12, 8 threads) taken through it on 12 threads, in 13 minutes.
+
+Two causes held s12 back, and both were read from its log and a few short
+sessions on s11's routed database:
+
+- The repairs timed new nets without wire. With only the SPEF read, the
+  estimator has nothing for a new net and falls back to the wire load
+  model (EST-0027). The stage now runs ``estimate_parasitics -placement``
+  before it reads the SPEF, so new and changed nets get placement
+  estimates and the rest keep their extracted values. On s11 the slack was
+  the same either way (-1.59 ps setup, -19.0 ps hold), and hold repair then
+  needed 87 to 121 buffers instead of s12's 192.
+- With the estimator set, the setup repair's buffering moves stop with
+  GRT-0703 or RSZ-0074 while the incremental route is open, and the first
+  fixed run with sizes only (no flavour swap) left -1.95 ps on
+  ``lane_event[403]`` through the parity tree into
+  ``g_lane[6].u_lane_rx/state[4]``, whose last gates were LVT. The setup
+  repair now sizes and swaps flavours but does not buffer.
+
+The stage reads the parasitics again after its clock leaf edits, since those
+leave the estimator's state stale (EST-0104), and it no longer fails on
+timing left over, which sign-off judges. A routing fault still fails it.
+
+=============================  ==========================  ==========================
+item                           s11                         s13
+=============================  ==========================  ==========================
+setup at SS                    -2.3 ps, 8 endpoints        +0.43 ps
+hold at FF                     -18.5 ps, 5 endpoints       +2.25 ps
+clock-pin slew at TT           66.7 ps at 20 pins          50.5 ps, none over 60
+ECO changes                    --                          12 upsized, 38 to SLVT,
+                                                           133 hold buffers,
+                                                           2 leaves upsized, 1 split
+routing                        0 violations                0 violations, 0 antennas
+cell area                      4,375 um2                   4,390 um2
+=============================  ==========================  ==========================
+
+The setup and hold figures and the cell area are sign-off's; the stage read
++0.43 ps and +1.93 ps. s13's first whole sign-off run ended SIGNOFF FAIL only
+because the two pending rows for slack and clocks had nothing left to
+fail under::
+
+  FAIL  slack        36 of 37 items passed, 246 s
+          fail pending/*: nothing fails under the pending row mrg_slice:slack: remove the row
+  FAIL  clocks       16 of 17 items passed, 677 s
+          fail pending/*: nothing fails under the pending row mrg_slice:clocks: remove the row
+
+The rows were removed and the whole run repeated (signoff 1.6d, 6 jobs,
+``--record``, from ``make build/signoff/status/mrg_slice``)::
+
+  PASS  slack        36 of 36 items passed, 271 s
+  PASS  clocks       16 of 16 items passed, 674 s
+  SIGNOFF PASS mrg_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its other figures: static IR drop 0.386% (0.5%), mean clock arrival
+250.7 ps at SS with 36.2 ps of skew and 19.1 ps of port skew, power 28.9 mW
+under the bench's workload, 0 router violations and DRC passed. The margins
+are thin: the worst setup path (the core reset into the watermark) has
+0.4 ps and the worst hold path (``lane_valid[6]`` at FF) 2.3 ps, where flat
+timing has read hold inside a slice 4 to 6 ps worse than the slice alone.
+
+The slice's clock leaves are still mended by the ECO, not at their cause in
+the tree stage, and the scan enable still depends on the repairs at this
+level (the top has its own tree stage for it since t9). Both change the
+slice's stages before routing, so they need a new slice and top, which this
+run did not take on.
