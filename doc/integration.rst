@@ -16,6 +16,23 @@ Clocks
   bounded by ``set_max_delay`` in the constraints.
 * In scan shift both clocks run at 10 ns with ``scan_en`` high.
 
+
+The top's Liberty gives the insertion delay from each clock pin to the
+registers, without derates:
+
+============  ======  ==============  ==============  =============
+clock pin     corner  earliest (ps)   latest (ps)     pin load (fF)
+============  ======  ==============  ==============  =============
+``clk``       SS      432 (rise)      558 (rise)      4.2
+``clk``       FF      285 (rise)      384 (rise)
+``ring_clk``  SS      198 (rise)      358 (rise)      6.3
+``ring_clk``  FF      138 (rise)      252 (rise)
+============  ======  ==============  ==============  =============
+
+With the 5% derates, flat timing of s11 and t8 puts the latest register
+607.6 ps after the ``clk`` pin at SS (the specification's limit is 595 ps).
+The chip's tree must balance against these figures at the ``clk`` pin.
+
 Resets
 ------
 
@@ -27,6 +44,15 @@ Resets
   at least 12 ``ring_clk`` cycles, with both clocks running.
 * The rule table and the counts are not reset. Software fills the rule table and
   clears the counts (register INIT) after power-up and before traffic.
+
+
+Both reset pins are asynchronous. Inside ``mrg_top``, ``rst_n`` reaches the
+first flop of every core reset synchronizer, the top's and each slice's,
+within one ``clk`` period (889 ps) of the pin, and ``ring_rst_n`` every ring
+reset synchronizer within 4000 ps. The SDC bounds these paths from the pin
+with ``set_max_delay`` and has no hold check on them. The chip therefore
+needs no timing relation between a reset edge and either clock at the pin.
+It must only keep the minimum lengths above, counted at the pin.
 
 Port timing
 -----------
@@ -41,9 +67,61 @@ ports                  budget outside ``mrg_top``                  clock
 ``ring_*``             1.6 ns each way                             ``ring_clk``
 =====================  ==========================================  =========
 
-Budgets count from the mean clock arrival at the registers behind the ports.
-Every output comes straight from a register, and every input goes straight to
-one.
+
+Every budget counts from the mean clock arrival at the top's registers,
+which the hand-off SDC names as a reference register clock pin. Every
+``-min`` is 0. The lane inputs pass the slice's parity check before their
+first register, and ``result_ready`` the result queue's pop logic, so these
+inputs do not go straight to a register. Every output comes from a
+register.
+
+The scan ports are timed in functional mode for the flow's view of the
+chains:
+
+=======================================  ====================  =========
+ports                                    budget outside         clock
+=======================================  ====================  =========
+``scan_in`` chains 0 to 7, 9 to 12       400 ps                ``clk``
+``scan_out`` chains 0 to 7, 9 to 12      50 ps                 ``clk``
+``scan_in[8]``, ``scan_in[13]``,         1.6 ns                ``ring_clk``
+``scan_out[8]``, ``scan_out[13]``
+``scan_en``                              300 ps                ``clk``
+=======================================  ====================  =========
+
+In shift mode every port has 4000 ps outside on either side, and both clocks
+run at 10 ns. The tester samples ``scan_out`` only in shift mode.
+
+The Liberty view is optimistic for setup and hold at the input pins.
+``write_timing_model`` leaves the derates out of the view. The level above
+applies its own derate to the view's clock-to-output arcs, which are cell
+delays, but not to its setup and hold arcs, so the split of the 5% early and
+late derates over the clock tree inside ``mrg_top`` is lost. Timed without
+derates on both sides, the view and flat timing agree within 1.9 ps on
+every setup and hold arc checked. With the derates:
+
+======================  ===========  ===========  ========================
+pin                     setup (SS)   hold (FF)    clock-to-output (SS)
+======================  ===========  ===========  ========================
+``result_ready``        37.8 ps      19.2 ps
+``lane_valid[0]``       43.2 ps      22.6 ps
+``lane_event[0]``       44.2 ps      23.0 ps
+``lane_valid[31]``      41.4 ps      23.3 ps
+``lane_event[2047]``    40.5 ps      21.9 ps
+``ring_in[0]``          56.4 ps      24.0 ps
+``result_valid``                                  0.3 ps
+``result_event[63]``                              0.6 ps
+``lane_credit[0]``                                3.2 ps
+``lane_credit[31]``                               9.3 ps
+``ring_out[0]``                                   5.8 ps
+======================  ===========  ===========  ========================
+
+Each figure is the flat requirement less the view's, in ps, so the view
+asks for that much less setup or hold time, or gives that much less
+clock-to-output, than the routed design needs. The two clock-to-output
+figures over 5 ps leave a slice through the slice's own view, and stay at
+8.9 and 5.5 ps without derates. Until the views carry these figures, chip
+timing through ``mrg_top``'s Liberty must add them as margins, or time the
+flat netlist with its parasitics, which is the reference.
 
 Ring
 ----
@@ -52,11 +130,129 @@ The ring controller sends one request packet at a time and waits for the
 response (or for its request to come back unclaimed) before the next. The top's
 node is hop 0 and the slices are hops 1 to 4, ``u_slice0`` first.
 
+Outline and pins
+----------------
+
+=============  ===================  ========================================
+block          die                  supply pins
+=============  ===================  ========================================
+``mrg_top``    575.91 x 174.42 um   M9, 53 straps each of VDD and VSS
+``mrg_slice``  128.52 x 64.26 um    M6, 11 straps of VDD and 12 of VSS
+=============  ===================  ========================================
+
+The abstract of ``mrg_top`` blocks M1 to M9 from the west edge to
+x = 574.9 um, so nothing of the chip routes over it. Every signal pin is 0.24 um long at the die
+edge and 24 nm wide, on the tracks of its layer.
+
+===============================  ======  =====  ==============================
+pins                             edge    layer  place
+===============================  ======  =====  ==============================
+``lane_valid``, ``lane_event``,  north   M5     x = 2.5 to 543.3 um, each lane
+``lane_credit``                                 straight above its slice pin,
+                                                lane 0 at the west
+``result_ready``,                south   M5     x = 452.7 to 462.1 um, at
+``result_valid``,                               0.144 um, between the second
+``result_event``                                and third result banks
+``clk``, ``rst_n``, ring,        west    M4     y = 48.2 to 60.7 um, at
+scan ports                                      0.24 um, ``clk`` at 51.84 um
+===============================  ======  =====  ==============================
+
+The lane pins keep the matcher array's lane order, and each lane's 66 pins
+lie together. The slices sit in a row under the north edge, ``u_slice0`` at
+the west, and the rule table at the east end.
+
 Power
 -----
 
-The static IR-drop limit of 2% per rail is shared: 0.5% inside each slice and
-1.5% in the top. The top's power straps run on M7 to M9, joined to the slices'
-M6 straps by a macro grid. Standard-cell idle power must stay under 15% of full
+
+The supply pins of ``mrg_top`` are its M9 straps, 1.6 um wide, running the
+whole height of the core (y = 2.15 to 172.27 um), one VDD and one VSS strap
+in every 10.8 um from x = 8.5 um to 574.9 um. Under them lies an M8 mesh at
+5.4 um and M7 straps at 10.8 um, and 5.4 um over the slices, the register
+files and the result banks. The abstract blocks M9 around the straps, so
+the chip's grid joins them from above, through V9. It must reach every M9
+strap, because sign-off feeds each rail over all of them.
+
+The static IR-drop limit of 2% per rail covers the merger from its M9 pins
+to every cell. It is shared: 0.5% inside each slice, counted from the
+slice's M6 pins, and 1.5% in the top, counted from the M9 pins to the
+slice pins and the top's own cells. The drop of the chip's grid up to the
+M9 pins is outside this limit.
+
+=========  =====  ========  ======
+level      share  measured  run
+=========  =====  ========  ======
+mrg_slice  0.5%   0.39%     s11
+mrg_top    1.5%   0.82%     t8
+=========  =====  ========  ======
+
+Both figures are sign-off's, on the currents of its workloads, with 4 mW for
+each 128x64 register file, 5 mW for each 256x64 bank and 8 mW for the rule
+table.
+
+Standard-cell idle power must stay under 15% of full
 load, so the chip must not hold ``scan_en`` high in mission mode, since that
 opens every clock gate.
+
+Hand-off views
+--------------
+
+``make handoff`` writes one folder for each level, ``build/handoff/mrg_slice``
+and ``build/handoff/mrg_top``, from the final databases of both levels
+(``build/mrg_slice`` and ``build/mrg_top``). Each view is written by a script
+in ``scripts/`` and none is kept in the repository. The settings
+``HANDOFF_SLICE`` and ``HANDOFF_TOP`` point the target at other copies of the
+final databases.
+
+=============================  =================================================
+file (``mrg_top/``)            content
+=============================  =================================================
+``mrg_top.gds``                routed layout, the slices' GDS merged under
+                               their four instances
+``mrg_top.lef``                abstract for placement as a hard block
+``mrg_top_slow.lib``,          timing views at SS (0.63 V, 100 C), TT (0.7 V,
+``mrg_top_typical.lib``,       25 C) and FF (0.77 V, 25 C)
+``mrg_top_fast.lib``
+``mrg_top.v``,                 netlist and extracted parasitics of the top,
+``mrg_top.spef``               with ``mrg_slice`` as a cell
+``mrg_top_flat.v``             netlist of ``mrg_top`` and ``mrg_slice``, with
+                               the slice under its four instances
+``mrg_slice.spef``             the slice's parasitics, read once for each
+                               instance (``read_spef -path u_slice0`` and so
+                               on) beside ``mrg_top.spef``
+``mrg_top_func.sdc``,          constraints of each mode as sign-off times
+``mrg_top_shift.sdc``          the routed design
+``scan_chains.txt``            scan chain order
+=============================  =================================================
+
+The slice's folder holds the same views of ``mrg_slice``, and the budget
+table of the slice ports is written beside the two folders
+(``budget_table.rst``).
+
+* Each corner's Liberty is written in an OpenROAD session of its own. With
+  several corners loaded, the fast view takes the slow clock-to-output and
+  hides hold misses.
+* The top's views read the slice's views of the same corner for the four
+  instances. The slice's views are the ones that the top was built and
+  signed off with.
+* The views are written from a copy of the functional SDC without
+  ``set_driving_cell``, because ``write_timing_model`` would count the
+  clock port's driver into every arc. The chip's own drivers stand in.
+* The SRAMs have a typical view only, which stands in at every corner.
+  Every figure that rests on an SRAM arc is an estimate.
+* The SDC files are written by ``write_sdc`` from a session that read the
+  routed database, its parasitics and both corners, with the tree built and
+  the clocks propagated. Each port budget that counts from the mean clock
+  arrival names the register nearest that mean as its ``-reference_pin``.
+  Times are in ps and loads in fF.
+
+Two checks belong to the hand-off:
+
+* ``make handoff-flat-check`` times the flat netlist and its two SPEFs in
+  functional mode at SS and FF with the flat timing script, and the levels'
+  own netlists and SPEFs the same way. Every slack figure must agree to
+  0.01 ps. On s11 and t8 both gave setup WNS -27.12 ps at SS and hold WNS
+  -11.68 ps at FF.
+* ``make handoff-liberty-check`` times a few ports of each level through its
+  Liberty and through its routed layout (the top flat) and fails where the
+  two differ by more than 5 ps. See the port timing below for its result.

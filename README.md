@@ -128,14 +128,17 @@ its own checks, the floorplan and scan check, top synthesis, and
 
     make -j2 -k signoff
 
-This builds the slice to GDS and its hand-off views (LEF, and Liberty at
-slow, fast and typical, each written in a session of its own), then the top
-to GDS, and runs `signoff run` on the slice and then the top in every mode
-and corner. With `-j2` the slice's run overlaps the top's flow. Each run's
-exit status goes to `build/signoff/status/`, so the top's run follows the
-slice's whatever its outcome. The flow runs on 8 threads (`NUM_CORES`), the
-slice's sign-off on 6 and the top's on 12. The project's own checks follow,
-for the targets that `signoff` does not measure:
+This builds the slice to GDS, through its ECO stage on the routed database,
+and its views (LEF, and Liberty at slow, fast and typical, each written in a
+session of its own), then the top to GDS the same way, and runs
+`signoff run --record` on the slice and then the top in every mode and
+corner. Each run writes its figures to `runs/signoff.csv`. With `-j2` the
+slice's run overlaps the top's flow. Each run's exit status goes to
+`build/signoff/status/`, so the top's run follows the slice's whatever its
+outcome. The flow runs on 8 threads (`NUM_CORES`), the slice's sign-off on 6
+and the top's on 12. Stages rerun when the content of their inputs changes,
+not their dates. The project's own checks follow, for the targets that
+`signoff` does not measure:
 
 | target | check |
 |---|---|
@@ -147,8 +150,12 @@ for the targets that `signoff` does not measure:
 | `make latency` | lane port to bank write (24 cycles), from the bench |
 
 Each fails when it cannot run; `make scan-shift-broken` shows the scan check
-failing on two damaged netlists. The hand-off products are in
-`build/mrg_slice/` and `build/mrg_top/`: `final.gds`, `final.def`,
-`final.v`, `final.spef` (one extraction, which serves both corners), the
-slice's `mrg_slice.lef` and `mrg_slice_{slow,fast,typical}.lib`, and the SDC
-in `constraints/`.
+failing on two damaged netlists.
+
+`make handoff`, which `make signoff` also runs, writes the hand-off views of
+each level into `build/handoff/mrg_slice` and `build/handoff/mrg_top`: the
+routed GDS, the LEF, Liberty at SS, TT and FF, the netlist, its SPEF, each
+mode's SDC as the routed design is timed, the scan chains, and for the top
+the flat netlist with the slices expanded. `make handoff-check` reads the
+flat set back against flat timing and compares each level's Liberty with
+its layout. The integration notes describe the views.
