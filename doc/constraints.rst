@@ -86,31 +86,21 @@ Rebudget from flat timing
 
 The budgets were moved once, from the flat timing of the routed slice s9
 under the routed top t7 (``make flat-timing``, recorded in the flat timing
-run record). The table gives every functional-mode budget before and after,
+run record). The tables give every functional-mode budget before and after,
 beside the flat slack of the port group in each instance: the worst setup
-slack at SS and the worst hold slack at SS or FF, in ps. The slack of every
-single port in every mode and corner is in ``runs/flat_slice_ports_t7.tsv``,
-which ``make flat-timing`` writes (``scripts/flat_timing.tcl``).
+slack at SS and the worst hold slack at SS or FF, in ps. The first is from
+s9 under t7, which the rebudget was made from, and the second from s13 under
+t9, after it. Both are written by ``scripts/budget_table.py``
+(``make budget-table``) from the per-port tables that ``make flat-timing``
+writes, kept as ``runs/flat_slice_ports_t7.tsv`` and
+``runs/flat_slice_ports_t9.tsv``.
 
-=================  ==============  =============  ==============  ==============  ==============  ==============
-ports              before min/max  after min/max  ``u_slice0``    ``u_slice1``    ``u_slice2``    ``u_slice3``
-=================  ==============  =============  ==============  ==============  ==============  ==============
-``lane_event``     0 / 430         -30 / 460      -11.2 / -6.1    -15.7 / 2.0     -15.6 / 1.2     -12.7 / -24.0
-``lane_valid``     0 / 430         -30 / 460      2.5 / 14.1      8.1 / 20.6      7.2 / 19.5      -7.9 / -3.7
-``lane_credit``    0 / 530         0 / 530        241.7 / 75.8    246.8 / 68.1    246.3 / 69.7    226.8 / 91.6
-``out_valid``      0 / 200         0 / 200        426.8 / 58.0    470.8 / 62.6    447.7 / 52.2    422.0 / 92.1
-``out_event``      0 / 200         0 / 200        459.7 / 23.6    483.6 / 12.1    484.0 / 15.9    453.2 / 39.2
-``out_credit``     0 / 250         0 / 250        426.9 / 91.6    441.7 / 86.2    428.3 / 103.6   465.9 / 34.8
-``ring_in``        0 / 1600        0 / 1600       2952.5 / 224.5  3092.5 / 200.5  3150.9 / 129.3  3182.9 / 102.7
-``ring_out``       0 / 1600        0 / 1600       3092.5 / 200.5  3150.9 / 129.3  3182.9 / 102.7  1630.0 / 347.9
-``scan_in[7:0]``   0 / 400         0 / 400        150.9 / 28.0    155.1 / 190.7   149.6 / 178.3   181.7 / 144.0
-``scan_out[7:0]``  0 / 400         0 / 400        155.1 / 190.7   149.6 / 178.3   181.7 / 144.0   59.5 / 327.0
-``scan_in[8]``     0 / 1600        0 / 1600       2162.2 / 19.0   3458.8 / 216.3  3486.1 / 184.1  3584.7 / 111.8
-``scan_out[8]``    0 / 1600        0 / 1600       3458.8 / 216.3  3486.1 / 184.1  3584.7 / 111.8  1651.1 / 372.4
-``scan_en``        0 / 300         0 / 300        untimed         untimed         untimed         untimed
-``rst_n``          889 from mean   300 from pin   140.6           60.8            -44.9           -106.4
-``ring_rst_n``     4000 from mean  4000 from pin  3387.3          3226.2          3067.1          2896.6
-=================  ==============  =============  ==============  ==============  ==============  ==============
+.. include:: budget_table.rst
+
+On s13 under t9 every slice port meets setup and hold in every instance.
+The least margins are the lane inputs into ``u_slice3`` (2.8 ps of setup)
+and ``scan_in[8]`` into ``u_slice0`` (5.4 ps of hold). The reset pins now
+have 176 ps or more to spare from the pin.
 
 The lane inputs missed in every instance. The slice alone met them with
 -0.3 ps (``lane_event``) and 20.9 ps (``lane_valid``) of setup and 6.0 ps

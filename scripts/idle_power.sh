@@ -111,6 +111,11 @@ for scenario in workload idle; do
   vcd="$out/$scenario.vcd"
   "$out/obj/sim" $plusargs +period_ns=$period +activity_file=$vcd +from_ns=$from +to_ns=$to > "$out/$scenario.trace.log" 2>&1
   grep -q "^ACTIVITY WINDOW" "$out/$scenario.trace.log" && [ -s "$vcd" ] || fail "no trace of the $scenario window"
+
+  # OpenSTA's reader stops on the values of real variables (stoll). The
+  # bench's reals (periods, phases, the window) are no design nets, so they
+  # are taken out of the trace.
+  grep -v '^r\|\$var real ' "$vcd" > "$vcd.design" && mv "$vcd.design" "$vcd" || fail "no design trace of the $scenario window"
   echo "idle power $level: $scenario window $from to $to ns ($plusargs)"
   activities="$activities $scenario $vcd"
 done
