@@ -23,14 +23,16 @@ registers, without derates:
 ============  ======  ==============  ==============  =============
 clock pin     corner  earliest (ps)   latest (ps)     pin load (fF)
 ============  ======  ==============  ==============  =============
-``clk``       SS      432 (rise)      558 (rise)      4.2
-``clk``       FF      285 (rise)      384 (rise)
-``ring_clk``  SS      198 (rise)      358 (rise)      6.3
-``ring_clk``  FF      138 (rise)      252 (rise)
+``clk``       SS      425 (rise)      522 (rise)      4.2
+``clk``       FF      281 (rise)      360 (rise)
+``ring_clk``  SS      186 (rise)      372 (rise)      6.5
+``ring_clk``  FF      128 (rise)      263 (rise)
 ============  ======  ==============  ==============  =============
 
-With the 5% derates, flat timing of s11 and t8 puts the latest register
-607.6 ps after the ``clk`` pin at SS (the specification's limit is 595 ps).
+These are the views of run t9 on s13. With the 5% derates, flat timing of
+s13 and t9 puts the latest register 571.9 ps after the ``clk`` pin at SS and
+the earliest 481.2 ps (the specification's limits are 595 ps and 100 ps of
+skew).
 The chip's tree must balance against these figures at the ``clk`` pin.
 
 Resets
@@ -97,7 +99,8 @@ applies its own derate to the view's clock-to-output arcs, which are cell
 delays, but not to its setup and hold arcs, so the split of the 5% early and
 late derates over the clock tree inside ``mrg_top`` is lost. Timed without
 derates on both sides, the view and flat timing agree within 1.9 ps on
-every setup and hold arc checked. With the derates:
+every setup and hold arc checked. With the derates, on the views of s11
+and t8 (``make handoff-check``, not yet run on t9):
 
 ======================  ===========  ===========  ========================
 pin                     setup (SS)   hold (FF)    clock-to-output (SS)
@@ -182,8 +185,8 @@ M9 pins is outside this limit.
 =========  =====  ========  ======
 level      share  measured  run
 =========  =====  ========  ======
-mrg_slice  0.5%   0.39%     s11
-mrg_top    1.5%   0.82%     t8
+mrg_slice  0.5%   0.386%    s13
+mrg_top    1.5%   0.82%      t9
 =========  =====  ========  ======
 
 Both figures are sign-off's, on the currents of its workloads, with 4 mW for
@@ -251,8 +254,8 @@ Two checks belong to the hand-off:
 * ``make handoff-flat-check`` times the flat netlist and its two SPEFs in
   functional mode at SS and FF with the flat timing script, and the levels'
   own netlists and SPEFs the same way. Every slack figure must agree to
-  0.01 ps. On s11 and t8 both gave setup WNS -27.12 ps at SS and hold WNS
-  -11.68 ps at FF.
+  0.01 ps. On copies of s11 and t8 both gave setup WNS -27.12 ps at SS and
+  hold WNS -11.68 ps at FF.
 * ``make handoff-liberty-check`` times a few ports of each level through its
   Liberty and through its routed layout (the top flat) and fails where the
   two differ by more than 5 ps. See the port timing below for its result.

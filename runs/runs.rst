@@ -33,6 +33,7 @@ s11  mrg_slice  frozen RTL, rebudget      routed        -2.3    -10.7    -18.5  
 t8   mrg_top    frozen RTL, leaf repair   routed        -27.5   -1409    -11.7    0    0           44300 (45%)
 s12  mrg_slice  ECO stage on s11          ECO route     -12.0   -47.5    +4.3     --   --          --
 s13  mrg_slice  ECO stage in the chain    routed        +0.4    0        +2.3     0    0           4951 (66%)
+t9   mrg_top    s13 views, ECO, enable    routed        -10.4   -147.8   +4.0     0    0           44280 (45%)
 ===  =========  ========================  ============  ======  =======  =======  ===  ==========  ===============
 
 Top areas include the four slices and seven SRAMs, and the top's timing rests
@@ -77,8 +78,10 @@ remains the slice.
 
 s13 is s11's routing taken through the ECO stage, which is now part of the
 chain of stages. Its whole sign-off run passes (SIGNOFF PASS, 28 checks),
-and its views are the ones that t9 is built on.
+and its views are the ones that t9 is built on. t9 is the top built from
+them by make with the scan-enable stage, the new balance step and the ECO
+stage; its whole sign-off run fails on one port budget's setup (-10.4 ps).
 
 Records: ``slice_placement.rst`` (s1 to s4), ``top_placement.rst`` (t1 to
-t4), ``slice_route.rst`` (s6 to s13), ``top_route.rst`` (t6 to t8),
+t4), ``slice_route.rst`` (s6 to s13), ``top_route.rst`` (t6 to t9),
 ``flat_timing.rst`` (s9 with t6 and t7, s11 with t8), ``idle_power.rst``.

@@ -254,3 +254,122 @@ DRC, LVS, routing, macros, grid, IR drop, clocks, power, equivalence, the
 RTL match, the gate-level runs, corners, parasitics, sdc, constrained and
 exceptions pass. Crossings stays a ``tool:`` row (the same result with
 signoff 1.6d), and ``levels`` waits for the slice.
+
+t9: the top on s13, with its ECO, scan-enable tree and new tree step
+--------------------------------------------------------------------
+
+t9 is the top built by make from the views of s13, with four changes, each
+from a cause read in t8:
+
+- Scan enable. t8 failed the slew limit at 178 pins, nearly all on one
+  ``scan_en`` net that the flow's repair had left at 173 pins across
+  ``g_link[3]``'s receiver. A stage of its own (``8_scan_enable``) now
+  builds the scan-enable tree by region from the placement before any
+  repair: leaves of at most 40 enable pins within a 40 um half-perimeter,
+  trunk nets of at most 8 loads and 80 um, repeaters along the spine from
+  the west pin, all kept from the repairs by dont_touch. It built 146 leaves,
+  39 trunk buffers and 8 repeaters for 5,019 sinks, with the worst enable
+  slew 87.9 ps at SS in placement estimates (302.0 ps from the repair's
+  buffering in t8's placement).
+- Clock delay buffers. The builder's balance chains used its root buffer
+  (BUFx12), whose chains took 42% of the top's idle power. Every pad inside a
+  chain is now BUFx4; the last pad of each chain keeps its size, because a
+  BUFx4 there drove 25 fF at 74 ps of slew in a trial on t8's placement. 73
+  of t9's pads were swapped.
+- Balance and leaf repair as one step. t8's five late registers (40 ps over
+  the flat insertion limit once routed) sat on a trunk net that the leaf
+  repair split after the balance. The two now repeat until neither changes
+  anything, and a register still after the window joins the nearest leaf on
+  the same clock gates that lies inside it (six moved in t9). Slices and
+  memories are left out of the leaf repair, as sign-off's clock-pin slew
+  leaves them out: a trial that split leaves with slice pins made the slices
+  up to 32 ps later than their window. The step ended in its fifth round
+  with top registers at 558.6 to 654.6 ps in placement estimates (t8: 564.0
+  to 663.3 ps), where the highest is the rule table's clock pin, which
+  routed at 563.6 ps in t8.
+- ECO stage. After detailed routing the top goes through the same ECO stage
+  as the slice.
+
+==============================  ==========  ==========  ========
+stage (flow's own readings)     WNS ps      TNS ps      hold ps
+==============================  ==========  ==========  ========
+placement                       -0.8        -8.5        +5.8
+clock tree and repair           +0.1        0           +5.0
+global route, after repair      -51.0       -777.0      +5.0
+routed, before the ECO          -36.6       -4008.9     -14.8
+after the ECO                   +1.6        0           +4.0
+==============================  ==========  ==========  ========
+
+The tree stage added 1,852 hold buffers (939 in t8) and global routing 142.
+The slices' pins came 351.5 to 367.1 ps after the clock pin in placement
+estimates, against their window of 330 to 355 ps (t8: 349.0 to 357.5 ps),
+so the slices' registers run later against the top's than in t8; the
+balance could not take that back without making top registers early.
+Detailed routing took 80 minutes on 8 threads with 0 violations.
+
+The routed worst path before the ECO ran from ``result_ready`` into the
+result queue's slot registers: an OAI21x1 driving 10 loads at 195 ps of slew
+behind a hold buffer, captured on the ``pipeline_clk_regs`` branch 70 ps
+before the mean arrival that the port's budget counts from. The ECO sized 21
+cells up and swapped 51 to SLVT (setup -36.6 to +10.0 ps in its estimate),
+added 374 hold buffers and 5 slew buffers, and took the wires off 618 nets and routed them again in 37
+minutes on 8 threads with 0 violations. After extraction it read setup
++1.6 ps, hold +4.0 ps at FF and 7 slew misses up to 350 ps (five gate inputs
+in ``u_result_queue``, one output in ``u_rule_check`` and one in
+``u_ring_node``), where t8 had 179.
+
+The whole sign-off run of t9 (signoff 1.6d, 11 jobs, ``--record``, from
+``make -o build/signoff/status/mrg_slice build/signoff/status/mrg_top``, with
+the views of s13) took 115 minutes beside the project's own checks::
+
+  OPEN  electrical   11 of 13 items passed, 3452 s
+          fail slew/func/SS: 7 pins over; worst u_result_queue/_2624_/A1 0.3498 ns (at most 0.32)
+  FAIL  slack        35 of 36 items passed, 3452 s
+          fail setup/func/SS: -0.010357 ns (at least 0), result_ready to u_result_queue/slot[0][14]$_SDFFCE_PN0P_/D; 37 of 12786 endpoints miss, by 0.1478 ns in all
+  SIGNOFF FAIL mrg_top (not signed off): 27 passed; failed: slack; open: electrical
+
+=============================  ==========================  ==========================
+item                           t8                          t9
+=============================  ==========================  ==========================
+setup at SS                    -27.5 ps, 97 endpoints      -10.4 ps, 37 endpoints
+hold at FF                     -11.7 ps, 119 endpoints     +4.0 ps
+clock-pin slew at TT           37.0 ps                     47.8 ps
+port-register skew at SS       passes                      28.5 ps (44.5 ps allowed)
+slew at SS                     0.67 ns at 178 pins         0.350 ns at 7 pins
+static IR drop                 0.82%                       0.82%
+crossings                      tool: row                   passes
+levels                         open (slice open)           passes
+=============================  ==========================  ==========================
+
+The slack row had been taken out of ``signoff/pending`` before the run from
+the ECO stage's reading (+1.6 ps), so the miss fails the run rather than
+leaving it open. The ECO stage and sign-off agreed on s13 to 0.01 ps, but not
+here: sign-off starts ``result_ready``'s 445 ps budget at 534 ps after the
+clock, the ECO stage at its reference register, 522 ps. That register is
+picked by the SDC from the clock arrivals when the SDC is read, and the ECO
+stage reads the SDC before it has the extracted parasitics. Reading the SDC
+again once the parasitics are in is the likely cure; it was not tried, since
+it reruns both ECO stages. The path itself is the result queue's pop logic
+behind ``result_ready``, which the ECO sized up. DRC, LVS, routing, macros,
+grid, IR drop, clocks, crossings, levels, power, equivalence, the RTL match
+and the gate-level runs pass.
+
+Flat figures of s13 under t9 (``make flat-timing``, ``make clock-insertion``,
+``make idle-power``):
+
+=============================  ==========================  ==========================
+item                           s11 with t8                 s13 with t9
+=============================  ==========================  ==========================
+func SS setup                  -27.1 ps                    -13.2 ps (``result_ready``)
+hold at FF                     -11.7 ps                    +3.7 ps
+slice ports                    one hold miss (-3.9 ps)     all meet, least 2.8 ps setup
+clock insertion at SS          607.6 ps                    571.9 ps (595 ps allowed)
+clock skew at SS               118.9 ps                    90.7 ps (100 ps allowed)
+idle power, design             15.7%                       14.9% (15% allowed)
+top's own idle cells           2.03 mW                     1.59 mW
+=============================  ==========================  ==========================
+
+The top's own idle power fell by 0.44 mW with the smaller delay buffers; each
+slice takes 1.40 to 1.46 mW idle, as before. The idle check first stopped on
+this run because OpenSTA's VCD reader failed on the bench's real variables
+(``stoll``); they are no design nets and are now taken out of the trace.

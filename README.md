@@ -9,86 +9,85 @@ drops overlapping matches, applies per-rule report limits from a 2048-entry
 rule table with SEC-DED, and queues results in four SRAM banks. The design is
 built in ASAP7 for 889 ps at SS, 0.63 V, 100 C.
 
-![routed slice](runs/mrg_slice_routed.png)
+![routed top](runs/mrg_top_routed.png)
 
-The routed slice (metal layers M2 to M7): eight lanes enter along the north
-edge, the two queue register files sit in the south corners, and the link,
-ring, clock and scan pins are at the middle of the south edge.
+The routed top (run t9, metal layers M2 to M9): the four slices stand in a
+row under the north edge, where the lanes enter, the result banks and the
+rule table's SRAMs sit along the south edge, and the clock, reset, ring and
+scan pins are on the west edge.
 
 ## Status
 
-The design is not signed off. RTL freeze is declared at commit `408da30`
-(see below). Both levels were built from the frozen RTL by `make signoff`
-(runs s11 and t8), after one rebudget of the slice ports from flat timing.
+The slice is signed off: its whole sign-off run on run s13 ends SIGNOFF PASS
+with 28 checks passed. The top is not. Its whole sign-off run on run t9 ends
+SIGNOFF FAIL: setup misses by 10.4 ps at 37 endpoints (`result_ready` into
+the result queue's slot registers), which was not in `signoff/pending` when
+the run started, and slew misses at 7 pins, which was. Every other check of
+the top passes, DRC, LVS, crossings and `levels` among them. RTL freeze is
+declared at commit `408da30`.
 
-The slice's whole sign-off run (s11) ends SIGNOFF OPEN with 25 checks passed
-and two open, both in `signoff/pending`: setup 2.3 ps short at 8 lane-input
-endpoints, hold 18.5 ps short at FF on one lane path that the flow's hold
-repair left, and 20 clock pins over the 60 ps slew limit at TT (66.7 ps).
-Its IR drop now passes (0.39%, from 0.74%) with M5 straps at 2.16 um over
-the register files. An ECO stage (`make eco-slice`, not yet in the chain of
-stages) routes clean on s11 and mends hold and the clock leaves, but leaves
-setup 12.0 ps short.
+Both levels were built by `make` from the frozen RTL and the flow of commit
+`e257361`: the slice s13 from s11's routed stages through the ECO stage that
+now closes the chain, and the top t9 from s13's views in a whole run. The
+top's setup miss is on a port budget: sign-off starts `result_ready`'s
+445 ps at 534 ps after the clock, while the ECO stage, which read +1.6 ps,
+timed it from its reference register at 522 ps. The ECO stage reads the SDC,
+which picks that register from the clock arrivals, before it has the
+extracted parasitics; reading it again after them is the likely fix, which
+reruns both ECO stages and has not been run yet (the top run record).
 
-The top's whole sign-off run (t8) ends SIGNOFF OPEN with 25 checks passed.
-DRC, LVS, routing, macros, grid, IR drop (0.82%, from 4.52% on the old
-grid), clocks (the worst clock pin 37.0 ps at TT, from 113.8 ps), power,
-equivalence and the gate-level runs pass. Open, all in `signoff/pending`:
-setup 27.5 ps short at 97 endpoints and hold 11.7 ps short at FF at 119
-(the link receivers), slew at 178 pins (nearly all on one `scan_en` net),
-`levels` (the slice is open) and the crossings check as a `tool:` row.
-
-After the rebudget every slice port meets setup in every instance in flat
-timing, and `rst_n` into `u_slice3` has 156 ps to spare (-106.4 ps before).
-The flat misses left are the top's own paths, one lane input's hold in
-`u_slice0`, and the clock insertion and skew, which five late top registers
-now break. Idle power is 15.7% of full load over the design (18.0% before
-the ring node's access gate), against 15%.
+In flat timing every slice port meets setup and hold in every instance; the
+flat miss is the same `result_ready` path (13.2 ps). Flat clock insertion
+(571.9 ps) and skew (90.7 ps), idle power (14.9% of full load) and the SLVT
+share pass. The top's 7 slew misses are gate inputs that the ECO's repair
+left after routing.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, slice routed | 889 ps, WNS >= 0 | WNS -2.3 ps, 8 of 9,856 endpoints, TNS -10.7 ps | s11, sign-off |
-| hold, slice routed | >= 0 | -18.5 ps at FF, 5 endpoints (one lane path); shift mode passes | s11, sign-off |
-| slice clock latency and skew | 230 ps budget | 250 ps mean at SS, skew 41 ps, port skew 19 ps | s11, sign-off |
-| slice clock-pin slew at TT | <= 60 ps | 66.7 ps at 20 pins | s11, sign-off |
-| slice static IR drop | <= 0.5% | 0.39% | s11, sign-off |
-| slice DRC, LVS, routing | clean | 0 router violations, DRC and LVS passed | s11, sign-off |
-| core clock at SS, top routed | 889 ps, WNS >= 0 | WNS -27.5 ps, 97 of 12,786 endpoints, TNS -1.4 ns (slices as views; estimate) | t8, sign-off |
-| hold, top routed | >= 0 | -11.7 ps at FF, 119 endpoints (scan paths in the link receivers) | t8, sign-off |
-| top static IR drop | <= 1.5% | 0.82% | t8, sign-off |
-| top DRC, LVS, routing | clean | 0 router violations, DRC and LVS passed | t8, sign-off |
-| top clock-pin slew at TT, port skew | <= 60 ps, within 44.5 ps of the mean | 37.0 ps; port skew passes at every corner | t8, sign-off |
-| top slew at SS | <= 320 ps | 0.67 ns at 178 pins (`scan_en` into `g_link[3]`) | t8, sign-off |
-| flat timing, both levels | WNS >= 0, hold >= 0 | func SS WNS -27.1 ps (the top's own paths), hold -11.7 ps at FF; every slice port meets setup, one misses hold by 3.9 ps | `make flat-timing` on s11 and t8 |
-| clock insertion, skew (flat, SS) | <= 595 ps, <= 100 ps | 607.6 ps, 118.9 ps (five top registers after 595 ps) | `make clock-insertion` on s11 and t8 |
-| SLVT share | <= 28% | slice 23.2%, top 22.6%, design 23.1% | `make slvt-share` on s11 and t8 |
-| idle standard-cell power | <= 15% of full load | slice 11.8%, design 15.7% | `make idle-power` on s11 and t8 |
-| scan shift through every chain | all chains | slice 9 chains, top 14 chains (24,288 flops), no mismatch | `make scan-shift-slice`, `scan-shift-top` on s11 and t8 |
-| results per 1000 cycles, `result_ready` high | 1000 | 1000 | `mrg_top:workload` |
-| lane port to bank write | <= 24 cycles | 21 (23 to `result_event`, bank write + 2) | `make latency` |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | s13, sign-off |
+| core clock at SS, slice routed | 889 ps, WNS >= 0 | WNS +0.4 ps | s13, sign-off |
+| hold, slice routed | >= 0 | +2.3 ps at FF; shift mode passes | s13, sign-off |
+| slice clock latency and skew | 230 ps budget | 250.7 ps mean at SS, skew 36.2 ps, port skew 19.1 ps | s13, sign-off |
+| slice clock-pin slew at TT | <= 60 ps | 50.5 ps | s13, sign-off |
+| slice static IR drop | <= 0.5% | 0.386% | s13, sign-off |
+| slice DRC, LVS, routing | clean | 0 router violations, DRC and LVS passed | s13, sign-off |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL on slack; electrical open | t9, sign-off |
+| core clock at SS, top routed | 889 ps, WNS >= 0 | WNS -10.4 ps, 37 of 12,786 endpoints, TNS -147.8 ps (slices as views) | t9, sign-off |
+| hold, top routed | >= 0 | +4.0 ps at FF; shift mode passes | t9, sign-off |
+| top static IR drop | <= 1.5% | 0.82% | t9, sign-off |
+| top DRC, LVS, routing | clean | 0 router violations, DRC and LVS passed | t9, sign-off |
+| top clock-pin slew at TT, port skew | <= 60 ps, within 44.5 ps of the mean | 47.8 ps; port skew passes at every corner | t9, sign-off |
+| top slew at SS | <= 320 ps | 349.8 ps at 7 pins (5 gate inputs in `u_result_queue`) | t9, sign-off |
+| flat timing, both levels | WNS >= 0, hold >= 0 | func SS WNS -13.2 ps (`result_ready` into the result queue), hold +3.7 ps at FF; every slice port meets setup and hold | `make flat-timing` on s13 and t9 |
+| clock insertion, skew (flat, SS) | <= 595 ps, <= 100 ps | 571.9 ps, 90.7 ps | `make clock-insertion` on s13 and t9 |
+| SLVT share | <= 28% | slice 23.1%, top 22.6%, design 23.0% | `make slvt-share` on s13 and t9 |
+| idle standard-cell power | <= 15% of full load | slice 11.8%, design 14.9% (7.346 of 49.2 mW) | `make idle-power` on s13 and t9 |
+| scan shift through every chain | all chains | slice 9 chains, top 14 chains (24,288 flops), no mismatch | `make scan-shift-slice`, `scan-shift-top` on s13 and t9 |
+| results per 1000 cycles, `result_ready` high | 1000 | 1000 | `mrg_top:workload`, t9 sign-off |
+| lane port to bank write | <= 24 cycles | 21 (23 to `result_event`, bank write + 2) | `make latency` on the frozen RTL |
+| die area | slice <= 8,260 um2, top <= 100,500 um2 | 8,258.7 um2 (128.52 x 64.26 um), 100,450 um2 (575.91 x 174.42 um) | s13 and t9 |
 | slice cells at synthesis | about 22,000 | 26,479 (DUP_DEPTH 4) | synthesis of the frozen RTL |
-| top cells at synthesis (slices aside) | about 17,000 | 23,519 (23,548 in run t6) | synthesis of the frozen RTL |
-| slice starting utilization | 54% | 54.2%, die 128.52 x 64.26 um | runs s4 |
-| mutants caught, slice | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | signoff mutants, frozen RTL |
-| mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | signoff mutants, frozen RTL |
-| line and branch coverage | 90% | slice 99.5%, 99.5%; top 99.7%, 99.7% | signoff coverage, frozen RTL, in CI |
+| top cells at synthesis (slices aside) | about 17,000 | 23,519 | synthesis of the frozen RTL |
+| mutants caught, slice | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff mutants, s13 sign-off |
+| mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | signoff mutants, t9 sign-off |
+| line and branch coverage | 90% | slice 99.5%, 99.5%; top 99.7%, 99.7% | signoff coverage, in CI |
 | no unknown control output after reset | none | none at either level | `make four-state` |
 
-The routed figures come from runs s11 (slice) and t8 (top), built by
-`make -j2 -k signoff` from the RTL of commit `408da30` and the flow and
-constraints of commit `239e300` (the top's clock leaf repair), with the
-rebudget of commit `9da65c1`. The top's sign-off run was started by hand
-with `--record` after make had built it, so its figures went into
-`runs/signoff.csv`. Figures that rest on the slice's Liberty views or on the
-register files' typical-only views are estimates. Run records are in
-`runs/`.
+The routed figures come from runs s13 (slice) and t9 (top), built by `make`
+from the RTL of commit `408da30` and the flow of commit `e257361`; each
+whole sign-off run was started by `make` with `--record`, so its figures are
+in `runs/signoff.csv`. The top's run was made to take the slice's status
+from its earlier run (`make -o build/signoff/status/mrg_slice`), since the
+slice's run had just passed on the same files. Figures that rest on the
+slice's Liberty views or on the SRAMs' typical-only views are estimates.
+The slice's Liberty views carry no split of the early and late derates over
+its own tree, so the top's sign-off reads the paths into the slices up to
+about 27 ps optimistic for setup and 12 ps for hold (the integration notes);
+flat timing, which passes at every slice port, is the reference there. Run
+records are in `runs/`.
 
-RTL freeze is declared at commit `408da30`. Its last change put the ring
-node's access registers on a leaf clock gate, from the idle-power breakdown
-in `runs/idle_power.rst`. The open items are the slice's lane paths and clock
-leaves (the ECO stage), the top's setup and hold misses, its `scan_en` slew
-and its few late clock leaves, and idle power (smaller ungated clock buffers
-at both levels).
+The mutant survivors that no bench case catches are argued, not proved, in
+`doc/verification.rst`.
 
 ## Layout of the repository
 
