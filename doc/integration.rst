@@ -195,7 +195,10 @@ table.
 
 Standard-cell idle power must stay under 15% of full
 load, so the chip must not hold ``scan_en`` high in mission mode, since that
-opens every clock gate.
+opens every clock gate. Idle means no hits and a marker on each lane every
+256 cycles at a random phase. On s13 and t9 (``make idle-power``, gate-level
+activity at TT) the design's cells take 7.35 mW idle against 49.2 mW under
+the top bench's workload, 14.9%.
 
 Hand-off views
 --------------
