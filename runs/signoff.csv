@@ -7,19 +7,19 @@ mrg_slice,bench_slice_hits_per_kcycle,1000
 mrg_slice,bench_slice_latency_cycles,12
 mrg_slice,bench_workload_end_ns,7531
 mrg_slice,bench_workload_start_ns,419
-mrg_slice,cell_area_um2,4389.64
+mrg_slice,cell_area_um2,4392.44
 mrg_slice,core_area_um2,7574.02
 mrg_slice,die_area_um2,8258.7
 mrg_slice,excepted_endpoints,344
 mrg_slice,exceptions,18
-mrg_slice,hold_slack_ns,0.002254
+mrg_slice,hold_slack_ns,0.002423
 mrg_slice,max_delays_ns,15.189
 mrg_slice,period_ns,0.889
-mrg_slice,power_mw,28.9354
-mrg_slice,setup_slack_ns,0.000433
+mrg_slice,power_mw,28.9418
+mrg_slice,setup_slack_ns,0.00692
 mrg_slice,synth_cells,26479
 mrg_slice,timed_endpoints,19896
-mrg_slice,wire_length_um,163253
+mrg_slice,wire_length_um,163381
 mrg_top,bench_cycles,10267
 mrg_top,bench_idle_end_ns,3772
 mrg_top,bench_idle_start_ns,64

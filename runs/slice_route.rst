@@ -240,3 +240,80 @@ the tree stage, and the scan enable still depends on the repairs at this
 level (the top has its own tree stage for it since t9). Both change the
 slice's stages before routing, so they need a new slice and top, which this
 run did not take on.
+
+s14 to s16: the ECO stage timed as sign-off times it
+----------------------------------------------------
+
+t9's run showed that the ECO stage and sign-off read ``result_ready``'s
+budget from different registers (the top run record). A session on t9's
+final database confirmed the cause: read before the SPEF, the top's SDC
+picks ``g_link[0].u_link_rx/g_entry[5].stored[35]`` as the register nearest
+the mean clock arrival, and the path reads +1.58 ps; read after it, the pick
+is ``g_entry[0].stored[61]`` and the path reads -10.94 ps (sign-off: -10.4
+ps). The SDC's budgets count from a register picked when the SDC is read,
+and the stage read it before any wire was known. The stage now reads the
+libraries and the database, extracts, reads the parasitics and only then the
+SDC. This changes the slice's stage too, so the slice was taken through it
+again from s11's routing (stages 1 to 12 unchanged, 8 threads).
+
+- s14 (12 threads, setup margin 10 ps as before): the stage read -2.01 ps
+  after its repairs were routed, on the core reset into
+  ``u_watermark/pair_valid[3]``, a path that the stage had not touched and
+  that its setup repair had seen above its margin. The same path is s13's
+  worst (+0.43 ps in sign-off): the reset's buffer chain in the watermark
+  unit, four BUFx2 and BUFx3 with slews up to 120 ps. Not kept.
+- s15 (8 threads): a second repair round was tried, repairing from the
+  first round's extraction. In the first round's session and in a new
+  session alike, the design repair of the second round stopped with::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_queue/_2084_/Y' and net 'u_queue/_0780_' at grid (68115, 12255): found route to 1 pins, expected 10
+
+  The first round's routing leaves the global routes of some nets
+  incomplete for the next incremental route. The rounds were taken out
+  again, and s15 left no database.
+- s16 (8 threads): the setup repair now works to 20 ps of margin, so that
+  paths the stage does not touch keep room for the routing of its changes,
+  while the hold repair keeps 10 ps of setup slack as before (a separate
+  setting, ``HOLD_SETUP_MARGIN``), since the lane inputs' hold buffers sit
+  on paths with less setup slack than 20 ps. The design repair also runs
+  again after the setup repair, since gates that it makes larger load their
+  drivers more; on s16 it changed nothing.
+
+=============================  ==========================  ==========================
+item (stage's own readings)    s14                         s16
+=============================  ==========================  ==========================
+setup at SS                    -2.01 ps                    +6.32 ps
+hold at FF                     +3.23 ps                    +2.87 ps
+clock-pin slew at TT           50.5 ps, none over 60       50.5 ps, none over 60
+ECO changes                    --                          125 upsized, 211 to SLVT,
+                                                           198 hold buffers,
+                                                           2 leaves upsized, 1 split
+=============================  ==========================  ==========================
+
+The setup repair stopped short of its margin on the lane paths into
+``g_lane[0].u_lane_rx/state`` (RSZ-0062, +8.0 ps in its estimate). The stage
+took 13 minutes on 8 threads with 0 router violations.
+
+s16's whole sign-off run (signoff 1.6d, 6 jobs, ``--record``, from
+``make build/signoff/status/mrg_slice`` after ``make views-slice``)::
+
+  PASS  electrical   13 of 13 items passed, 129 s
+  PASS  slack        36 of 36 items passed, 132 s
+  SIGNOFF PASS mrg_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=============================  ==========================  ==========================
+item (sign-off)                s13                         s16
+=============================  ==========================  ==========================
+setup at SS                    +0.43 ps                    +6.92 ps
+hold at FF                     +2.25 ps                    +2.42 ps
+clock-pin slew at TT           50.5 ps                     50.5 ps
+mean clock arrival at SS       250.7 ps, skew 36.2 ps      251.2 ps, skew 36.3 ps
+static IR drop                 0.386%                      0.386%
+cell area                      4,390 um2                   4,392 um2
+power (bench workload)         28.9 mW                     28.9 mW
+=============================  ==========================  ==========================
+
+Setup has 6.9 ps now; hold at FF is still thin (2.4 ps), where flat timing
+has read hold inside a slice 4 to 6 ps worse than the slice alone. The
+slice's clock leaves are still mended by the ECO and its scan enable still
+depends on the repairs, as in s13.

@@ -1,8 +1,14 @@
 set ::clock_tree_built 1
 source flow/common/setup.tcl
-load_stage $::env(INPUT)
 
-set_propagated_clock [all_clocks]
+# The SDC is read once the extracted parasitics are in (see FIGURES below):
+# its port budgets count from the register nearest the mean clock arrival,
+# picked when the SDC is read. Picked from clock arrivals without wire, t9's
+# reference register sat 12 ps before the extracted mean, and the ECO read
+# +1.6 ps on result_ready where sign-off read -10.4 ps.
+read_libraries
+read_db $::env(INPUT)
+set_parasitics
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTING_ADJUSTMENT)
@@ -149,7 +155,10 @@ proc print_figures {title values} {
   }
 }
 
-set before [figures [extract_in_session $::env(INPUT) ${base}_input.spef]]
+set typical_before [extract_in_session $::env(INPUT) ${base}_input.spef]
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set before [figures $typical_before]
 print_figures "BEFORE ECO" $before
 
 # SNAPSHOT
@@ -273,16 +282,43 @@ for {set round 1} {$round <= 3} {incr round} {
 read_parasitics ${base}_input.spef
 
 # SIGNAL NETS AND TIMING
-# The new nets have no parasitics until they are routed, so hold repair
-# keeps the setup margin as well. Without it, a hold buffer on a lane input
-# left another endpoint of that input 0.9 ps short of setup once routed.
+# SLEW_MARGIN, where set, is the design repair's margin in percent of the
+# slew limit. Nets that the repair splits are judged from placement
+# estimates: on t9's routing it buffered the net from an inverter in the
+# rule check to five result-queue gates and sized up one in the ring node,
+# and once routed they were still 9% and 4% over the limit.
+# The new nets have no parasitics until they are routed, so the repairs
+# keep margins. The setup repair works to SETUP_MARGIN: with 10 ps, the
+# slice's core reset into the watermark unit, which the stage did not
+# touch, read 8 ps above the margin before and -2.0 ps once the changes
+# were routed (s14). Hold repair keeps HOLD_SETUP_MARGIN of setup slack:
+# without it, a hold buffer on a lane input left another endpoint of that
+# input 0.9 ps short of setup once routed.
 # Setup repair only sizes and swaps flavours here: with the incremental
 # route open, its buffering moves stop on nets whose routes they cannot
 # rebuild (GRT-0703).
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap -skip_buffering -skip_buffer_removal \
-  -skip_gate_cloning
-repair_timing -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap
+proc repair_slew {} {
+  if {[info exists ::env(SLEW_MARGIN)]} {
+    repair_design -slew_margin $::env(SLEW_MARGIN)
+  } else {
+    repair_design
+  }
+}
+repair_slew
+proc repair_setup {} {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap -skip_buffering -skip_buffer_removal \
+    -skip_gate_cloning
+}
+repair_setup
+# Gates that the setup repair makes larger load their drivers more, so the
+# design repair runs again after it, and where it changes anything, the
+# setup repair as well.
+set sized [placement_snapshot $block]
+repair_slew
+if {[placement_snapshot $block] ne $sized} {
+  repair_setup
+}
+repair_timing -hold -setup_margin $::env(HOLD_SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap
 
 # LEGALIZE THE CHANGES
 # Cells that kept their master are locked, so only new and resized cells
