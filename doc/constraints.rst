@@ -89,18 +89,19 @@ under the routed top t7 (``make flat-timing``, recorded in the flat timing
 run record). The tables give every functional-mode budget before and after,
 beside the flat slack of the port group in each instance: the worst setup
 slack at SS and the worst hold slack at SS or FF, in ps. The first is from
-s9 under t7, which the rebudget was made from, and the second from s13 under
-t9, after it. Both are written by ``scripts/budget_table.py``
+s9 under t7, which the rebudget was made from, and the second from s16 under
+t10, the latest routed pair. Both are written by ``scripts/budget_table.py``
 (``make budget-table``) from the per-port tables that ``make flat-timing``
 writes, kept as ``runs/flat_slice_ports_t7.tsv`` and
-``runs/flat_slice_ports_t9.tsv``.
+``runs/flat_slice_ports_t10.tsv`` (``runs/flat_slice_ports_t9.tsv`` holds
+s13 under t9).
 
 .. include:: budget_table.rst
 
-On s13 under t9 every slice port meets setup and hold in every instance.
-The least margins are the lane inputs into ``u_slice3`` (2.8 ps of setup)
-and ``scan_in[8]`` into ``u_slice0`` (5.4 ps of hold). The reset pins now
-have 176 ps or more to spare from the pin.
+On s16 under t10 every slice port meets setup and hold in every instance.
+The least margins are the lane inputs into ``u_slice3`` (4.1 ps of setup)
+and ``lane_valid[6]`` into ``u_slice0`` (11.5 ps of hold). The reset pins
+have 169 ps or more to spare from the pin.
 
 The lane inputs missed in every instance. The slice alone met them with
 -0.3 ps (``lane_event``) and 20.9 ps (``lane_valid``) of setup and 6.0 ps

@@ -23,15 +23,15 @@ registers, without derates:
 ============  ======  ==============  ==============  =============
 clock pin     corner  earliest (ps)   latest (ps)     pin load (fF)
 ============  ======  ==============  ==============  =============
-``clk``       SS      425 (rise)      522 (rise)      4.2
+``clk``       SS      425 (rise)      523 (rise)      4.2
 ``clk``       FF      281 (rise)      360 (rise)
-``ring_clk``  SS      186 (rise)      372 (rise)      6.5
-``ring_clk``  FF      128 (rise)      263 (rise)
+``ring_clk``  SS      186 (rise)      374 (rise)      6.5
+``ring_clk``  FF      128 (rise)      264 (rise)
 ============  ======  ==============  ==============  =============
 
-These are the views of run t9 on s13. With the 5% derates, flat timing of
-s13 and t9 puts the latest register 571.9 ps after the ``clk`` pin at SS and
-the earliest 481.2 ps (the specification's limits are 595 ps and 100 ps of
+These are the views of run t10 on s16. With the 5% derates, flat timing of
+s16 and t10 puts the latest register 573.3 ps after the ``clk`` pin at SS and
+the earliest 480.9 ps (the specification's limits are 595 ps and 100 ps of
 skew).
 The chip's tree must balance against these figures at the ``clk`` pin.
 
@@ -98,33 +98,39 @@ The Liberty view is optimistic for setup and hold at the input pins.
 applies its own derate to the view's clock-to-output arcs, which are cell
 delays, but not to its setup and hold arcs, so the split of the 5% early and
 late derates over the clock tree inside ``mrg_top`` is lost. Timed without
-derates on both sides, the view and flat timing agree within 1.9 ps on
-every setup and hold arc checked. With the derates, on the views of s11
-and t8 (``make handoff-check``, not yet run on t9):
+derates on both sides, the view and flat timing agreed within 1.9 ps on
+every setup and hold arc checked (on the views of s11 and t8). With the
+derates, on the views of s16 and t10 (``make handoff-check``, which fails on
+these figures):
 
 ======================  ===========  ===========  ========================
 pin                     setup (SS)   hold (FF)    clock-to-output (SS)
 ======================  ===========  ===========  ========================
-``result_ready``        37.8 ps      19.2 ps
-``lane_valid[0]``       43.2 ps      22.6 ps
-``lane_event[0]``       44.2 ps      23.0 ps
-``lane_valid[31]``      41.4 ps      23.3 ps
-``lane_event[2047]``    40.5 ps      21.9 ps
-``ring_in[0]``          56.4 ps      24.0 ps
+``result_ready``        35.9 ps      20.4 ps
+``lane_valid[0]``       39.6 ps      25.0 ps
+``lane_event[0]``       40.0 ps      25.2 ps
+``lane_valid[31]``      42.0 ps      22.5 ps
+``lane_event[2047]``    41.4 ps      21.0 ps
+``ring_in[0]``          57.5 ps      24.3 ps
 ``result_valid``                                  0.3 ps
-``result_event[63]``                              0.6 ps
-``lane_credit[0]``                                3.2 ps
-``lane_credit[31]``                               9.3 ps
-``ring_out[0]``                                   5.8 ps
+``result_event[63]``                              0.5 ps
+``lane_credit[0]``                                8.0 ps
+``lane_credit[31]``                               7.9 ps
+``ring_out[0]``                                   24.5 ps
 ======================  ===========  ===========  ========================
 
 Each figure is the flat requirement less the view's, in ps, so the view
 asks for that much less setup or hold time, or gives that much less
-clock-to-output, than the routed design needs. The two clock-to-output
-figures over 5 ps leave a slice through the slice's own view, and stay at
-8.9 and 5.5 ps without derates. Until the views carry these figures, chip
-timing through ``mrg_top``'s Liberty must add them as margins, or time the
-flat netlist with its parasitics, which is the reference.
+clock-to-output, than the routed design needs. The three clock-to-output
+figures over 5 ps leave a slice through the slice's own view; they were
+not timed without derates on these views. Until the views carry these
+figures, chip timing through ``mrg_top``'s Liberty must add them as
+margins, or time the flat netlist with its parasitics, which is the
+reference. The slice's own view differs from its layout in the same way,
+by 22.1 to 26.6 ps of setup at SS and 10.6 to 12.1 ps of hold at FF at the
+input pins checked, so the top's sign-off, which times the slices through
+their views, reads the paths into the slices optimistic by as much; flat
+timing passes at every slice port.
 
 Ring
 ----
@@ -185,8 +191,8 @@ M9 pins is outside this limit.
 =========  =====  ========  ======
 level      share  measured  run
 =========  =====  ========  ======
-mrg_slice  0.5%   0.386%    s13
-mrg_top    1.5%   0.82%      t9
+mrg_slice  0.5%   0.386%    s16
+mrg_top    1.5%   0.83%      t10
 =========  =====  ========  ======
 
 Both figures are sign-off's, on the currents of its workloads, with 4 mW for
@@ -196,9 +202,9 @@ table.
 Standard-cell idle power must stay under 15% of full
 load, so the chip must not hold ``scan_en`` high in mission mode, since that
 opens every clock gate. Idle means no hits and a marker on each lane every
-256 cycles at a random phase. On s13 and t9 (``make idle-power``, gate-level
-activity at TT) the design's cells take 7.35 mW idle against 49.2 mW under
-the top bench's workload, 14.9%.
+256 cycles at a random phase. On s16 and t10 (``make idle-power``, gate-level
+activity at TT) the design's cells take 7.375 mW idle against 49.190 mW under
+the top bench's workload, 14.99%, just under the limit.
 
 Hand-off views
 --------------
@@ -239,8 +245,10 @@ table of the slice ports is written beside the two folders
   several corners loaded, the fast view takes the slow clock-to-output and
   hides hold misses.
 * The top's views read the slice's views of the same corner for the four
-  instances. The slice's views are the ones that the top was built and
-  signed off with.
+  instances. The slice's views are the ones that the top was signed off
+  with. For t10 they are not the ones that it was placed and routed with:
+  t10 is t9's routing (built on s13's views) taken through the ECO stage
+  with s16's views.
 * The views are written from a copy of the functional SDC without
   ``set_driving_cell``, because ``write_timing_model`` would count the
   clock port's driver into every arc. The chip's own drivers stand in.
@@ -257,8 +265,8 @@ Two checks belong to the hand-off:
 * ``make handoff-flat-check`` times the flat netlist and its two SPEFs in
   functional mode at SS and FF with the flat timing script, and the levels'
   own netlists and SPEFs the same way. Every slack figure must agree to
-  0.01 ps. On copies of s11 and t8 both gave setup WNS -27.12 ps at SS and
-  hold WNS -11.68 ps at FF.
+  0.01 ps. On s16 and t10 both gave setup WNS +4.06 ps at SS and hold WNS
+  +3.78 ps at FF (PASS).
 * ``make handoff-liberty-check`` times a few ports of each level through its
   Liberty and through its routed layout (the top flat) and fails where the
   two differ by more than 5 ps. See the port timing below for its result.

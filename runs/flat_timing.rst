@@ -156,3 +156,43 @@ below it would then come before the window, and it kept those above them. The sl
 top's pin (494.9 to 570.4 ps in t7), and the earliest sink is a result
 bank's clock pin (488.8 ps). The next top needs those few late sinks moved
 above the shared delay buffers, or their leaf driven from an earlier net.
+
+s16 with t10
+------------
+
+``make flat-timing`` and ``make clock-insertion`` on the routed slice s16 and
+top t10 (both netlists and SPEFs, one sta session for each mode and corner):
+
+=========  ========  =========  ========  ===========
+run        WNS ps    TNS ps     hold ps   hold TNS ps
+=========  ========  =========  ========  ===========
+func SS    +4.1      0          +12.1     0
+func FF    +176.8    0          +3.8      0
+shift SS   +4846.7   0          +12.1     0
+shift FF   +5365.2   0          +3.8      0
+=========  ========  =========  ========  ===========
+
+==========  ==========================  ===========================
+instance    setup                       hold
+==========  ==========================  ===========================
+u_slice0    +20.0 ps, lane_event[49]    +11.5 ps, lane_valid[6]
+u_slice1    +6.9 ps, lane_event[49]     +25.8 ps, lane_valid[6]
+u_slice2    +4.9 ps, lane_event[49]     +28.9 ps, lane_valid[6]
+u_slice3    +4.1 ps, lane_event[49]     +27.8 ps, lane_valid[6]
+==========  ==========================  ===========================
+
+Every run passes; the worst setup path of the design is ``lane_event[49]``
+into ``u_slice3`` (4.1 ps), and the worst hold path is inside the top, from
+a merge node's count into a link receiver's entry at FF (3.8 ps). The
+``result_ready`` path that failed flat on s13 and t9 (-13.2 ps) now meets.
+
+======  =========  ================  ======================================
+corner  insertion  skew              latest register or memory
+======  =========  ================  ======================================
+SS      573.3 ps   92.3 ps           u_slice0/u_queue/g_bank[0].u_rf/u_mem
+FF      386.9 ps   75.0 ps           u_rule_check/u_table/u_mem
+======  =========  ================  ======================================
+
+Both limits (595 ps and 100 ps) are met. The top's registers come 480.9 to
+570.8 ps after the top's clock pin at SS and the slices' 516.2 to 573.3 ps;
+the earliest sink is a result bank's clock pin.

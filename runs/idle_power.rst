@@ -93,3 +93,23 @@ top's own cells 2.03 mW. The design's share fell from 18.0% (s9 and t7) to
 15.7%, against 15%. The slices' and the top's delay-buffer chains and
 ungated leaf buffers (the last rows of the table above) are not yet
 changed.
+
+Runs s16 and t10
+----------------
+
+``make idle-power`` on s16 and t10, with the power report read at six
+digits (the check read three before, which left each scope's workload
+figure 0.05 mW coarse):
+
+=====================  ==============  ==============  ==========
+level                  idle, mW        full load, mW   share
+=====================  ==============  ==============  ==========
+slice alone            1.418           12.040          11.78%
+design (top bench)     7.375           49.190          14.99%
+=====================  ==============  ==============  ==========
+
+Each slice instance takes 1.412 to 1.466 mW idle in the top bench, and the
+top's own cells 1.594 mW. The design passes the 15% limit by 0.01 of a
+point (s13 and t9 read 14.9% at three digits: 7.346 of 49.2 mW). Any
+change that adds leakage or ungated clock load must be measured against
+this figure.

@@ -34,6 +34,10 @@ t8   mrg_top    frozen RTL, leaf repair   routed        -27.5   -1409    -11.7  
 s12  mrg_slice  ECO stage on s11          ECO route     -12.0   -47.5    +4.3     --   --          --
 s13  mrg_slice  ECO stage in the chain    routed        +0.4    0        +2.3     0    0           4951 (66%)
 t9   mrg_top    s13 views, ECO, enable    routed        -10.4   -147.8   +4.0     0    0           44280 (45%)
+s14  mrg_slice  ECO reads SDC after SPEF  ECO route     -2.0    -2.0     +3.2     --   --          --
+s15  mrg_slice  second ECO round          ECO stopped   --      --       --       --   --          --
+s16  mrg_slice  ECO setup margin 20 ps    routed        +6.9    0        +2.4     0    0           4982 (66%)
+t10  mrg_top    t9 routing, new ECO       routed        +8.4    0        +3.8     0    0           44287 (45%)
 ===  =========  ========================  ============  ======  =======  =======  ===  ==========  ===============
 
 Top areas include the four slices and seven SRAMs, and the top's timing rests
@@ -82,6 +86,14 @@ and its views are the ones that t9 is built on. t9 is the top built from
 them by make with the scan-enable stage, the new balance step and the ECO
 stage; its whole sign-off run fails on one port budget's setup (-10.4 ps).
 
+s14 to s16 and t10 follow from t9's miss: the ECO stage now reads the SDC
+after the extracted parasitics, so that its port budgets count from the same
+register as sign-off's. s14 (stage readings) showed that a 10 ps setup margin
+left the slice's reset path short once the changes were routed; a second
+repair round (s15) stopped in the design repair (RSZ-0074). s16 is the slice
+with a 20 ps setup margin, and t10 is t9's routing taken through the new
+ECO stage with s16's views, started by hand with make's settings.
+
 Records: ``slice_placement.rst`` (s1 to s4), ``top_placement.rst`` (t1 to
-t4), ``slice_route.rst`` (s6 to s13), ``top_route.rst`` (t6 to t9),
+t4), ``slice_route.rst`` (s6 to s16), ``top_route.rst`` (t6 to t10),
 ``flat_timing.rst`` (s9 with t6 and t7, s11 with t8), ``idle_power.rst``.

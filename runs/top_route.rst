@@ -373,3 +373,114 @@ The top's own idle power fell by 0.44 mW with the smaller delay buffers; each
 slice takes 1.40 to 1.46 mW idle, as before. The idle check first stopped on
 this run because OpenSTA's VCD reader failed on the bench's real variables
 (``stoll``); they are no design nets and are now taken out of the trace.
+
+t10: t9's routing through the ECO stage as sign-off times it
+-------------------------------------------------------------
+
+The cause of t9's setup miss was read in a session on t9's final database:
+with the SDC read before the SPEF, the SDC picks
+``g_link[0].u_link_rx/g_entry[5].stored[35]`` as the register nearest the
+mean clock arrival and ``result_ready`` reads +1.58 ps; read after it, the
+pick is ``g_entry[0].stored[61]`` and the path reads -10.94 ps, as in
+sign-off (-10.4 ps). The ECO stage now extracts and reads the parasitics
+before it reads the SDC (the slice run record, s14 to s16). Two trials on
+t9's routed database, with s13's views, the SDC read after the SPEF and one
+repair pass each, tell the margins apart:
+
+=============================  ==========================  ==========================
+trial (stage's own readings)   setup margin 10 ps          setup margin 20 ps
+=============================  ==========================  ==========================
+setup before the ECO           -49.1 ps                    -49.1 ps
+setup repair (estimate)        +10.1 ps, 129 cells         +19.4 ps, 336 cells
+setup, routed                  +1.10 ps                    +12.46 ps
+hold at FF, routed             +4.02 ps                    +4.18 ps
+slew misses, routed            7                           7
+=============================  ==========================  ==========================
+
+Both left the same 7 slew misses as t9. The design repair had buffered the
+net from ``u_rule_check/_1598_`` (an INVx1) to five result-queue gates and
+sized ``u_ring_node/_1014_`` up, judged from placement estimates, and once
+routed they were still 9% and 4% over the limit. The design repair now takes
+a slew margin (``SLEW_MARGIN``, 20% at the top) and runs again after the
+setup repair.
+
+t10 is t9's routed database (stages 1 to 12 of t9, built on s13's views)
+taken through the new ECO stage with s16's views, on 8 threads, with a
+setup margin of 20 ps for both repairs and the slew margin. It was started
+by hand with make's settings, because make, seeing s16's new views, would
+build the top again from its floorplan (about two and a half hours); the
+top's stamps were left as they were, so the next make does that. The stage
+found 40 slew misses with the margin (47 buffers in 29 nets, 14 cells
+sized), sized 337 cells for setup (91 up, 246 to a faster flavour) from
+-49.1 to +19.4 ps in its estimate, added 379 hold buffers, and took the
+wires off 1,035 nets and 116 more along split pins, then routed them again
+with 0 violations; 55 minutes in all.
+
+==============================  ==========  ==========  ========  ==========
+stage (flow's own readings)     WNS ps      TNS ps      hold ps   slew misses
+==============================  ==========  ==========  ========  ==========
+routed, before the ECO          -49.1       -5237.3     -12.1     20
+after the ECO                   +8.4        0           +3.8      0
+==============================  ==========  ==========  ========  ==========
+
+The setup figure before the ECO is t9's routing read from the mean
+register, 12.6 ps worse than t9's stage read it (-36.6 ps).
+
+The whole sign-off run of t10 (signoff 1.6d, 11 jobs, ``--record``, from
+``make -o build/signoff/status/mrg_slice -o build/mrg_top/final.odb -o
+build/mrg_top/final.gds build/signoff/status/mrg_top``, with s16's views,
+after the slice's own run had passed), with ``signoff/pending`` empty::
+
+  PASS  electrical   13 of 13 items passed, 2810 s
+  PASS  slack        36 of 36 items passed, 2810 s
+  PASS  clocks       16 of 16 items passed, 5581 s
+  PASS  routing      6 of 6 items passed, 6216 s
+  PASS  levels       1 of 1 items passed, 0 s
+  SIGNOFF PASS mrg_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=============================  ==========================  ==========================
+item (sign-off)                t9                          t10
+=============================  ==========================  ==========================
+setup at SS                    -10.4 ps, 37 endpoints      +8.4 ps
+hold at FF                     +4.0 ps                     +3.8 ps
+slew at SS                     0.350 ns at 7 pins          none over 0.32 ns
+clock-pin slew at TT           47.8 ps                     47.8 ps
+port-register skew at SS       28.5 ps (44.5 ps allowed)   29.0 ps
+static IR drop                 0.82%                       0.83%
+DRC, LVS, routing              pass, 0 router violations   pass, 0 router violations
+levels                         passes                      passes
+mutants caught                 26 of 30, 19 of 20          26 of 30, 19 of 20
+=============================  ==========================  ==========================
+
+The stage and sign-off now agree: +8.40 and +8.40 ps of setup at SS, +3.78
+and +3.78 ps of hold at FF. The run took about 105 minutes beside the project's
+own checks and the hand-off.
+
+The project's own checks on s16 and t10 (``make -k own-checks``, then
+``make idle-power`` again with six digits in the power report) all pass:
+
+=============================  ==========================  ==========================
+item                           s13 with t9                 s16 with t10
+=============================  ==========================  ==========================
+flat func SS setup             -13.2 ps, ``result_ready``  +4.1 ps, ``lane_event[49]``
+                                                           into ``u_slice3``
+flat hold at FF                +3.7 ps                     +3.8 ps
+slice ports                    all meet, least 2.8 ps      all meet, least 4.1 ps
+                               setup                       setup, 11.5 ps hold
+clock insertion at SS          571.9 ps                    573.3 ps (595 ps allowed)
+clock skew at SS               90.7 ps                     92.3 ps (100 ps allowed)
+SLVT share, design             23.0%                       23.6% (28% allowed)
+idle power, design             14.9%                       14.99% (15% allowed)
+scan shift                     9 and 14 chains pass        9 and 14 chains pass
+lane port to bank write        21 cycles                   21 cycles (24 allowed)
+=============================  ==========================  ==========================
+
+Idle power is 7.375 mW idle against 49.190 mW of full load. The check first
+read the power report at its default three digits, which left each scope's
+workload figure 0.05 mW coarse and the share uncertain by up to 0.1 of a
+point at the limit; it now reads six. The top's own cells take 1.594 mW
+idle (t9: 1.59 mW at three digits), each slice 1.412 to 1.466 mW.
+``make handoff-check`` on s16 and t10: the flat netlist and its parasitics
+time exactly as the levels' own files (setup +4.06 ps at SS, hold +3.78 ps at
+FF), and the Liberty check fails as before, on the early and late derate
+split that the views do not carry (the integration notes).

@@ -154,7 +154,7 @@ for session in $sessions; do cat "$out/power_$session.log"; done | awk -v limit=
   END {
     if (count["workload"] != count["idle"] || power["workload"] <= 0) { print "idle power " level ": FAILED, figures missing"; exit 1 }
     share = 100.0 * power["idle"] / power["workload"]
-    printf "idle power %s: standard cells %.3f mW idle, %.3f mW full load, %.1f%% (limit %d%%)\n", level, power["idle"], power["workload"], share, limit
+    printf "idle power %s: standard cells %.3f mW idle, %.3f mW full load, %.2f%% (limit %d%%)\n", level, power["idle"], power["workload"], share, limit
     if (share > limit) { print "idle power " level ": FAILED"; exit 1 }
     print "idle power " level ": passed"
   }'

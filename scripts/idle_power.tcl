@@ -36,7 +36,9 @@ if {$::env(SPEF) eq "estimate"} {
 # POWER OF EACH SCOPE AND ACTIVITY
 # Each activity covers the same pins, so each read replaces the last one
 # whole. The standard cells' power is the total less the macro and pad
-# groups.
+# groups. The report's default three digits left each scope's workload
+# figure 0.05 mW coarse, which moved the design's share by up to 0.1 of a
+# point (t10 read 14.99% so), hence six digits.
 foreach scope $::env(SCOPES) {
   foreach {scenario vcd} $::env(ACTIVITIES) {
     read_vcd -scope $scope $vcd
@@ -51,7 +53,7 @@ foreach scope $::env(SCOPES) {
     }
 
     set report [file rootname $vcd].[string map {/ .} $scope].power.json
-    report_power -format json > $report
+    report_power -format json -digits 6 > $report
     set handle [open $report]
     set power [json::json2dict [read $handle]]
     close $handle
