@@ -29,8 +29,8 @@ clock pin     corner  earliest (ps)   latest (ps)     pin load (fF)
 ``ring_clk``  FF      128 (rise)      264 (rise)
 ============  ======  ==============  ==============  =============
 
-These are the views of run t10 on s16. With the 5% derates, flat timing of
-s16 and t10 puts the latest register 573.3 ps after the ``clk`` pin at SS and
+These are the views of run t11 on s16. With the 5% derates, flat timing of
+s16 and t11 puts the latest register 573.3 ps after the ``clk`` pin at SS and
 the earliest 480.9 ps (the specification's limits are 595 ps and 100 ps of
 skew).
 The chip's tree must balance against these figures at the ``clk`` pin.
@@ -100,7 +100,7 @@ delays, but not to its setup and hold arcs, so the split of the 5% early and
 late derates over the clock tree inside ``mrg_top`` is lost. Timed without
 derates on both sides, the view and flat timing agreed within 1.9 ps on
 every setup and hold arc checked (on the views of s11 and t8). With the
-derates, on the views of s16 and t10 (``make handoff-check``, which fails on
+derates, on the views of s16 and t11 (``make handoff-check``, which fails on
 these figures):
 
 ======================  ===========  ===========  ========================
@@ -192,7 +192,7 @@ M9 pins is outside this limit.
 level      share  measured  run
 =========  =====  ========  ======
 mrg_slice  0.5%   0.386%    s16
-mrg_top    1.5%   0.83%      t10
+mrg_top    1.5%   0.83%     t11
 =========  =====  ========  ======
 
 Both figures are sign-off's, on the currents of its workloads, with 4 mW for
@@ -202,7 +202,7 @@ table.
 Standard-cell idle power must stay under 15% of full
 load, so the chip must not hold ``scan_en`` high in mission mode, since that
 opens every clock gate. Idle means no hits and a marker on each lane every
-256 cycles at a random phase. On s16 and t10 (``make idle-power``, gate-level
+256 cycles at a random phase. On s16 and t11 (``make idle-power``, gate-level
 activity at TT) the design's cells take 7.375 mW idle against 49.190 mW under
 the top bench's workload, 14.99%, just under the limit.
 
@@ -245,10 +245,8 @@ table of the slice ports is written beside the two folders
   several corners loaded, the fast view takes the slow clock-to-output and
   hides hold misses.
 * The top's views read the slice's views of the same corner for the four
-  instances. The slice's views are the ones that the top was signed off
-  with. For t10 they are not the ones that it was placed and routed with:
-  t10 is t9's routing (built on s13's views) taken through the ECO stage
-  with s16's views.
+  instances. The slice's views are the ones that the top was placed,
+  routed and signed off with (s16 under t11).
 * The views are written from a copy of the functional SDC without
   ``set_driving_cell``, because ``write_timing_model`` would count the
   clock port's driver into every arc. The chip's own drivers stand in.
@@ -265,7 +263,7 @@ Two checks belong to the hand-off:
 * ``make handoff-flat-check`` times the flat netlist and its two SPEFs in
   functional mode at SS and FF with the flat timing script, and the levels'
   own netlists and SPEFs the same way. Every slack figure must agree to
-  0.01 ps. On s16 and t10 both gave setup WNS +4.06 ps at SS and hold WNS
+  0.01 ps. On s16 and t11 both gave setup WNS +4.06 ps at SS and hold WNS
   +3.78 ps at FF (PASS).
 * ``make handoff-liberty-check`` times a few ports of each level through its
   Liberty and through its routed layout (the top flat) and fails where the

@@ -38,6 +38,7 @@ s14  mrg_slice  ECO reads SDC after SPEF  ECO route     -2.0    -2.0     +3.2   
 s15  mrg_slice  second ECO round          ECO stopped   --      --       --       --   --          --
 s16  mrg_slice  ECO setup margin 20 ps    routed        +6.9    0        +2.4     0    0           4982 (66%)
 t10  mrg_top    t9 routing, new ECO       routed        +8.4    0        +3.8     0    0           44287 (45%)
+t11  mrg_top    s16 views, built by make  routed        +8.4    0        +3.8     0    0           44287 (45%)
 ===  =========  ========================  ============  ======  =======  =======  ===  ==========  ===============
 
 Top areas include the four slices and seven SRAMs, and the top's timing rests
@@ -94,6 +95,11 @@ repair round (s15) stopped in the design repair (RSZ-0074). s16 is the slice
 with a 20 ps setup margin, and t10 is t9's routing taken through the new
 ECO stage with s16's views, started by hand with make's settings.
 
+t11 is the top built by ``make`` from its floorplan on s16's views, through
+the ECO stage, with its sign-off run started by ``make signoff``. Its final
+DEF, netlist and SPEF equal t10's, apart from their date lines, and its
+sign-off figures are t10's.
+
 Records: ``slice_placement.rst`` (s1 to s4), ``top_placement.rst`` (t1 to
-t4), ``slice_route.rst`` (s6 to s16), ``top_route.rst`` (t6 to t10),
+t4), ``slice_route.rst`` (s6 to s16), ``top_route.rst`` (t6 to t11),
 ``flat_timing.rst`` (s9 with t6 and t7, s11 with t8), ``idle_power.rst``.

@@ -317,3 +317,13 @@ Setup has 6.9 ps now; hold at FF is still thin (2.4 ps), where flat timing
 has read hold inside a slice 4 to 6 ps worse than the slice alone. The
 slice's clock leaves are still mended by the ECO and its scan enable still
 depends on the repairs, as in s13.
+
+s16 from a clean checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clean checkout of commit ``770705c``, with an empty ``build/`` and 8
+threads, built the slice again twice: once with ``make views-slice``, and
+once as the first part of ``make -j2 -k signoff``. Both times the ECO
+database, the final database and netlist, the LEF and the three Liberty
+views were byte-identical to s16's, and the SPEF differed only in its date
+line. s16 is therefore the slice that ``make`` builds at 8 threads.

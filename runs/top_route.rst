@@ -484,3 +484,54 @@ idle (t9: 1.59 mW at three digits), each slice 1.412 to 1.466 mW.
 time exactly as the levels' own files (setup +4.06 ps at SS, hold +3.78 ps at
 FF), and the Liberty check fails as before, on the early and late derate
 split that the views do not carry (the integration notes).
+
+t11: the top built by make on s16's views
+-----------------------------------------
+
+t11 is the build that ``make`` gives at this flow and 8 threads. The stages
+from the floorplan to detailed routing were built by ``make NUM_CORES=8
+build/mrg_top/12_detail_route.odb`` on s16's views, in about two hours (the
+global-route stage read -51.3 ps after its repair, t9 -51.0 ps, and the
+router ended with 0 violations). ``make NUM_CORES=8 TOP_SIGNOFF_CORES=6 -j2
+-k signoff`` in the same checkout then ran the ECO stage, the final stage,
+the slice's and the top's sign-off runs with ``--record``, the own checks and
+the hand-off, with no target kept by hand.
+
+The ECO stage read what t10's had read, before and after its repairs, and
+made the same changes (47 slew buffers in 29 nets, 337 cells sized, 379 hold
+buffers) in 44 minutes:
+
+=============================  ==========  ==========
+stage (flow's own readings)    t10         t11
+=============================  ==========  ==========
+setup at SS before the ECO     -49.13 ps   -49.13 ps
+hold at FF before the ECO      -12.10 ps   -12.10 ps
+setup at SS after the ECO      +8.40 ps    +8.40 ps
+hold at FF after the ECO       +3.78 ps    +3.78 ps
+=============================  ==========  ==========
+
+The final DEF, netlist and SPEF of t11 equal t10's once their date lines
+are left out, so t10's routed picture shows t11 too. The GDS files differ
+in 1,458 bytes, which we did not trace further. The sign-off run (6 jobs)
+ended::
+
+  PASS  routing      6 of 6 items passed, 7449 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  SIGNOFF PASS mrg_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+and the slice's run before it ended SIGNOFF PASS with 28 checks on s16. Both
+runs wrote the same figures to ``runs/signoff.csv`` as s16's and t10's
+(setup +8.396 ps and hold +3.777 ps at the top, +6.92 and +2.42 ps in the
+slice), so the file is unchanged.
+
+The own checks in the same ``make signoff`` all passed, with t10's figures:
+flat functional setup +4.1 ps at SS (``lane_event[49]`` into ``u_slice3``)
+and hold +3.8 ps at FF, with every slice port met and the slice-port table
+equal to t10's line for line; flat clock insertion 573.3 ps and skew 92.3 ps
+at SS; SLVT 23.6% of the design's cells; idle power 14.99% (7.375 of 49.190
+mW); scan shift through 9 and 14 chains; 21 cycles from a lane port to the
+bank write. ``make handoff-check`` afterwards gave the same figures as on
+t10: the flat netlist and its parasitics time as the levels' own files
+(+4.06 ps setup at SS, +3.78 ps hold at FF), and the Liberty check fails on
+15 of 17 top figures and 8 of 12 slice figures (the integration notes).

@@ -11,36 +11,35 @@ built in ASAP7 for 889 ps at SS, 0.63 V, 100 C.
 
 ![routed top](runs/mrg_top_routed.png)
 
-The routed top (run t10, metal layers M2 to M9): the four slices stand in a
-row under the north edge, where the lanes enter, the result banks and the
-rule table's SRAMs sit along the south edge, and the clock, reset, ring and
-scan pins are on the west edge.
+The routed top (runs t10 and t11, whose layouts are equal; metal layers M2
+to M9): the four slices stand in a row under the north edge, where the lanes
+enter, the result banks and the rule table's SRAMs sit along the south edge,
+and the clock, reset, ring and scan pins are on the west edge.
 
 ## Status
 
 Both levels pass sign-off on their latest runs. The slice's whole sign-off
 run on run s16 ends SIGNOFF PASS with 28 checks passed, and the top's on run
-t10 ends SIGNOFF PASS with 29 checks passed. The project's own checks pass
+t11 ends SIGNOFF PASS with 29 checks passed. The project's own checks pass
 on the pair: flat timing in both modes at SS and FF, flat clock insertion and skew, the SLVT share,
 idle power, scan shift through every chain and the latency. RTL freeze is
 declared at commit `408da30`, and `signoff/pending` is empty.
 
-Closure is not finished in one respect: t10 is not what `make signoff`
-builds from a clean checkout. s16 was built by `make` (s11's routed stages,
-then the ECO stage of commit `5d784b4`), and its sign-off run was started by
-`make`. t10 is t9's routed database, which was placed, clocked and routed on
-s13's views, taken through the same ECO stage with s16's views; that stage
-and the top's `final` stage were started by hand with make's settings, and
-its sign-off run by `make` with the top's earlier files kept
-(`make -o`), since make would otherwise build the top again from its
-floorplan on s16's views. A clean `make signoff` rebuilds both levels with
-this flow; it has not been run yet, and its figures may differ from these.
+Both runs were built by `make` on 8 threads. A clean checkout with an
+empty `build/` built s16 again, with byte-identical databases, netlist, LEF
+and Liberty views. t11 was built from its floorplan on s16's views, and its
+ECO stage, its final stage and both sign-off runs were started by one `make
+signoff`. The layout of t11 equals that of t10, the run that first passed
+at the top.
+Closure is not finished in one respect: one `make signoff` from a clean
+checkout with `build/` empty has not yet completed at this commit. It takes
+about seven hours on 8 threads.
 
 The ECO stage now reads the SDC after the extracted parasitics: the SDC's
 port budgets count from the register nearest the mean clock arrival, which
 it picks when it is read, and t9's stage had picked it without wire, 12 ps
 early, so that it read +1.6 ps where sign-off read -10.4 ps. With the same
-pick, the stage and sign-off agree on t10 (+8.4 ps both) and within 0.6 ps
+pick, the stage and sign-off agree on t10 and t11 (+8.4 ps both) and within 0.6 ps
 on s16. The setup repair works to a 20 ps margin, since the routing of the
 stage's own changes cost untouched paths up to 8 ps (s14), and the design
 repair takes a 20% slew margin at the top (the top run record). The stages
@@ -67,34 +66,32 @@ FF, flat setup +4.1 ps (`lane_event[49]` into `u_slice3`), and idle power
 | slice clock-pin slew at TT | <= 60 ps | 50.5 ps | s16, sign-off |
 | slice static IR drop | <= 0.5% | 0.386% | s16, sign-off |
 | slice DRC, LVS, routing | clean | 0 router violations, DRC and LVS passed | s16, sign-off |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | t10, sign-off |
-| core clock at SS, top routed | 889 ps, WNS >= 0 | WNS +8.4 ps (slices as views) | t10, sign-off |
-| hold, top routed | >= 0 | +3.8 ps at FF; shift mode passes | t10, sign-off |
-| top static IR drop | <= 1.5% | 0.83% | t10, sign-off |
-| top DRC, LVS, routing | clean | 0 router violations, DRC and LVS passed | t10, sign-off |
-| top clock-pin slew at TT, port skew | <= 60 ps, within 44.5 ps of the mean | 47.8 ps; port skew 29.0 ps at SS (44.5 ps allowed) | t10, sign-off |
-| top slew at SS | <= 320 ps | no pin over the limit | t10, sign-off |
-| flat timing, both levels | WNS >= 0, hold >= 0 | func SS WNS +4.1 ps (`lane_event[49]` into `u_slice3`), hold +3.8 ps at FF; every slice port meets setup and hold | `make flat-timing` on s16 and t10 |
-| clock insertion, skew (flat, SS) | <= 595 ps, <= 100 ps | 573.3 ps, 92.3 ps | `make clock-insertion` on s16 and t10 |
-| SLVT share | <= 28% | slice 23.7%, top 23.2%, design 23.6% | `make slvt-share` on s16 and t10 |
-| idle standard-cell power | <= 15% of full load | slice 11.78%, design 14.99% (7.375 of 49.190 mW) | `make idle-power` on s16 and t10 |
-| scan shift through every chain | all chains | slice 9 chains, top 14 chains (24,288 flops), no mismatch | `make scan-shift-slice`, `scan-shift-top` on s16 and t10 |
-| results per 1000 cycles, `result_ready` high | 1000 | 1000 | `mrg_top:workload`, t10 sign-off |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | t11, sign-off |
+| core clock at SS, top routed | 889 ps, WNS >= 0 | WNS +8.4 ps (slices as views) | t11, sign-off |
+| hold, top routed | >= 0 | +3.8 ps at FF; shift mode passes | t11, sign-off |
+| top static IR drop | <= 1.5% | 0.83% | t11, sign-off |
+| top DRC, LVS, routing | clean | 0 router violations, DRC and LVS passed | t11, sign-off |
+| top clock-pin slew at TT, port skew | <= 60 ps, within 44.5 ps of the mean | 47.8 ps; port skew 29.0 ps at SS (44.5 ps allowed) | t11, sign-off |
+| top slew at SS | <= 320 ps | no pin over the limit | t11, sign-off |
+| flat timing, both levels | WNS >= 0, hold >= 0 | func SS WNS +4.1 ps (`lane_event[49]` into `u_slice3`), hold +3.8 ps at FF; every slice port meets setup and hold | `make flat-timing` on s16 and t11 |
+| clock insertion, skew (flat, SS) | <= 595 ps, <= 100 ps | 573.3 ps, 92.3 ps | `make clock-insertion` on s16 and t11 |
+| SLVT share | <= 28% | slice 23.7%, top 23.2%, design 23.6% | `make slvt-share` on s16 and t11 |
+| idle standard-cell power | <= 15% of full load | slice 11.78%, design 14.99% (7.375 of 49.190 mW) | `make idle-power` on s16 and t11 |
+| scan shift through every chain | all chains | slice 9 chains, top 14 chains (24,288 flops), no mismatch | `make scan-shift-slice`, `scan-shift-top` on s16 and t11 |
+| results per 1000 cycles, `result_ready` high | 1000 | 1000 | `mrg_top:workload`, t11 sign-off |
 | lane port to bank write | <= 24 cycles | 21 (23 to `result_event`, bank write + 2) | `make latency` on the frozen RTL |
-| die area | slice <= 8,260 um2, top <= 100,500 um2 | 8,258.7 um2 (128.52 x 64.26 um), 100,450 um2 (575.91 x 174.42 um) | s16 and t10 |
+| die area | slice <= 8,260 um2, top <= 100,500 um2 | 8,258.7 um2 (128.52 x 64.26 um), 100,450 um2 (575.91 x 174.42 um) | s16 and t11 |
 | slice cells at synthesis | about 22,000 | 26,479 (DUP_DEPTH 4) | synthesis of the frozen RTL |
 | top cells at synthesis (slices aside) | about 17,000 | 23,519 | synthesis of the frozen RTL |
 | mutants caught, slice | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff mutants, s16 sign-off |
-| mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | signoff mutants, t10 sign-off |
+| mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | signoff mutants, t11 sign-off |
 | line and branch coverage | 90% | slice 99.5%, 99.5%; top 99.7%, 99.7% | signoff coverage, in CI |
 | no unknown control output after reset | none | none at either level | `make four-state` |
 
-The routed figures come from runs s16 (slice) and t10 (top), from the RTL
-of commit `408da30` and the flow of commit `5d784b4` (how each was started
-is in the status above and the run records). Each whole sign-off run was
-started by `make` with `--record`, so its figures are in `runs/signoff.csv`;
-the top's run took the slice's status from its run just before
-(`make -o build/signoff/status/mrg_slice`). The flow stages ran on 8
+The routed figures come from runs s16 (slice) and t11 (top), from the RTL
+of commit `408da30` and the flow of commit `5d784b4`. Both whole sign-off
+runs were started by one `make signoff` with `--record`, the top's after the
+slice's, so their figures are in `runs/signoff.csv`. The flow stages ran on 8
 threads. Figures that rest on the slice's Liberty views or on the SRAMs'
 typical-only views are estimates. The slice's Liberty views carry no split
 of the early and late derates over its own tree, so the top's sign-off reads
