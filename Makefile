@@ -14,7 +14,7 @@ OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 
-.PHONY: signoff signoff-slice signoff-top signoff-own-checks own-checks
+.PHONY: signoff signoff-slice signoff-top signoff-own-checks signoff-handoff own-checks
 .PHONY: four-state model all synth-slice floorplan-slice place-slice check-slice early-slice picture-slice gds-slice \
   synth-top early-top ci clean-slice clean-top FORCE
 all: place-slice
@@ -82,6 +82,9 @@ $(eval $(call slice_stage,5_scan_swap,4_pdn,flow/common/scan_swap.tcl))
 $(eval $(call slice_stage,6_regions,5_scan_swap,flow/mrg_slice/regions.tcl,,$(SLICE_REGION_SETTINGS)))
 $(eval $(call slice_stage,7_global_place,6_regions,flow/common/global_place.tcl,$(SLICE_SDC),$(SLICE_PLACE_SETTINGS)))
 $(eval $(call slice_stage,8_scan_stitch,7_global_place,flow/common/scan_stitch.tcl,,$(SLICE_SCAN_SETTINGS)))
+# The scan stitch stage also writes the chain list that the scan shift
+# check and the hand-off read.
+$(SLICE)/scan_chains.txt: $(SLICE)/8_scan_stitch.odb
 $(eval $(call slice_stage,9_place,8_scan_stitch,flow/common/place.tcl,$(SLICE_SDC),$(SLICE_PLACE_SETTINGS)))
 $(eval $(call slice_stage,10_clock_tree,9_place,flow/common/clock_tree.tcl,flow/common/clock_tools.tcl $(SLICE_SDC),$(SLICE_CLOCK_SETTINGS)))
 $(eval $(call slice_stage,11_global_route,10_clock_tree,flow/common/global_route.tcl,$(SLICE_SDC),$(SLICE_ROUTE_SETTINGS)))
@@ -179,12 +182,21 @@ ci: check-slice early-slice early-top
 SIGNOFF_STATUS := build/signoff/status
 SLICE_SIGNOFF_CORES ?= 6
 TOP_SIGNOFF_CORES ?= 12
-signoff: signoff-slice signoff-top signoff-own-checks handoff
+signoff: signoff-slice signoff-top signoff-own-checks signoff-handoff
 
 # The own checks read both levels' final databases, so under make -j they
-# wait for the top's run.
-signoff-own-checks: $(SIGNOFF_STATUS)/mrg_top
-	$(MAKE) --no-print-directory -k own-checks
+# wait for the top's run. Their exit status is kept like the sign-off runs',
+# and the hand-off views follow them, since the budget table reads the flat
+# timing run that the own checks make (the two never run flat timing at once).
+$(SIGNOFF_STATUS)/own-checks: $(SIGNOFF_STATUS)/mrg_top FORCE
+	mkdir -p $(@D)
+	rc=0; $(MAKE) --no-print-directory -k own-checks || rc=$$?; echo $$rc > $@
+
+signoff-own-checks: $(SIGNOFF_STATUS)/own-checks
+	@test "$$(cat $<)" = 0 || { echo "own checks: make exited $$(cat $<)"; exit 1; }
+
+signoff-handoff: $(SIGNOFF_STATUS)/own-checks
+	$(MAKE) --no-print-directory -k handoff
 
 $(SIGNOFF_STATUS)/mrg_slice: $(SLICE)/final.gds $(SLICE)/final.odb $(SLICE)/synth.v FORCE
 	mkdir -p $(@D)

@@ -40,6 +40,11 @@ flat-timing:
 	$(MAKE) --no-print-directory -j 4 -k $(FLAT_TIMING_RUNS)
 	tclsh scripts/flat_timing_table.tcl $(FLAT) $(FLAT_RUNS)
 
+# The port table that the budget table reads comes from a whole flat timing
+# run on the final databases.
+$(FLAT)/slice_ports.tsv: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF)
+	$(MAKE) --no-print-directory flat-timing
+
 $(FLAT_CLOCK_RUNS): clock-insertion-%:
 	rm -rf $(FLAT)/clock_$*
 	mkdir -p $(FLAT)/clock_$*

@@ -60,6 +60,8 @@ $(eval $(call top_stage,5_scan_swap,4_pdn,flow/common/scan_swap.tcl))
 $(eval $(call top_stage,6_regions,5_scan_swap,flow/mrg_top/regions.tcl))
 $(eval $(call top_stage,7_global_place,6_regions,flow/common/global_place.tcl,$(TOP_SDC),$(TOP_PLACE_SETTINGS)))
 $(eval $(call top_stage,8_scan_stitch,7_global_place,flow/common/scan_stitch.tcl,,$(TOP_SCAN_SETTINGS)))
+# The scan stitch stage also writes the chain list.
+$(TOP)/scan_chains.txt: $(TOP)/8_scan_stitch.odb
 # The scan enable gets a buffered tree of its own before the repairs, so no
 # scan-enable net depends on them (run t8 broke the slew limit on one).
 $(eval $(call top_stage,8_scan_enable,8_scan_stitch,flow/common/scan_enable.tcl,$(TOP_SDC)))
