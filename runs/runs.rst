@@ -100,6 +100,16 @@ the ECO stage, with its sign-off run started by ``make signoff``. Its final
 DEF, netlist and SPEF equal t10's, apart from their date lines, and its
 sign-off figures are t10's.
 
+A clean checkout of commit ``770705c``, with an empty ``build/``, ran
+``make NUM_CORES=8 -j2 -k signoff`` in 7 h 15 min. Both levels came out
+byte for byte as s16 and t11 (SPEF and DEF apart from their date lines),
+both sign-off runs ended SIGNOFF PASS with every figure of s16's and t11's
+reports (27 and 28 checks; ``lock`` had nothing to judge outside the folder
+of the locked copy), and the own checks passed. make did not build the
+hand-off, since three files written beside other results had no rule
+(both scan chain lists and the flat port table); a second ``make handoff``
+in that checkout built every view byte for byte as the views of t11.
+
 Records: ``slice_placement.rst`` (s1 to s4), ``top_placement.rst`` (t1 to
 t4), ``slice_route.rst`` (s6 to s16), ``top_route.rst`` (t6 to t11),
 ``flat_timing.rst`` (s9 with t6 and t7, s11 with t8), ``idle_power.rst``.

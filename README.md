@@ -31,9 +31,18 @@ and Liberty views. t11 was built from its floorplan on s16's views, and its
 ECO stage, its final stage and both sign-off runs were started by one `make
 signoff`. The layout of t11 equals that of t10, the run that first passed
 at the top.
-Closure is not finished in one respect: one `make signoff` from a clean
-checkout with `build/` empty has not yet completed at this commit. It takes
-about seven hours on 8 threads.
+
+One `make NUM_CORES=8 -j2 -k signoff` from a clean checkout of commit
+`770705c` with an empty `build/` took 7 h 15 min. It built both levels byte
+for byte as s16 and t11 (SPEF and DEF apart from their date lines), both
+sign-off runs ended SIGNOFF PASS (27 and 28 checks: the `lock` check had
+nothing to judge, since that checkout stood apart from the locked copy of
+the limits), and the own checks passed with t11's figures. make then
+stopped before the hand-off: the two scan chain lists and the flat port
+table are written beside other results and had no rule of their own
+("No rule to make target"). They have rules now, and make runs the
+hand-off after the own checks. The clean run is repeated from this commit;
+until it ends, closure from a clean checkout is not shown at this commit.
 
 The ECO stage now reads the SDC after the extracted parasitics: the SDC's
 port budgets count from the register nearest the mean clock arrival, which
