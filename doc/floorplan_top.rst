@@ -246,6 +246,19 @@ repair of every other path stops short while they fail. These ports carry
 no function in that mode, so their budget there is a question for the
 constraints, not for the layout.
 
+Ending those chains at the west edge was weighed and not taken. The order of
+the slices in each chain is in the frozen RTL and the plan (chain ``k`` of
+``u_slice0``, then of ``u_slice1`` to ``u_slice3``, with ``u_slice0`` at the
+west), so the end can move west only by reversing that order, an RTL change
+after the freeze, or by reversing the row of slices against the lane order
+of the north pins, which would cross every lane's wire over the top. An
+added register near the west edge is an RTL change as well and lengthens
+every chain. Repeaters alone do not close it: with about 70 ps left for
+480 um of wire, the placement repair, which buffers long wires, left these
+ports 238 to 330 ps short (above). What it would gain is 350 ps of functional-mode budget on ports that
+the tester reads only in shift mode, where they meet their 4000 ps, so the
+functional budget stays at 50 ps (``doc/constraints.rst``, Top constraints).
+
 Placement
 ---------
 

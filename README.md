@@ -58,7 +58,9 @@ repairs count the port budgets from a register picked without wire.
 Also open: the slice's clock leaves are still mended by the ECO stage
 rather than sized in its tree stage; the slice has no scan-enable tree
 stage of its own (the top has); the top's `scan_out` keeps 50 ps of
-outside delay in functional mode, since the chains end in `u_slice3`; the
+outside delay in functional mode, since the chains end in `u_slice3`
+(`doc/floorplan_top.rst` says why moving their end costs more than it
+gains); the
 Liberty views carry no early and late derate split (below); and the mutant
 survivors rest on arguments, not proofs (`doc/verification.rst`).
 
