@@ -110,6 +110,18 @@ hand-off, since three files written beside other results had no rule
 (both scan chain lists and the flat port table); a second ``make handoff``
 in that checkout built every view byte for byte as the views of t11.
 
+The release run is a clean checkout of commit ``6669ee2``, standing beside
+the locked copy of the limits, with an empty ``build/``: ``make NUM_CORES=8
+-j2 -k signoff`` from 18:31 UTC on 2026-12-26 to 01:05 UTC on 2026-12-27
+(6 h 34 min), make exit status 0. Both levels came out byte for byte as
+s16 and t11 (SPEF and DEF apart from their date lines, GDS apart from the
+date fields of its library and structure records), both sign-off runs ended
+SIGNOFF PASS with 28 and 29 checks (``lock`` 2 of 2 at each) and every
+figure of s16's and t11's reports, the own checks passed with t11's
+figures, and make built the hand-off views, which equal those of t11 apart
+from dates and the order of two ``set_timing_derate`` lines in the top's
+SDC views. The release note in ``doc/`` gives its figures.
+
 Records: ``slice_placement.rst`` (s1 to s4), ``top_placement.rst`` (t1 to
 t4), ``slice_route.rst`` (s6 to s16), ``top_route.rst`` (t6 to t11),
 ``flat_timing.rst`` (s9 with t6 and t7, s11 with t8), ``idle_power.rst``.

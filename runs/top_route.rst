@@ -512,7 +512,9 @@ hold at FF after the ECO       +3.78 ps    +3.78 ps
 
 The final DEF, netlist and SPEF of t11 equal t10's once their date lines
 are left out, so t10's routed picture shows t11 too. The GDS files differ
-in 1,458 bytes, which we did not trace further. The sign-off run (6 jobs)
+in 1,458 bytes, all of them in the date fields of the library and structure
+records (we compared them record by record, with a script outside the
+repository). The sign-off run (6 jobs)
 ended::
 
   PASS  routing      6 of 6 items passed, 7449 s

@@ -18,51 +18,49 @@ and the clock, reset, ring and scan pins are on the west edge.
 
 ## Status
 
-Both levels pass sign-off on their latest runs. The slice's whole sign-off
-run on run s16 ends SIGNOFF PASS with 28 checks passed, and the top's on run
-t11 ends SIGNOFF PASS with 29 checks passed. The project's own checks pass
-on the pair: flat timing in both modes at SS and FF, flat clock insertion and skew, the SLVT share,
-idle power, scan shift through every chain and the latency. RTL freeze is
-declared at commit `408da30`, and `signoff/pending` is empty.
+**Release 1.0** is the commit that carries `doc/release.rst`: both levels
+signed off, every target in the table below met, and the hand-off views
+built by `make signoff`. The release note names the run that it rests on
+and what stays open.
 
-Both runs were built by `make` on 8 threads. A clean checkout with an
-empty `build/` built s16 again, with byte-identical databases, netlist, LEF
-and Liberty views. t11 was built from its floorplan on s16's views, and its
-ECO stage, its final stage and both sign-off runs were started by one `make
-signoff`. The layout of t11 equals that of t10, the run that first passed
-at the top.
+Both levels pass sign-off. The slice's whole sign-off run on run s16 ends
+SIGNOFF PASS with 28 checks passed, and the top's on run t11 ends SIGNOFF
+PASS with 29 checks passed. The project's own checks pass on the pair: flat
+timing in both modes at SS and FF, flat clock insertion and skew, the SLVT
+share, idle power, scan shift through every chain and the latency. RTL
+freeze is declared at commit `408da30`, and `signoff/pending` is empty.
 
 One `make NUM_CORES=8 -j2 -k signoff` from a clean checkout of commit
-`770705c` with an empty `build/` took 7 h 15 min. It built both levels byte
-for byte as s16 and t11 (SPEF and DEF apart from their date lines), both
-sign-off runs ended SIGNOFF PASS (27 and 28 checks: the `lock` check had
-nothing to judge, since that checkout stood apart from the locked copy of
-the limits), and the own checks passed with t11's figures. make then
-stopped before the hand-off: the two scan chain lists and the flat port
-table are written beside other results and had no rule of their own
-("No rule to make target"). They have rules now, and make runs the
-hand-off after the own checks. The clean run is repeated from this commit;
-until it ends, closure from a clean checkout is not shown at this commit.
+`6669ee2` with an empty `build/`, beside the locked copy of the limits,
+took 6 h 34 min and exited 0. It built both levels byte for byte as s16 and
+t11 (SPEF and DEF apart from their date lines, GDS apart from the date
+fields of its records), both sign-off runs ended SIGNOFF PASS (28 and 29
+checks, `lock` passing at both) with every figure of s16's and t11's
+reports, the own checks passed with the figures below, and make built the
+hand-off views. The commits after `6669ee2` change only documents and run
+records. An earlier clean run of commit `770705c` gave the same levels and
+sign-off results but stopped before the hand-off on three files without a
+make rule (`runs/runs.rst`).
 
-The ECO stage now reads the SDC after the extracted parasitics: the SDC's
+The ECO stage reads the SDC after the extracted parasitics: the SDC's
 port budgets count from the register nearest the mean clock arrival, which
 it picks when it is read, and t9's stage had picked it without wire, 12 ps
 early, so that it read +1.6 ps where sign-off read -10.4 ps. With the same
 pick, the stage and sign-off agree on t10 and t11 (+8.4 ps both) and within 0.6 ps
 on s16. The setup repair works to a 20 ps margin, since the routing of the
 stage's own changes cost untouched paths up to 8 ps (s14), and the design
-repair takes a 20% slew margin at the top (the top run record). The stages
-before routing still read the SDC before any wire is estimated, so their
-repairs count the port budgets from a register picked without wire.
+repair takes a 20% slew margin at the top (the top run record).
 
-Also open: the slice's clock leaves are still mended by the ECO stage
-rather than sized in its tree stage; the slice has no scan-enable tree
-stage of its own (the top has); the top's `scan_out` keeps 50 ps of
-outside delay in functional mode, since the chains end in `u_slice3`
-(`doc/floorplan_top.rst` says why moving their end costs more than it
-gains); the
-Liberty views carry no early and late derate split (below); and the mutant
-survivors rest on arguments, not proofs (`doc/verification.rst`).
+Open: the stages before routing read the SDC before any wire is estimated,
+so their repairs count the port budgets from a register picked without
+wire; the slice's clock leaves are mended by the ECO stage rather than
+sized in its tree stage; the slice has no scan-enable tree stage of its own
+(the top has); the top's `scan_out` keeps 50 ps of outside delay in
+functional mode, since the chains end in `u_slice3` (`doc/floorplan_top.rst`
+says why moving their end costs more than it gains); the Liberty views
+carry no early and late derate split (below), so `make handoff-liberty-check`
+fails; and the mutant survivors rest on arguments, not proofs
+(`doc/verification.rst`).
 
 Margins are thin in places: slice hold +2.4 ps at FF, top hold +3.8 ps at
 FF, flat setup +4.1 ps (`lane_event[49]` into `u_slice3`), and idle power
@@ -100,7 +98,9 @@ FF, flat setup +4.1 ps (`lane_event[49]` into `u_slice3`), and idle power
 | no unknown control output after reset | none | none at either level | `make four-state` |
 
 The routed figures come from runs s16 (slice) and t11 (top), from the RTL
-of commit `408da30` and the flow of commit `5d784b4`. Both whole sign-off
+of commit `408da30` and the flow of commit `5d784b4`. The release run
+of commit `6669ee2` (above) measured every figure of the table again, the
+four-state check aside (CI runs it), and got the same values. Both whole sign-off
 runs were started by one `make signoff` with `--record`, the top's after the
 slice's, so their figures are in `runs/signoff.csv`. The flow stages ran on 8
 threads. Figures that rest on the slice's Liberty views or on the SRAMs'
@@ -121,11 +121,11 @@ The mutant survivors that no bench case catches are argued, not proved, in
 | `tb/` | self-checking benches of both levels, the reference model, SRAM models |
 | `model/` | Murphi models of the lane link and merge, and of the count pipeline (`make model`) |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | our own OpenROAD stages after ORFS synthesis |
+| `flow/` | the project's OpenROAD stages after ORFS synthesis |
 | `scripts/` | the flow and floorplan checks, the layout picture |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `designs/` | design descriptions for sign-off |
-| `doc/` | specification, interface, integration notes, review, constraints, floorplan, models |
+| `doc/` | specification, interface, integration notes, review, constraints, floorplan, models, release note |
 | `runs/` | runs table, run records and layout pictures |
 
 ## Tools
@@ -175,7 +175,8 @@ not their dates. The project's own checks follow, for the targets that
 Each fails when it cannot run; `make scan-shift-broken` shows the scan check
 failing on two damaged netlists.
 
-`make handoff`, which `make signoff` also runs, writes the hand-off views of
+`make handoff`, which `make signoff` runs after the own checks (its budget
+table reads their flat timing run), writes the hand-off views of
 each level into `build/handoff/mrg_slice` and `build/handoff/mrg_top`: the
 routed GDS, the LEF, Liberty at SS, TT and FF, the netlist, its SPEF, each
 mode's SDC as the routed design is timed, the scan chains, and for the top
