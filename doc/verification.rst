@@ -9,72 +9,127 @@ shift when the RTL's statements move.
 =========  ===========  ===========
 level      all          control
 =========  ===========  ===========
-mrg_slice  29 of 30     18 of 20
+mrg_slice  29 of 30     19 of 20
 mrg_top    26 of 30     19 of 20
 =========  ===========  ===========
 
-The slice's ``all`` draw went from 28 to 29 with the case ``fill_order`` in the
-``lane_rate`` run. The top's stays exactly at its bar of 26. For the
-survivors below we have an argument from the RTL that no port shows a
-difference, or that the difference is one the specification does not fix.
-These arguments are ours. The command's own proof gave up on them (slice 10
-stops at its conflict limit), so none of them is proved.
+The slice's control draw went from 18 to 19 with the case ``clear_race`` in the
+``registers`` run, which catches mutant 105. The top's ``all`` draw stays
+exactly at its bar of 26, because none of its four survivors in that draw
+changes a port.
+
+Every run of each level's bench was run on the mutated netlist, once with
+each survivor switched on and once with none, and every output port was
+compared in every ``clk`` and ``ring_clk`` cycle, valid or not. That
+comparison was made outside the repository, and no committed script repeats
+it. No survivor changed a single port value in any run. The arguments below
+say why, and whether any input sequence within the interface note could make
+a port differ. They are arguments from the RTL, not proofs: the command's
+own proof gave up on every one of them.
 
 Slice
 -----
 
-- 10, ``restart`` held at 0 in ``mrg_slice``. The root gate closes only when
-  every merge node's buffer is empty, so after it opens again every node
-  offers a stale progress key. Live keys start at the leaves and climb one
-  level a cycle, and a node that compares two stale markers pops nothing, so
-  pushes and pops are the same in every cycle.
-- 105, ``access_seen`` held at 0 in ``mrg_slice_regs``. Each register access
-  is served twice. Only a counter clear shows it: a count that arrives in the
-  cycle after the clear is lost, as it would be with a clear one core cycle
-  later. The interface note ties a write's effect to no core cycle, so a case
-  that catches it would fix the design's internal handshake timing. No case
-  was written.
+- 10, ``restart`` held at 0 in node 0 alone. Node 0 then offers its stale
+  progress key in the first cycle after the root gate opens. Its parent also
+  needs node 1, whose restart still works, so the parent cannot step in that
+  cycle in either design. Node 0 steps in that same cycle, because the gate
+  closes only with every buffer empty and both of its lanes have valid heads
+  once it has ever stepped, so from the next cycle its key is live. No cycle
+  of any output can differ.
 - 107, node 3's ``right_lower`` changed for two marker heads of equal key. A
   marker head is always exactly the marker form of its key, so both children
-  hold the same event, nothing is pushed and the stored key is the same.
+  offer the same 64-bit event, nothing is pushed, and the slot and the
+  progress key get the same value. Only ``right_lower`` itself differs.
+
+Mutant 105 (``access_seen`` held at 0 in ``mrg_slice_regs``) serves every
+register access twice, so a clearing write also swallows the count of the
+next cycle. The case ``registers/clear_race`` catches it, as described under
+bench cases below.
 
 Top
 ---
 
-- 8, ``hit_arriving`` of lane 5 in ``u_slice3`` opens the root gate in extra
-  cycles. Extra open cycles change no order or timing of hits.
-- 9, the window gate never closes. Expiry then runs more often against the
-  same minimum, which only rises, and in the design any expiry still owed
-  happens before the next event's hit reaches the compare stage.
-- 27, the late-flit shift in ``u_slice2``'s ring node is blocked while it
-  catches up after a ring reset. That node shares its ring reset with the
-  nodes before it, which send nothing valid during the reset, so its late
-  buffer holds only idle flits at the top. The case ``ring/forward_delay``
-  checks the delay of five ring cycles from ``ring_in`` to ``ring_out`` for
-  unclaimed requests. It fails on a copy whose ``u_slice2`` node runs three
-  cycles late, but not on this mutant.
-- 28, ``reset_age[1]`` held at 0 in ``u_slice1``. The request toggle is not
-  cleared in a ring reset, but the core copies it into the acknowledge during
-  either reset, and only their equality matters. A four-state simulation
-  would show an unknown toggle after power-up, which the two-state benches
-  cannot.
-- 104 (control), ``pair_key[2]`` in ``u_slice0`` loses its reset. It loads on
-  the same edge as ``pair_valid``, which resets, so its stale value is never
-  used.
+- 8, ``hit_arriving`` of lane 5 in ``u_slice3`` ignores ``lane_valid``, so the
+  root gate is open whenever that lane's bus shows bit 62 low, valid or not
+  (in the bench, from each hit on that lane to its next marker). Every use of
+  the root enable (the leaf offers, ``send_hit``, the filter's insert and drop
+  count and the watermark gate) is already open in the design whenever a hit
+  is inside the slice, and the tree pushes only hits. The merge nodes keep
+  live progress keys instead of dropping them at a restart. In the design,
+  live keys then climb one level a cycle, and a node whose children are both
+  stale pushes nothing in either design, so the pushes and pops are the same.
+- 9, the window gate never closes, because the count runs 4, 5, 6, 5, 6 and
+  never reaches 0. Expiry then runs in every cycle against a minimum that is
+  never stale, and ``window_restart`` never fires. An entry expires only once
+  every slice head has passed its flow, and a hit can match only an entry of
+  its own flow, so the extra expiries remove only entries that no later hit
+  can match. In the design, a landing event reopens the gate, and the fresh
+  minimum expires what is owed at the end of the third cycle after the
+  landing, while that event's hit reaches the compare stage in the fifth at
+  the earliest.
+- 27, the late-flit buffer of ``u_slice2``'s ring node takes its reset branch
+  in every cycle, so after a ring reset it keeps shifting ``ring_in`` in
+  instead of catching up. The count of late cycles is unchanged, so the buffer
+  is read only until the node's ``ring_in`` has been idle for three cycles,
+  which at ``u_slice2`` are the first three after a ring reset. In those cycles
+  ``u_slice1`` sends its reset value and then its own late flits, which are the
+  zero flits that ``u_slice0`` sent during the reset, because all nodes take
+  the one ``ring_rst_n`` on the same edge. Both designs then handle three zero
+  flits. Only a ring reset shorter than four node cycles could show it, and
+  the interface note's minimum is twelve.
+- 28, ``reset_age[1]`` held at 0 in ``u_slice1``, so the ring reset never
+  clears the request toggle. The core copies the request into its acknowledge
+  during either reset and only their equality is ever used, so both toggles
+  differ from the design's by one constant after each reset. The design's
+  clear can also load the refused flag and read data once during the reset,
+  and the next access overwrites both before the ring side reads them. A
+  four-state simulation would show an unknown toggle after power-up.
+- 104 (control), ``pair_key[2]`` in ``u_slice0`` loses its reset (the reset
+  select is inverted there, so the load wins out of reset and the register
+  holds in reset). It loads at every watermark gate edge, the first after the
+  reset included, on the same edge as ``pair_valid``, which resets. A stale key
+  moves down the watermark levels only beside valid bits that are 0, and so
+  reaches neither ``out_event`` nor the duplicate window's expiry.
+
+Bench cases
+-----------
+
+``registers/clear_race`` runs with ``ring_clk`` locked at exactly five ``clk``
+periods, its edges between ``clk`` edges, and the rest of the run keeps the
+4 ns ring clock. Lanes 0 and 1 send a bad event in
+every cycle, so both parity counters count in lockstep. The case reads lane 1's
+counter while they count, then clears lane 0's with a write whose header comes
+``K`` ring cycles after the read's. A read and a write take the same path into
+the core, so the clear acts exactly ``5K`` cycles after the read's sample, and
+lane 0 must have lost the read value plus ``5K + 1`` counts. Mutant 105 loses
+one more. The case depends on that equal path, so a change that delays only
+writes inside the slice will fail it, and its expected figure must then follow
+the new latency.
 
 Checks that no bench can hold
 -----------------------------
 
-- ``mrg_slice:idle/marker_window_end`` passes a copy of the RTL with
-  ``out_valid`` on the gated clock, and so do 600 further runs of ``random``,
-  ``idle`` and ``latency``. After every send the gate is open in the next
-  cycle, because every event that makes a marker sendable reloads the gate's
-  counter, and a repeated marker would fail every run. Only a structural check
-  that ``out_valid`` is clocked from the free-running net would hold this, and
-  there is none yet.
-- The ring node's access gate opens in the core reset. Without that term the
-  registers behind the gate keep stale values through the reset, but every
-  reader waits for ``reg_valid``, which the reset clears, and the registers
-  load on the edge that sets it. A copy without the term passed the slice's
-  ``registers``, ``ring_reset``, ``core_reset`` and ``random`` runs. The term
-  is kept because every clock gate opens in reset, and it is held by no test.
+- ``out_valid`` on the free-running clock. A copy of the RTL with ``out_valid``
+  on the watermark gate's clock (built outside the repository) passes every
+  run of the slice's bench, ``idle/marker_window_end`` included, and 80
+  further runs of ``random``, ``idle`` and ``latency`` with other seeds, and its
+  ports match the RTL's in every cycle of every run. No port check can fail on
+  it, because the gate is open in every cycle after a send. A hit send keeps
+  the root gate open, since the hit is the queue's head. A marker becomes
+  sendable only after a lane event, a hit leaving, a drop or a credit into an
+  empty counter, and each of these reloads the gate's counter to 8. The
+  watermark levels and the quiet count take at most four cycles after such an
+  event, so the counter still holds at least 5 at the send. Only a structural
+  check that ``out_valid`` is clocked from the free-running net would hold
+  this, and there is none yet.
+- The ring node's access gate opens in the core reset. Without that term,
+  ``reg_write``, ``reg_addr`` and ``reg_wdata`` keep stale values through a
+  reset, while the refused flag and read data are unaffected, because they
+  load only while a request is open, which opens the gate anyway. Every reader
+  of the first three in ``mrg_slice_regs``, ``mrg_top_regs`` and the rule
+  check is qualified by ``reg_valid``, which the reset clears and which rises
+  only at the edge that loads them. A copy without the term passes every run
+  of both benches, and its ports match the RTL's in every cycle. The term is
+  kept because every clock gate opens in reset, so that the synchronous reset
+  reaches every flop, and no port can show it in two-state simulation.

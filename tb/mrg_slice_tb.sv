@@ -43,6 +43,8 @@ module mrg_slice_tb;
   // CLOCKS, RESETS AND PORTS
   real period_ns = 0.889;
   real ring_period_ns = 4.0;
+  real ring_high_ns = 2.0;
+  bit ring_align = 1'b0;                   // next ring_clk rise half a clk period after a clk rise
   real ring_phase_ns = 1.3;
 
   logic clk = 1'b0;
@@ -2066,6 +2068,93 @@ module mrg_slice_tb;
     reg_expect(ADDR_CONTROL, 32'd1, "CONTROL after noisy idle flits");
     ring_noise = 1'b0;
     $display("case invalid_flits passed");
+    case_clear_race();
+  endtask
+
+  // Lanes 0 and 1 send a bad event in every cycle, so both parity counters
+  // count in lockstep. A read of lane 1's counter and then a clearing write to
+  // lane 0's are sent K ring cycles apart, with ring_clk at exactly five clk
+  // periods for the case. Both accesses take the same path into the core, so
+  // the clear acts 5K cycles after the read's sample, and lane 0 must then
+  // have lost exactly the read value plus 5K + 1 counts.
+  task automatic case_clear_race();
+    localparam int STREAM = 1200;
+    logic [55:0] response;
+    logic [31:0] sampled;
+    logic [31:0] echoed;
+    logic [31:0] final_cleared;
+    logic [31:0] final_kept;
+    longint read_first;
+    longint write_first;
+    longint response_first;
+    longint stream_start;
+    longint lost;
+    longint expected;
+    bit got;
+    bit refused;
+    real saved_period_ns;
+    drain();
+    reg_write(ADDR_LANE_PARITY + 16'd0, 32'd0);
+    reg_write(ADDR_LANE_PARITY + 16'd1, 32'd0);
+    count_lane_parity[0] = 0;
+    count_lane_parity[1] = 0;
+
+    // ring_clk locked to clk, with its edges between clk edges
+    saved_period_ns = ring_period_ns;
+    ring_period_ns = 5.0 * (real'(int'(period_ns * 1000.0)) / 1000.0);
+    ring_high_ns = real'(int'(ring_period_ns * 500.0)) / 1000.0;
+    ring_align = 1'b1;
+    ring_tick(4);
+
+    // one stream per lane, starting together
+    stream_start = cycle + 2;
+    for (int i = 0; i < STREAM; i++) begin
+      push_event(0, corrupt(0, 3, generator_key[0]), stream_start);
+      push_event(1, corrupt(1, 3, generator_key[1]), stream_start);
+    end
+    tick(20);
+
+    ring_send(request_bytes(1'b0, 6'd0, ADDR_LANE_PARITY + 16'd1, '0), read_first);
+    ring_take(read_first + 6 + RING_RESPONSE_LIMIT + 8, got, response, response_first);
+    if (!got) begin
+      fail("registers/clear_race: no response to the read");
+    end
+    check_response(response, response_first, read_first + 6, 1'b0, ADDR_LANE_PARITY + 16'd1, '0, refused, sampled);
+    ring_send(request_bytes(1'b1, 6'd0, ADDR_LANE_PARITY + 16'd0, '0), write_first);
+    ring_take(write_first + 6 + RING_RESPONSE_LIMIT + 8, got, response, response_first);
+    if (!got) begin
+      fail("registers/clear_race: no response to the clearing write");
+    end
+    check_response(response, response_first, write_first + 6, 1'b1, ADDR_LANE_PARITY + 16'd0, '0, refused, echoed);
+    if (refused) begin
+      fail("registers/clear_race: an access was refused");
+    end
+    wait_lanes_sent(2 * STREAM);
+    if (lane_last_send[0] != stream_start + STREAM - 1 || lane_last_send[1] != stream_start + STREAM - 1
+        || count_lane_parity[0] != STREAM || count_lane_parity[1] != STREAM) begin
+      fail("registers/clear_race: bench could not send a bad event in every cycle");
+    end
+    tick(10);
+
+    ring_period_ns = saved_period_ns;
+    ring_high_ns = ring_period_ns / 2.0;
+    ring_tick(4);
+    reg_read(ADDR_LANE_PARITY + 16'd0, final_cleared);
+    reg_read(ADDR_LANE_PARITY + 16'd1, final_kept);
+    if (final_kept != STREAM || sampled == 0 || final_cleared == 0) begin
+      fail($sformatf("registers/clear_race: read %0d and cleared while idle, counters %0d and %0d", sampled,
+                     final_cleared, final_kept));
+    end
+    lost = longint'(final_kept) - longint'(final_cleared);
+    expected = longint'(sampled) + 5 * (write_first - read_first) + 1;
+    if (lost != expected) begin
+      fail($sformatf("registers/clear_race: the clear %0d ring cycles after a read of %0d took %0d counts, expected %0d",
+                     write_first - read_first, sampled, lost, expected));
+    end
+    count_lane_parity[0] = final_cleared;
+    check_counters();
+    $display("case registers/clear_race passed: read %0d, clear %0d ring cycles later took %0d counts", sampled,
+             write_first - read_first, lost);
   endtask
 
   // TEST: IDLE, A MARKER EVERY 256 CYCLES PER LANE
@@ -2233,10 +2322,15 @@ module mrg_slice_tb;
       begin
         #(ring_phase_ns);
         forever begin
+          if (ring_align) begin
+            @(posedge clk);
+            #(period_ns * 0.5);
+            ring_align = 1'b0;
+          end
           ring_clk = 1'b1;
-          #(ring_period_ns / 2.0);
+          #(ring_high_ns);
           ring_clk = 1'b0;
-          #(ring_period_ns / 2.0);
+          #(ring_period_ns - ring_high_ns);
         end
       end
       core_process();

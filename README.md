@@ -92,7 +92,7 @@ FF, flat setup +4.1 ps (`lane_event[49]` into `u_slice3`), and idle power
 | die area | slice <= 8,260 um2, top <= 100,500 um2 | 8,258.7 um2 (128.52 x 64.26 um), 100,450 um2 (575.91 x 174.42 um) | s16 and t11 |
 | slice cells at synthesis | about 22,000 | 26,479 (DUP_DEPTH 4) | synthesis of the frozen RTL |
 | top cells at synthesis (slices aside) | about 17,000 | 23,519 | synthesis of the frozen RTL |
-| mutants caught, slice | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff mutants, s16 sign-off |
+| mutants caught, slice | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (18 of 20 at release 1.0) | `signoff run --only design,bench,mutants,coverage` on the slice with the current bench; CI runs it too |
 | mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | signoff mutants, t11 sign-off |
 | line and branch coverage | 90% | slice 99.5%, 99.5%; top 99.7%, 99.7% | signoff coverage, in CI |
 | no unknown control output after reset | none | none at either level | `make four-state` |
@@ -100,7 +100,9 @@ FF, flat setup +4.1 ps (`lane_event[49]` into `u_slice3`), and idle power
 The routed figures come from runs s16 (slice) and t11 (top), from the RTL
 of commit `408da30` and the flow of commit `5d784b4`. The release run
 of commit `6669ee2` (above) measured every figure of the table again, the
-four-state check aside (CI runs it), and got the same values. Both whole sign-off
+four-state check aside (CI runs it), and got the same values. The slice's
+control mutant figure has risen since, with a bench case added after the
+release. Both whole sign-off
 runs were started by one `make signoff` with `--record`, the top's after the
 slice's, so their figures are in `runs/signoff.csv`. The flow stages ran on 8
 threads. Figures that rest on the slice's Liberty views or on the SRAMs'
