@@ -93,44 +93,51 @@ ports                                    budget outside         clock
 In shift mode every port has 4000 ps outside on either side, and both clocks
 run at 10 ns. The tester samples ``scan_out`` only in shift mode.
 
-The Liberty view is optimistic for setup and hold at the input pins.
-``write_timing_model`` leaves the derates out of the view. The level above
-applies its own derate to the view's clock-to-output arcs, which are cell
-delays, but not to its setup and hold arcs, so the split of the 5% early and
-late derates over the clock tree inside ``mrg_top`` is lost. Timed without
-derates on both sides, the view and flat timing agreed within 1.9 ps on
-every setup and hold arc checked (on the views of s11 and t8). With the
-derates, on the views of s16 and t11 (``make handoff-check``, which fails on
-these figures):
+``write_timing_model`` leaves the derates out of the view it writes. The
+level above applies its own derate to the view's clock-to-output arcs,
+which are cell delays, but not to its setup and hold arcs, so the split of
+the 5% early and late derates over the clock tree inside each level is
+lost. The hand-off views carry it. Every port is timed with the derates at
+the view's corner, once through the written model and once through the
+routed layout (``mrg_top`` flat), and each arc is raised by the difference
+(``scripts/handoff_liberty_pad.py``). A view that is more pessimistic than
+the layout is left as written. On s16 and t11 the arcs were raised by:
 
-======================  ===========  ===========  ========================
-pin                     setup (SS)   hold (FF)    clock-to-output (SS)
-======================  ===========  ===========  ========================
-``result_ready``        35.9 ps      20.4 ps
-``lane_valid[0]``       39.6 ps      25.0 ps
-``lane_event[0]``       40.0 ps      25.2 ps
-``lane_valid[31]``      42.0 ps      22.5 ps
-``lane_event[2047]``    41.4 ps      21.0 ps
-``ring_in[0]``          57.5 ps      24.3 ps
-``result_valid``                                  0.3 ps
-``result_event[63]``                              0.5 ps
-``lane_credit[0]``                                8.0 ps
-``lane_credit[31]``                               7.9 ps
-``ring_out[0]``                                   24.5 ps
-======================  ===========  ===========  ========================
+=========  ======  ==============  ==============  ====================
+level      corner  setup (ps)      hold (ps)       clock-to-output (ps)
+=========  ======  ==============  ==============  ====================
+mrg_top    SS      34.0 to 103.0   15.9 to 45.7    0 to 24.9
+mrg_top    TT      25.5 to 76.9    12.6 to 34.8    0 to 18.7
+mrg_top    FF      21.0 to 69.5    12.1 to 27.3    0 to 15.0
+mrg_slice  SS      6.1 to 47.0     7.3 to 21.2     0.2 to 1.5
+mrg_slice  TT      4.5 to 33.6     5.5 to 15.7     0.2 to 1.4
+mrg_slice  FF      3.7 to 26.3     4.5 to 12.5     0.2 to 1.2
+=========  ======  ==============  ==============  ====================
 
-Each figure is the flat requirement less the view's, in ps, so the view
-asks for that much less setup or hold time, or gives that much less
-clock-to-output, than the routed design needs. The three clock-to-output
-figures over 5 ps leave a slice through the slice's own view; they were
-not timed without derates on these views. Until the views carry these
-figures, chip timing through ``mrg_top``'s Liberty must add them as
-margins, or time the flat netlist with its parasitics, which is the
-reference. The slice's own view differs from its layout in the same way,
-by 22.1 to 26.6 ps of setup at SS and 10.6 to 12.1 ps of hold at FF at the
-input pins checked, so the top's sign-off, which times the slices through
-their views, reads the paths into the slices optimistic by as much; flat
-timing passes at every slice port.
+The largest setup figures are on ``rst_n``, ``scan_en`` and ``ring_in``,
+whose paths are the longest. The arcs of the ring-clock scan ports
+(``scan_in[8]``, ``scan_in[13]``, ``scan_out[8]``, ``scan_out[13]``) and
+``scan_en``'s arc from ``ring_clk`` are kept as written, because each port
+is timed against the clock of its name. Most clock-to-output arcs needed
+under 1.5 ps. The top's outputs that leave a slice (``lane_credit``,
+``ring_out``) needed up to 24.9 ps, and timed without any derate they still
+differ by 7.5 and 23.3 ps, since the slice's view does not see the slew of
+the clock at the slice's pin inside the top.
+
+``make handoff-liberty-check`` times a few ports through each view and
+through the layout, with the derates, and passes on s16 and t11 (every
+figure equal to the layout's to 0.1 ps). It uses the
+same timing as the derate split, so it shows that the split was written
+into the right arcs, not that the model is right. With ``DERATE_PCT=0`` it
+times the views as written without derates. The slice's view then agrees
+within 0.8 ps, and the top's within 3.1 ps at its inputs, but the check
+fails on the three outputs that leave a slice (7.5 to 23.3 ps), as above.
+
+The flow's own slice views, which the top was built and signed off with,
+do not carry the split. The top's sign-off therefore reads the paths into
+the slices optimistic by up to 47 ps of setup at SS and 12.5 ps of hold at
+FF, and flat timing, which passes at every slice port, is the reference
+there.
 
 Ring
 ----

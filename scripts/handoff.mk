@@ -9,6 +9,7 @@ HANDOFF_SLICE ?= $(SLICE)
 HANDOFF_TOP ?= $(TOP)
 HANDOFF_THREADS ?= 1
 HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_RAW := $(HANDOFF_WORK)/raw
 HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_OPENROAD := openroad -no_init -threads $(HANDOFF_THREADS) -exit
 HANDOFF_STA := sta -no_init -threads 1 -exit
@@ -36,8 +37,8 @@ handoff-top: $(HANDOFF_TOP_FILES)
 handoff-check: handoff-flat-check handoff-liberty-check
 
 # SLICE
-# The slice's Liberty and LEF are the views that the top was built and
-# signed off with, so they are taken as the flow wrote them.
+# The slice's LEF is the one that the top was built and signed off with.
+# Its Liberty is the flow's view with the derate split added (below).
 $(OUT_SLICE)/mrg_slice.gds: $(HANDOFF_SLICE)/final.gds
 $(OUT_SLICE)/mrg_slice.v: $(HANDOFF_SLICE)/final.v
 $(OUT_SLICE)/mrg_slice.spef: $(HANDOFF_SLICE)/final.spef
@@ -49,9 +50,6 @@ $(OUT_SLICE)/mrg_slice.gds $(OUT_SLICE)/mrg_slice.v $(OUT_SLICE)/mrg_slice.spef 
 	mkdir -p $(@D)
 	cp $< $@
 
-$(OUT_SLICE)/mrg_slice_%.lib: $(HANDOFF_SLICE)/mrg_slice_%.lib
-	mkdir -p $(@D)
-	cp $< $@
 
 # Each mode's SDC as sign-off reads it on the final database.
 $(OUT_SLICE)/mrg_slice_%.sdc: $(HANDOFF_SLICE)/final.odb $(HANDOFF_SLICE)/final.spef constraints/mrg_slice_%.sdc \
@@ -67,7 +65,7 @@ $(OUT_SLICE)/mrg_slice_%.sdc: $(HANDOFF_SLICE)/final.odb $(HANDOFF_SLICE)/final.
 # corner.
 HANDOFF_TOP_MACROS := mrg_slice fakeram7_2048x39 fakeram_256x64 fakeregfile_128x64
 HANDOFF_BLOCK_VIEWS := mrg_slice {lef $(OUT_SLICE)/mrg_slice.lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(corner) $(OUT_SLICE)/mrg_slice_$(corner).lib)}
+  $(foreach corner,$(HANDOFF_CORNERS),$(corner) $(HANDOFF_SLICE)/mrg_slice_$(corner).lib)}
 HANDOFF_TOP_ENV := MACROS='$(HANDOFF_TOP_MACROS)' BLOCK_VIEWS='$(HANDOFF_BLOCK_VIEWS)' \
   INPUT=$(HANDOFF_TOP)/final.odb SPEF=$(HANDOFF_TOP)/final.spef
 
@@ -81,14 +79,16 @@ $(OUT_TOP)/mrg_top.gds $(OUT_TOP)/mrg_top.v $(OUT_TOP)/mrg_top.spef $(OUT_TOP)/s
 	mkdir -p $(@D)
 	cp $< $@
 
-$(OUT_TOP)/mrg_top_%.lib: $(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/final.spef $(OUT_SLICE)/mrg_slice_%.lib \
+# The top's model is written from the slice's own views, and then gets its
+# derate split like the slice's (below).
+$(HANDOFF_RAW)/mrg_top_%.lib: $(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/final.spef $(HANDOFF_SLICE)/mrg_slice_%.lib \
   $(OUT_SLICE)/mrg_slice.lef constraints/mrg_top_func.sdc scripts/handoff_views.tcl flow/common/setup.tcl
-	mkdir -p $(@D) $(HANDOFF_LOGS)
+	mkdir -p $(@D) $(OUT_TOP) $(HANDOFF_LOGS)
 	$(HANDOFF_TOP_ENV) DESIGN=mrg_top SDC=constraints/mrg_top_func.sdc CORNER=$* OUTPUT=$@ WORK=$(HANDOFF_WORK) \
 	  $(if $(filter slow,$*),LEF=$(OUT_TOP)/mrg_top.lef) \
 	  $(HANDOFF_OPENROAD) scripts/handoff_views.tcl > $(HANDOFF_LOGS)/mrg_top_$*_views.log 2>&1
 
-$(OUT_TOP)/mrg_top.lef: $(OUT_TOP)/mrg_top_slow.lib
+$(OUT_TOP)/mrg_top.lef: $(HANDOFF_RAW)/mrg_top_slow.lib
 
 $(OUT_TOP)/mrg_top_%.sdc: $(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/final.spef $(OUT_SLICE)/mrg_slice_slow.lib \
   $(OUT_SLICE)/mrg_slice_fast.lib $(OUT_SLICE)/mrg_slice.lef constraints/mrg_top_%.sdc scripts/handoff_sdc.tcl \
@@ -133,12 +133,61 @@ $(HANDOFF_FLAT)/handoff_%/figures.tsv: $(OUT_TOP)/mrg_top_flat.v $(OUT_TOP)/mrg_
 handoff-flat-check: $(HANDOFF_FLAT_RUNS)
 	tclsh scripts/handoff_flat_compare.tcl $(HANDOFF_FLAT) SS FF | tee $(HANDOFF_FLAT)/summary.txt
 
+# DERATE SPLIT
+# write_timing_model leaves the derates out, so each input's setup and hold
+# constraints miss the split of the 5% early and late derates over the
+# level's own clock tree and paths. Every port is timed at the view's
+# corner with the derates, through the written model and through the
+# routed layout (the top flat), and each arc is raised by the difference.
+# The top's outputs that leave a slice gain the slice's clock-pin slew,
+# which the slice's view does not see.
+HANDOFF_PAD := $(HANDOFF_WORK)/liberty_pad
+PAD_CORNER = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+SDC_DERATE_PCT := 5
+.PRECIOUS: $(HANDOFF_RAW)/mrg_top_%.lib $(foreach level,mrg_slice mrg_top,$(foreach side,liberty layout,\
+  $(HANDOFF_PAD)/$(level)/$(side)_%.tsv))
+PAD_ALL := CHECK_INPUTS=all CHECK_OUTPUTS=all KINDS='setup hold clock_to_output' DERATE_PCT=$(SDC_DERATE_PCT)
+
+$(OUT_SLICE)/mrg_slice_%.lib: $(HANDOFF_SLICE)/mrg_slice_%.lib $(HANDOFF_PAD)/mrg_slice/liberty_%.tsv \
+  $(HANDOFF_PAD)/mrg_slice/layout_%.tsv scripts/handoff_liberty_pad.py
+	mkdir -p $(@D)
+	python3 scripts/handoff_liberty_pad.py --liberty $< --view-figures $(word 2,$^) \
+	  --layout-figures $(word 3,$^) --derate-pct $(SDC_DERATE_PCT) --output $@ | tee $(HANDOFF_PAD)/mrg_slice/pad_$*.txt
+
+$(OUT_TOP)/mrg_top_%.lib: $(HANDOFF_RAW)/mrg_top_%.lib $(HANDOFF_PAD)/mrg_top/liberty_%.tsv \
+  $(HANDOFF_PAD)/mrg_top/layout_%.tsv scripts/handoff_liberty_pad.py
+	mkdir -p $(@D)
+	python3 scripts/handoff_liberty_pad.py --liberty $< --view-figures $(word 2,$^) \
+	  --layout-figures $(word 3,$^) --derate-pct $(SDC_DERATE_PCT) --output $@ | tee $(HANDOFF_PAD)/mrg_top/pad_$*.txt
+
+$(HANDOFF_PAD)/mrg_slice/liberty_%.tsv: $(HANDOFF_SLICE)/mrg_slice_%.lib scripts/handoff_liberty_check.tcl
+	mkdir -p $(@D)
+	DESIGN=mrg_slice SIDE=liberty CORNER=$(call PAD_CORNER,$*) $(PAD_ALL) LIBERTY=$< WORK=$(@D) OUTPUT=$@ \
+	  $(HANDOFF_STA) scripts/handoff_liberty_check.tcl > $(basename $@).log 2>&1
+
+$(HANDOFF_PAD)/mrg_top/liberty_%.tsv: $(HANDOFF_RAW)/mrg_top_%.lib scripts/handoff_liberty_check.tcl
+	mkdir -p $(@D)
+	DESIGN=mrg_top SIDE=liberty CORNER=$(call PAD_CORNER,$*) $(PAD_ALL) LIBERTY=$< WORK=$(@D) OUTPUT=$@ \
+	  $(HANDOFF_STA) scripts/handoff_liberty_check.tcl > $(basename $@).log 2>&1
+
+$(HANDOFF_PAD)/mrg_slice/layout_%.tsv: $(OUT_SLICE)/mrg_slice.v $(OUT_SLICE)/mrg_slice.spef scripts/handoff_liberty_check.tcl
+	mkdir -p $(@D)
+	DESIGN=mrg_slice SIDE=layout CORNER=$(call PAD_CORNER,$*) $(PAD_ALL) $(SLICE_CHECK_LAYOUT) WORK=$(@D) OUTPUT=$@ \
+	  $(HANDOFF_STA) scripts/handoff_liberty_check.tcl > $(basename $@).log 2>&1
+
+$(HANDOFF_PAD)/mrg_top/layout_%.tsv: $(OUT_TOP)/mrg_top_flat.v $(OUT_TOP)/mrg_top.spef $(OUT_TOP)/mrg_slice.spef \
+  scripts/handoff_liberty_check.tcl
+	mkdir -p $(@D)
+	DESIGN=mrg_top SIDE=layout CORNER=$(call PAD_CORNER,$*) $(PAD_ALL) $(TOP_CHECK_LAYOUT) WORK=$(@D) OUTPUT=$@ \
+	  $(HANDOFF_STA) scripts/handoff_liberty_check.tcl > $(basename $@).log 2>&1
+
 # LIBERTY AGAINST LAYOUT
 # A few ports of each level, timed through its Liberty in a wrapper and in
 # its routed layout (the top flat), at SS for setup and clock-to-output and
-# at FF for hold. DERATE_PCT=0 takes out the derates on both sides.
+# at FF for hold. DERATE_PCT=0 takes out the derates on both sides and
+# reads the views as written, before their derate split.
 HANDOFF_TOLERANCE_PS ?= 5
-DERATE_PCT ?= 5
+DERATE_PCT ?= $(SDC_DERATE_PCT)
 HANDOFF_LIBERTY := $(HANDOFF_WORK)/liberty_check
 SLICE_CHECK_PORTS := CHECK_INPUTS='lane_valid[0] lane_event[0] out_credit ring_in[0]' \
   CHECK_OUTPUTS='lane_credit[0] out_valid out_event[0] ring_out[0]'
@@ -158,15 +207,17 @@ $(HANDOFF_LIBERTY)/$(1)/$(2)_%.tsv: scripts/handoff_liberty_check.tcl FORCE
 	  $(HANDOFF_STA) scripts/handoff_liberty_check.tcl > $$(basename $$@).log 2>&1
 endef
 
-$(eval $(call liberty_check,mrg_slice,liberty,$(SLICE_CHECK_PORTS),LIBERTY=$(OUT_SLICE)/mrg_slice_$$(if $$(filter SS,$$*),slow,fast).lib))
-$(eval $(call liberty_check,mrg_top,liberty,$(TOP_CHECK_PORTS),LIBERTY=$(OUT_TOP)/mrg_top_$$(if $$(filter SS,$$*),slow,fast).lib))
+CHECK_SLICE_VIEWS := $(if $(filter 0,$(DERATE_PCT)),$(HANDOFF_SLICE),$(OUT_SLICE))
+CHECK_TOP_VIEWS := $(if $(filter 0,$(DERATE_PCT)),$(HANDOFF_RAW),$(OUT_TOP))
+$(eval $(call liberty_check,mrg_slice,liberty,$(SLICE_CHECK_PORTS),LIBERTY=$(CHECK_SLICE_VIEWS)/mrg_slice_$$(if $$(filter SS,$$*),slow,fast).lib))
+$(eval $(call liberty_check,mrg_top,liberty,$(TOP_CHECK_PORTS),LIBERTY=$(CHECK_TOP_VIEWS)/mrg_top_$$(if $$(filter SS,$$*),slow,fast).lib))
 $(eval $(call liberty_check,mrg_slice,layout,$(SLICE_CHECK_PORTS),$(SLICE_CHECK_LAYOUT)))
 $(eval $(call liberty_check,mrg_top,layout,$(TOP_CHECK_PORTS),$(TOP_CHECK_LAYOUT)))
 
-$(HANDOFF_LIBERTY)/mrg_slice/liberty_SS.tsv: $(OUT_SLICE)/mrg_slice_slow.lib
-$(HANDOFF_LIBERTY)/mrg_slice/liberty_FF.tsv: $(OUT_SLICE)/mrg_slice_fast.lib
-$(HANDOFF_LIBERTY)/mrg_top/liberty_SS.tsv: $(OUT_TOP)/mrg_top_slow.lib
-$(HANDOFF_LIBERTY)/mrg_top/liberty_FF.tsv: $(OUT_TOP)/mrg_top_fast.lib
+$(HANDOFF_LIBERTY)/mrg_slice/liberty_SS.tsv: $(CHECK_SLICE_VIEWS)/mrg_slice_slow.lib
+$(HANDOFF_LIBERTY)/mrg_slice/liberty_FF.tsv: $(CHECK_SLICE_VIEWS)/mrg_slice_fast.lib
+$(HANDOFF_LIBERTY)/mrg_top/liberty_SS.tsv: $(CHECK_TOP_VIEWS)/mrg_top_slow.lib
+$(HANDOFF_LIBERTY)/mrg_top/liberty_FF.tsv: $(CHECK_TOP_VIEWS)/mrg_top_fast.lib
 $(addprefix $(HANDOFF_LIBERTY)/mrg_slice/layout_,SS.tsv FF.tsv): $(OUT_SLICE)/mrg_slice.v $(OUT_SLICE)/mrg_slice.spef
 $(addprefix $(HANDOFF_LIBERTY)/mrg_top/layout_,SS.tsv FF.tsv): $(OUT_TOP)/mrg_top_flat.v $(OUT_TOP)/mrg_top.spef \
   $(OUT_TOP)/mrg_slice.spef

@@ -11,7 +11,7 @@ proc fail {message} {
   exit 1
 }
 
-if {$corner ni {SS FF}} {
+if {$corner ni {SS TT FF}} {
   fail "unknown corner $corner"
 }
 if {$side ni {liberty layout}} {
@@ -44,6 +44,20 @@ if {$side eq "liberty"} {
       fail "bus $bus has no type $type in $::env(LIBERTY)"
     }
     dict set buses $bus [dict get $ranges $type]
+  }
+
+  # Every pin but the clocks, where the ports are "all"
+  if {$inputs eq "all"} {
+    set inputs {}
+    set outputs {}
+    foreach {-> pin direction} [regexp -all -inline {pin\("([^"]+)"\) \{\s*direction : (\w+);} $text] {
+      if {$pin in {clk ring_clk}} continue
+      if {$direction eq "input"} {
+        lappend inputs $pin
+      } elseif {$direction eq "output"} {
+        lappend outputs $pin
+      }
+    }
   }
 
   set names {clk ring_clk}
@@ -109,6 +123,18 @@ if {$side eq "layout"} {
     }
   }
   set macros [get_lib_cells -quiet [lmap macro $typical_only {string cat */ $macro}]]
+  if {$inputs eq "all"} {
+    set inputs {}
+    set outputs {}
+    foreach port [get_ports *] {
+      set pin [get_full_name $port]
+      if {$pin in {clk ring_clk}} continue
+      switch [get_property $port direction] {
+        input {lappend inputs $pin}
+        output {lappend outputs $pin}
+      }
+    }
+  }
   set port_of [dict create]
   foreach pin [concat clk ring_clk $inputs $outputs] {
     dict set port_of $pin [get_ports $pin]
@@ -149,36 +175,30 @@ foreach pin [concat $inputs $outputs] {
 
 # FIGURES
 # setup = period - slack and hold = -slack for an input, clock-to-output
-# = period - slack for an output, each the worst over rise and fall.
-proc worst_slack {args} {
-  set paths [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
-  if {![llength $paths]} {
-    return ""
-  }
-  set path [lindex $paths 0]
-  return [list [get_property $path slack] [get_property [get_property $path endpoint_clock] period]]
-}
-
-set kinds [expr {$corner eq "SS" ? {setup clock_to_output} : {hold}}]
+# = period - slack for an output, each the worst over rise and fall, from
+# the slack of the port's own pin. A listed port without a path fails; of
+# all ports, one without a path is left out and counted.
+set kinds [expr {[info exists ::env(KINDS)] ? $::env(KINDS) : ($corner eq "SS" ? {setup clock_to_output} : {hold})}]
 set figures [open $::env(OUTPUT) w]
 set found 0
+set unconstrained 0
 foreach pin [concat $inputs $outputs] {
   set port [dict get $port_of $pin]
+  set period [expr {[string match ring_* $pin] ? 4000.0 : 889.0}]
   foreach kind $kinds {
     if {($kind eq "clock_to_output") != ($pin in $outputs)} continue
-    switch $kind {
-      setup {set result [worst_slack -from $port -path_delay max]}
-      hold {set result [worst_slack -from $port -path_delay min]}
-      clock_to_output {set result [worst_slack -to $port -path_delay max]}
+    set slack [get_property $port [expr {$kind eq "hold" ? "slack_min" : "slack_max"}]]
+    if {![string is double -strict $slack] || abs($slack) > 1e6} {
+      if {$::env(CHECK_INPUTS) ne "all"} {
+        fail "no $kind path at $pin"
+      }
+      incr unconstrained
+      continue
     }
-    if {$result eq ""} {
-      fail "no $kind path at $pin"
-    }
-    lassign $result slack period
     set value [expr {$kind eq "hold" ? -$slack : $period - $slack}]
     puts $figures [format "%s\t%s\t%s\t%.2f" $pin $kind $corner $value]
     incr found
   }
 }
 close $figures
-puts "$side $corner: $found figures in $::env(OUTPUT)"
+puts "$side $corner: $found figures in $::env(OUTPUT), $unconstrained without a path"

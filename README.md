@@ -57,10 +57,12 @@ wire; the slice's clock leaves are mended by the ECO stage rather than
 sized in its tree stage; the slice has no scan-enable tree stage of its own
 (the top has); the top's `scan_out` keeps 50 ps of outside delay in
 functional mode, since the chains end in `u_slice3` (`doc/floorplan_top.rst`
-says why moving their end costs more than it gains); the Liberty views
-carry no early and late derate split (below), so `make handoff-liberty-check`
-fails; and the mutant survivors rest on arguments, not proofs
-(`doc/verification.rst`).
+says why moving their end costs more than it gains); the flow's own slice
+Liberty views, which the top is built and signed off with, carry no early
+and late derate split (below); and the mutant survivors rest on arguments,
+not proofs (`doc/verification.rst`). Since release 1.0 the hand-off Liberty
+views carry the derate split, and `make handoff-liberty-check` passes on
+them (the integration notes).
 
 Margins are thin in places: slice hold +2.4 ps at FF, top hold +3.8 ps at
 FF, flat setup +4.1 ps (`lane_event[49]` into `u_slice3`), and idle power
@@ -106,11 +108,12 @@ release. Both whole sign-off
 runs were started by one `make signoff` with `--record`, the top's after the
 slice's, so their figures are in `runs/signoff.csv`. The flow stages ran on 8
 threads. Figures that rest on the slice's Liberty views or on the SRAMs'
-typical-only views are estimates. The slice's Liberty views carry no split
-of the early and late derates over its own tree, so the top's sign-off reads
-the paths into the slices optimistic for setup and hold (up to 27 ps and 12 ps at the slice inputs on s16, the
-integration notes); flat timing, which passes at every slice port, is the
-reference there. Run records are in `runs/`.
+typical-only views are estimates. The flow's slice Liberty views carry no
+split of the early and late derates over the slice's own tree, so the top's
+sign-off reads the paths into the slices optimistic for setup and hold (up
+to 47 ps and 12.5 ps at the slice inputs on s16, the integration notes);
+flat timing, which passes at every slice port, is the reference there. The
+hand-off views carry the split. Run records are in `runs/`.
 
 The mutant survivors that no bench case catches are argued, not proved, in
 `doc/verification.rst`.
@@ -180,7 +183,8 @@ failing on two damaged netlists.
 `make handoff`, which `make signoff` runs after the own checks (its budget
 table reads their flat timing run), writes the hand-off views of
 each level into `build/handoff/mrg_slice` and `build/handoff/mrg_top`: the
-routed GDS, the LEF, Liberty at SS, TT and FF, the netlist, its SPEF, each
+routed GDS, the LEF, Liberty at SS, TT and FF with the early and late
+derate split added to its arcs, the netlist, its SPEF, each
 mode's SDC as the routed design is timed, the scan chains, and for the top
 the flat netlist with the slices expanded. `make handoff-check` reads the
 flat set back against flat timing and compares each level's Liberty with
