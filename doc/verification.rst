@@ -92,6 +92,22 @@ Top
   moves down the watermark levels only beside valid bits that are 0, and so
   reaches neither ``out_event`` nor the duplicate window's expiry.
 
+No case in the top's bench can catch 8, 9, 28 or 104. Each changes only a
+clock gate's enable or a register whose value no port reads, and the bench
+sees the design at its ports alone. A bench check of each slice's root gate
+enable against its wake terms (the plan's clocking and idle power sections)
+was written and passed the idle, latency and reset runs on the RTL, but
+sign-off rejects a bench that reaches inside the design (``bench/inside``,
+12 places), and the mutants are simulated on a flattened netlist in which
+such a reference does not build. The check was therefore not kept. A check
+of the gate enables or of the ring toggles after a ring reset would have to
+be structural or formal, outside the bench, and there is none yet; it would
+not count in the mutant draw. Mutant 27 shows only after a ring reset shorter
+than the interface note's minimum of twelve cycles, or with nodes leaving the
+ring reset on different edges. A whole run of the top's design, bench,
+coverage and mutants groups on the unchanged bench gave 26 of 30 (survivors
+8, 9, 27, 28) and 19 of 20 (survivor 104), lines 99.7% and branches 99.7%.
+
 Bench cases
 -----------
 
@@ -120,9 +136,8 @@ Checks that no bench can hold
   sendable only after a lane event, a hit leaving, a drop or a credit into an
   empty counter, and each of these reloads the gate's counter to 8. The
   watermark levels and the quiet count take at most four cycles after such an
-  event, so the counter still holds at least 5 at the send. Only a structural
-  check that ``out_valid`` is clocked from the free-running net would hold
-  this, and there is none yet.
+  event, so the counter still holds at least 5 at the send. The structural
+  check below holds it instead.
 - The ring node's access gate opens in the core reset. Without that term,
   ``reg_write``, ``reg_addr`` and ``reg_wdata`` keep stale values through a
   reset, while the refused flag and read data are unaffected, because they
@@ -133,3 +148,30 @@ Checks that no bench can hold
   of both benches, and its ports match the RTL's in every cycle. The term is
   kept because every clock gate opens in reset, so that the synchronous reset
   reaches every flop, and no port can show it in two-state simulation.
+
+Clock branches
+--------------
+
+``make clock-branches`` holds the clock branch of the slice's control
+registers, and CI runs it. Yosys elaborates the slice RTL from the same file
+list as synthesis, with the ICG cell and the register file read as black
+boxes, and flattens it. Each listed register is then traced back through its
+port connections to its clock. The 22 registers that the plan's clocking
+puts on the free-running branch must be clocked from the ``clk`` port
+itself: ``out_valid``, the link credit counter, the gate enables and
+counters, the lane state, the core-side synchronizers and the ring node's
+handshake flops. Four registers on leaf gates must be clocked from their own
+gate, so the check is seen to tell the two branches apart: ``out_event`` and
+the watermark key on the watermark gate, one skid entry, and the access
+registers. ``make clock-branches-broken`` builds a copy with ``out_valid``
+on ``link_clk``, which every bench run passes, and passes only when the
+check fails on ``out_valid`` alone.
+
+The check reads the RTL, and each gate must be one ``mrg_clock_gate``
+instance. It says nothing about the netlist after synthesis, the clock tree
+or an ECO, and a register that is not on its list is not checked. The
+plan puts gate control on the free-running branch, but in
+``mrg_slice_regs`` the registers ``access_seen`` and ``access_done`` feed the
+register gate's enable and sit on that gate's own clock. They hold the gate
+open themselves, so no fault has been found in this, and they are left off
+the list.
