@@ -55,9 +55,10 @@ SLICE_PLACE_SETTINGS := DONT_USE_CELLS='$(DONT_USE_CELLS)' PLACE_DENSITY=0.68 SI
 SLICE_SCAN_SETTINGS := SCAN_CORE_CHAINS='0 1 2 3 4 5 6 7' SCAN_RING_CHAIN=8 SCAN_ENDS=south
 SLICE_REGION_SETTINGS := LANE_BAND_DENSITY=0.6
 SLICE_CLOCK_SETTINGS := ROOT_GATE=u_root_gate/u_icg CLOCK_ROOT_BUFFER=BUFx12_ASAP7_75t_SL \
-  CLOCK_BUFFERS='BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL' HOLD_MARGIN=5
+  CLOCK_BUFFERS='BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL' HOLD_MARGIN=5 \
+  CLOCK_SLEW_LIMIT=60 CLOCK_SLEW_MARGIN=5 SLOW_SLEW_RATIO=1.25
 SLICE_ROUTE_SETTINGS := CLOCK_LAYERS=M4-M6 ROUTING_ADJUSTMENT=0.25
-SLICE_ECO_SETTINGS := CLOCK_SLEW_LIMIT=60 CLOCK_SLEW_MARGIN=5 SLOW_SLEW_RATIO=1.25 SETUP_MARGIN=20 HOLD_SETUP_MARGIN=10
+SLICE_ECO_SETTINGS := SETUP_MARGIN=20 HOLD_SETUP_MARGIN=10
 SLICE_ENV := MACROS=fakeregfile_128x64 SDC=constraints/mrg_slice_func.sdc \
   NETLIST=$(SLICE)/synth.v CHAINS=$(SLICE)/scan_chains.txt \
   $(SLICE_REGION_SETTINGS) $(SLICE_PLACE_SETTINGS) $(SLICE_SCAN_SETTINGS) $(SLICE_CLOCK_SETTINGS) \
@@ -85,13 +86,16 @@ $(eval $(call slice_stage,8_scan_stitch,7_global_place,flow/common/scan_stitch.t
 # The scan stitch stage also writes the chain list that the scan shift
 # check and the hand-off read.
 $(SLICE)/scan_chains.txt: $(SLICE)/8_scan_stitch.odb
-$(eval $(call slice_stage,9_place,8_scan_stitch,flow/common/place.tcl,$(SLICE_SDC),$(SLICE_PLACE_SETTINGS)))
-$(eval $(call slice_stage,10_clock_tree,9_place,flow/common/clock_tree.tcl,flow/common/clock_tools.tcl $(SLICE_SDC),$(SLICE_CLOCK_SETTINGS)))
+# The scan enable gets a buffered tree of its own before the repairs, as at
+# the top, so no scan-enable net depends on them.
+$(eval $(call slice_stage,8_scan_enable,8_scan_stitch,flow/common/scan_enable.tcl,$(SLICE_SDC)))
+$(eval $(call slice_stage,9_place,8_scan_enable,flow/common/place.tcl,$(SLICE_SDC),$(SLICE_PLACE_SETTINGS)))
+$(eval $(call slice_stage,10_clock_tree,9_place,flow/common/clock_tree.tcl,flow/common/clock_tools.tcl flow/common/clock_leaves.tcl $(SLICE_SDC),$(SLICE_CLOCK_SETTINGS)))
 $(eval $(call slice_stage,11_global_route,10_clock_tree,flow/common/global_route.tcl,$(SLICE_SDC),$(SLICE_ROUTE_SETTINGS)))
 $(eval $(call slice_stage,12_detail_route,11_global_route,flow/common/detail_route.tcl,,$(SLICE_ROUTE_SETTINGS)))
 # The ECO stage repairs the routed database from its extracted parasitics
 # and routes the changed nets again (the slice run record).
-$(eval $(call slice_stage,13_eco,12_detail_route,flow/common/eco.tcl,$(SLICE_SDC),$(SLICE_ECO_SETTINGS) $(SLICE_CLOCK_SETTINGS) $(SLICE_ROUTE_SETTINGS)))
+$(eval $(call slice_stage,13_eco,12_detail_route,flow/common/eco.tcl,flow/common/clock_leaves.tcl $(SLICE_SDC),$(SLICE_ECO_SETTINGS) $(SLICE_CLOCK_SETTINGS) $(SLICE_ROUTE_SETTINGS)))
 $(eval $(call slice_stage,final,13_eco,flow/common/finish.tcl,$(SLICE_SDC)))
 $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef: $(SLICE)/final.odb
 

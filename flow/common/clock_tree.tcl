@@ -1,5 +1,6 @@
 source flow/common/setup.tcl
 source flow/common/clock_tools.tcl
+source flow/common/clock_leaves.tcl
 load_stage $::env(INPUT)
 
 set_dont_use $::env(DONT_USE_CELLS)
@@ -48,6 +49,15 @@ clock_tree_synthesis \
 attach_macro_clocks $block $macro_clocks
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# CLOCK LEAVES
+# A leaf that takes a memory's two clock pins drives them beside its own
+# registers. On s11's tree the two such leaves, on BUFx8, read 90 ps at the
+# slow corner on the placement estimate, against 23 ps or less on every
+# other leaf, and 67 ps at the typical corner once routed, over the limit
+# of 60. Leaves over the target are sized or split here; the ECO stage
+# mends only what the routed wire adds.
+repair_clock_leaves $block [clock_slew_target] $::env(CLOCK_BUFFERS) {estimate_parasitics -placement}
 detailed_placement
 
 # CONSTRAINTS AFTER THE TREE

@@ -11,6 +11,14 @@ set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTING_ADJUSTM
 pin_access
 global_route -congestion_report_file [file rootname $::env(OUTPUT)]_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# CONSTRAINTS ON ROUTED WIRES
+# The port budgets count from the register nearest the mean clock arrival,
+# picked when the SDC is read. The SDC was read with the database, before
+# any wire was estimated, so it is read again on the global route's wires,
+# as the ECO stage reads it on the extracted ones.
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
