@@ -77,7 +77,10 @@ $(eval $(call top_stage,10_clock_tree,9_place,flow/mrg_top/clock_tree.tcl,flow/c
 $(eval $(call top_stage,11_global_route,10_clock_tree,flow/common/global_route.tcl,$(TOP_SDC),$(TOP_ROUTE_SETTINGS)))
 $(eval $(call top_stage,12_detail_route,11_global_route,flow/common/detail_route.tcl,,$(TOP_ROUTE_SETTINGS)))
 $(eval $(call top_stage,13_eco,12_detail_route,flow/common/eco.tcl,flow/common/clock_leaves.tcl $(TOP_SDC),$(TOP_ECO_SETTINGS) $(TOP_CLOCK_SETTINGS) $(TOP_ROUTE_SETTINGS)))
-$(eval $(call top_stage,final,13_eco,flow/common/finish.tcl,$(TOP_SDC)))
+# A hold pass on the ECO's routed and extracted result repairs the hold
+# endpoints that the routing of the ECO's changes uncovered (run t12).
+$(eval $(call top_stage,14_hold,13_eco,flow/common/hold_eco.tcl,flow/common/eco_steps.tcl $(TOP_SDC),$(TOP_ECO_SETTINGS) $(TOP_CLOCK_SETTINGS) $(TOP_ROUTE_SETTINGS)))
+$(eval $(call top_stage,final,14_hold,flow/common/finish.tcl,$(TOP_SDC)))
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb
 
 # The slices' own GDS is merged under their instances.

@@ -1,0 +1,52 @@
+set ::clock_tree_built 1
+source flow/common/setup.tcl
+source flow/common/eco_steps.tcl
+
+# HOLD PASS AFTER THE ECO
+# The ECO stage judges its repairs with the coupling extracted before them.
+# Once its changes are routed, the nets beside them lose or gain coupling:
+# on t12 the net from g_link[0]'s landing_event[42] kept its cells, sinks
+# and wires through the ECO, but its coupling to two rerouted neighbours
+# fell from 5.7 to 0.5 fF, and hold from landing_event[42] to hop_event[42]
+# went from +5.4 to -4.3 ps at FF. This pass reads the ECO's routed and
+# extracted result and repairs hold alone, to HOLD_MARGIN at both corners
+# with HOLD_SETUP_MARGIN of setup kept, so that it changes only the few
+# endpoints that the routing of the ECO uncovered. It does not run the
+# design repair: on a database that an incremental route has already
+# changed, that stops with RSZ-0074 (global routes of some nets left
+# incomplete; the slice run record, s15, and t13's first trial).
+# With nothing to repair, the database is written unchanged and nothing is
+# routed.
+eco_read_design
+set block [ord::get_db_block]
+set base [file rootname $::env(OUTPUT)]
+
+# The SDC is read after the extracted parasitics, as in the ECO stage, so
+# that its port budgets count from the same register as sign-off's.
+set typical_before [extract_in_session $::env(INPUT) ${base}_input.spef]
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set before [figures $typical_before]
+print_figures "BEFORE HOLD PASS" $before
+
+set cells_before [placement_snapshot $block]
+set pins_before [net_pins $block]
+
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -setup_margin $::env(HOLD_SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap
+legalize_changes $block $cells_before
+set changed [changed_instances $cells_before [placement_snapshot $block]]
+
+if {[llength $changed] == 0} {
+  puts "no endpoint under the hold margin: the database is written unchanged"
+  global_route -end_incremental
+  write_db $::env(OUTPUT)
+  print_figures "AFTER HOLD PASS" $before
+  return
+}
+
+set routed [route_changes $block $changed $pins_before $base]
+write_db $::env(OUTPUT)
+set after [figures [extract_in_session $::env(OUTPUT) ${base}.spef]]
+eco_report "HOLD PASS" $before $after $changed $routed $base
