@@ -78,9 +78,17 @@ $(eval $(call top_stage,11_global_route,10_clock_tree,flow/common/global_route.t
 $(eval $(call top_stage,12_detail_route,11_global_route,flow/common/detail_route.tcl,,$(TOP_ROUTE_SETTINGS)))
 $(eval $(call top_stage,13_eco,12_detail_route,flow/common/eco.tcl,flow/common/clock_leaves.tcl $(TOP_SDC),$(TOP_ECO_SETTINGS) $(TOP_CLOCK_SETTINGS) $(TOP_ROUTE_SETTINGS)))
 # A hold pass on the ECO's routed and extracted result repairs the hold
-# endpoints that the routing of the ECO's changes uncovered (run t12).
-$(eval $(call top_stage,14_hold,13_eco,flow/common/hold_eco.tcl,flow/common/eco_steps.tcl $(TOP_SDC),$(TOP_ECO_SETTINGS) $(TOP_CLOCK_SETTINGS) $(TOP_ROUTE_SETTINGS)))
-$(eval $(call top_stage,final,14_hold,flow/common/finish.tcl,$(TOP_SDC)))
+# endpoints that the routing of the ECO's changes uncovered (run t12). The
+# routing of its own changes can uncover more, though fewer: on t12's ECO
+# result the first pass added 24 buffers and left one endpoint at -0.48 ps
+# at FF, in the same bundle of landing-to-hop paths (run t13). So the pass
+# runs twice. A pass with nothing under the margin writes its database
+# unchanged and routes nothing.
+HOLD_STAGE_INPUTS := flow/common/eco_steps.tcl $(TOP_SDC)
+HOLD_STAGE_SETTINGS := $(TOP_ECO_SETTINGS) $(TOP_CLOCK_SETTINGS) $(TOP_ROUTE_SETTINGS)
+$(eval $(call top_stage,14_hold,13_eco,flow/common/hold_eco.tcl,$(HOLD_STAGE_INPUTS),$(HOLD_STAGE_SETTINGS)))
+$(eval $(call top_stage,15_hold,14_hold,flow/common/hold_eco.tcl,$(HOLD_STAGE_INPUTS),$(HOLD_STAGE_SETTINGS)))
+$(eval $(call top_stage,final,15_hold,flow/common/finish.tcl,$(TOP_SDC)))
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb
 
 # The slices' own GDS is merged under their instances.
