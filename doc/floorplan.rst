@@ -143,6 +143,13 @@ are stitched after global placement.
 
 The order of every chain is written to ``build/mrg_slice/scan_chains.txt``.
 
+Once the chains are stitched, ``scan_en`` gets a buffered tree of its own,
+built from the placement as at the top: leaves of at most 40 ``SE`` pins
+within 40 um, each on a BUFx12 (RVT), and a trunk of at most 8 branches a
+buffer and 80 um a branch. The tree is marked dont_touch, so no later
+repair rebuffers the enable. In s17 it has 122 leaves and 23 trunk
+buffers, and its worst slew is 102.7 ps at SS on the placement estimate.
+
 Lane bands
 ----------
 
@@ -166,8 +173,8 @@ the cells are legalized. Setup repair runs twice: the first pass may swap
 cells to SLVT, power recovery then moves every cell with slack back to a
 slower flavour, and the second pass may only size and buffer. That keeps
 SLVT under 28% of the cells. Buffer removal and power recovery can leave long
-nets too slow again (the scan enable among them), so a last electrical repair
-runs before the final legalization.
+nets too slow again, so a last electrical repair runs before the final
+legalization.
 
 Clock tree
 ----------
@@ -186,6 +193,14 @@ joined to the nearest leaf net of the register tree after it. Left in, they
 would get a macro tree of their own and be clocked well ahead of the flops
 around them.
 
+Those two pins load their leaf beyond what the tree builder sized it for.
+Right after they join, every register clock pin is read at SS on the
+placement estimate against (60 - 5) ps x 1.25, the typical limit less a
+margin, scaled by the least ratio of slow to typical slew seen at the clock
+pins. A leaf over that target gets the next larger clock buffer, and a leaf
+already on BUFx12 is split in two by sink capacitance. The ECO stage runs
+the same repair on the extracted routing.
+
 Once the tree is built, the SDC is read again, so the port budgets count
 from the tree's mean arrival, and the lane bands are removed. The setup
 repair (which may swap Vt), the hold repair (5 ps margin, both corners) and
@@ -196,11 +211,17 @@ Routing
 -------
 
 Signals route on M2 to M6 and clocks on M4 to M6, with a 25% adjustment on
-every layer. Global routing repairs slew, setup and hold again with an
-incremental route after each repair. Detailed routing is followed by filler
-cells (no decap cells, which can break spacing to wires placed before them),
-the netlist, the DEF and the database, and then extraction with the kit's
-rules, which serve both corners.
+every layer. Once the global routes are estimated, the SDC is read again,
+so the port budgets count from the register that the routed clock puts
+nearest the mean arrival. Global routing then repairs slew, setup and hold
+again with an incremental route after each repair. After detailed routing,
+the ECO stage (``flow/common/eco.tcl``) extracts the routed database, repairs
+slew, setup (20 ps margin, sizing and flavour swaps only) and hold from the
+extracted parasitics, and routes the changed nets again (the slice run
+record, s12 to s16). The final stage adds filler cells (no decap cells, which
+can break spacing to wires placed before them) and writes the netlist, the
+DEF and the database, and then extracts with the kit's rules, which serve
+both corners.
 
 Checks
 ------

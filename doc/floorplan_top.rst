@@ -215,6 +215,21 @@ Signals route on M2 to M7. The denser M7 lies only over the slices and
 the smaller SRAMs, and the area under the slices keeps the core's M7
 pitch of 10.8 um.
 
+The routed top goes through the same ECO stage as the slice, with a 20%
+slew margin for its design repair, and then through a hold pass of its own
+(``flow/common/hold_eco.tcl``). The ECO judges its repairs with the
+coupling extracted before them, and routing its changes alters the
+coupling of the nets beside them: in t12 an untouched receiver path lost
+9.7 ps of hold that way and failed sign-off at FF (the top run record). The
+hold pass reads the ECO's routed and extracted result, repairs hold alone
+to the 5 ps margin, routes its changes and extracts again. It runs no design
+repair, which stops with RSZ-0074 on a database that an incremental route
+has already changed. The pass runs twice (stages ``14_hold`` and
+``15_hold``), because the routing of its own changes can uncover a few more
+endpoints in the same way (t13); a pass with nothing under the margin writes
+its database unchanged and routes nothing. The slice has no hold pass: its ECO leaves hold at
++2.3 ps at FF with nothing uncovered (s17).
+
 Scan
 ----
 

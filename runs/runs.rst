@@ -39,6 +39,9 @@ s15  mrg_slice  second ECO round          ECO stopped   --      --       --     
 s16  mrg_slice  ECO setup margin 20 ps    routed        +6.9    0        +2.4     0    0           4982 (66%)
 t10  mrg_top    t9 routing, new ECO       routed        +8.4    0        +3.8     0    0           44287 (45%)
 t11  mrg_top    s16 views, built by make  routed        +8.4    0        +3.8     0    0           44287 (45%)
+s17  mrg_slice  leaves sized in tree      routed        +7.4    0        +2.3     0    0           4949 (65%)
+t12  mrg_top    s17 views                 routed        +9.7    0        -4.3     0    0           44288 (45%)
+t13  mrg_top    two hold passes           routed        +9.7    0        +3.7     0    0           44290 (45%)
 ===  =========  ========================  ============  ======  =======  =======  ===  ==========  ===============
 
 Top areas include the four slices and seven SRAMs, and the top's timing rests
@@ -122,6 +125,18 @@ figures, and make built the hand-off views, which equal those of t11 apart
 from dates and the order of two ``set_timing_derate`` lines in the top's
 SDC views. The release note in ``doc/`` gives its figures.
 
+s17 and t12 are both levels built by one clean ``make NUM_CORES=8 -j2 -k
+signoff`` of a candidate commit, with the slice's clock leaves sized in
+its tree stage, a scan-enable tree in the slice and the global route stage
+reading the SDC on its own wire estimates. The slice passed sign-off; the
+top failed it on hold at FF (-4.3 ps), on a path whose coupling the ECO's
+own routing had changed. t13 is t12's ECO result taken through the two
+new hold passes by ``make NUM_CORES=8 -j2 -k signoff`` in the same build,
+with everything before them kept by its stamps (the top run record). That
+make run exited 0: both sign-off runs ended SIGNOFF PASS (28 and 29 checks),
+the own checks passed and make built the hand-off views. The layout pictures in this
+folder show s17 and t13.
+
 Records: ``slice_placement.rst`` (s1 to s4), ``top_placement.rst`` (t1 to
-t4), ``slice_route.rst`` (s6 to s16), ``top_route.rst`` (t6 to t11),
+t4), ``slice_route.rst`` (s6 to s17), ``top_route.rst`` (t6 to t13),
 ``flat_timing.rst`` (s9 with t6 and t7, s11 with t8), ``idle_power.rst``.

@@ -7,19 +7,19 @@ mrg_slice,bench_slice_hits_per_kcycle,1000
 mrg_slice,bench_slice_latency_cycles,12
 mrg_slice,bench_workload_end_ns,7531
 mrg_slice,bench_workload_start_ns,419
-mrg_slice,cell_area_um2,4392.44
+mrg_slice,cell_area_um2,4359.74
 mrg_slice,core_area_um2,7574.02
 mrg_slice,die_area_um2,8258.7
 mrg_slice,excepted_endpoints,344
 mrg_slice,exceptions,18
-mrg_slice,hold_slack_ns,0.002423
+mrg_slice,hold_slack_ns,0.002275
 mrg_slice,max_delays_ns,15.189
 mrg_slice,period_ns,0.889
-mrg_slice,power_mw,28.9418
-mrg_slice,setup_slack_ns,0.00692
+mrg_slice,power_mw,29.0018
+mrg_slice,setup_slack_ns,0.007417
 mrg_slice,synth_cells,26479
 mrg_slice,timed_endpoints,19896
-mrg_slice,wire_length_um,163381
+mrg_slice,wire_length_um,163566
 mrg_top,bench_cycles,10267
 mrg_top,bench_idle_end_ns,3772
 mrg_top,bench_idle_start_ns,64
@@ -27,16 +27,16 @@ mrg_top,bench_lane_latency_cycles,23
 mrg_top,bench_load_end_ns,7489
 mrg_top,bench_load_start_ns,2099
 mrg_top,bench_results_per_kcycle,1000
-mrg_top,cell_area_um2,4253.9
+mrg_top,cell_area_um2,4256.18
 mrg_top,core_area_um2,97521.4
 mrg_top,die_area_um2,100450
 mrg_top,excepted_endpoints,360
 mrg_top,exceptions,18
-mrg_top,hold_slack_ns,0.003777
+mrg_top,hold_slack_ns,0.003742
 mrg_top,max_delays_ns,14.889
 mrg_top,period_ns,0.889
-mrg_top,power_mw,183.915
-mrg_top,setup_slack_ns,0.008396
+mrg_top,power_mw,184.157
+mrg_top,setup_slack_ns,0.009692
 mrg_top,synth_cells,23508
 mrg_top,timed_endpoints,25814
-mrg_top,wire_length_um,236530
+mrg_top,wire_length_um,236738

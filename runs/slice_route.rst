@@ -1,5 +1,5 @@
-Slice clock tree and routing, runs s6 to s9
-===========================================
+Slice clock tree and routing, runs s6 to s17
+============================================
 
 These runs took the slice from its placed database through the clock tree,
 global and detailed routing to GDS. Timing is at SS with the propagated
@@ -327,3 +327,83 @@ once as the first part of ``make -j2 -k signoff``. Both times the ECO
 database, the final database and netlist, the LEF and the three Liberty
 views were byte-identical to s16's, and the SPEF differed only in its date
 line. s16 is therefore the slice that ``make`` builds at 8 threads.
+
+s17: clock leaves sized in the tree stage, a scan-enable tree
+-------------------------------------------------------------
+
+s11's slow clock pins (66.7 ps at TT against 60, 20 pins) were all on two
+leaves. Each register file's two clock pins are taken off before the tree
+is built and joined afterwards to the nearest leaf of the register tree, so
+they did not count in that leaf's sizing. On the tree stage's own estimate
+those two leaves, on BUFx8, read 89.6 and 90.6 ps at SS, and every other
+leaf 23 ps or less. The ECO stage mended them on the routed database
+(upsized, one split) in s12 to s16.
+
+The tree stage now runs the same leaf repair as the ECO stage
+(``flow/common/clock_leaves.tcl``), right after the register files join
+the tree: a leaf over the target at SS ((60 - 5) ps x 1.25) gets the next
+larger clock buffer, and a leaf already on BUFx12 is split in two by sink
+capacitance. The scan enable gets its own buffered tree after stitching
+(``flow/common/scan_enable.tcl``, as at the top since t9), and the global
+route stage reads the SDC again once the routes are estimated, so that its
+repairs count the port budgets from the register that the routed clock
+puts nearest the mean arrival. s17 is the slice built by ``make`` from
+synthesis with these changes, on 8 threads.
+
+::
+
+  scan enable: 4866 sinks, 122 leaves, 23 trunk buffers, 0 repeaters, 6 levels
+  scan enable: worst slew 102.7 ps at g_lane[4].u_lane_rx/g_entry[2].entry[49]$_DFF_P_/SE, 0 of 5011 pins over 250 ps
+  round 1: clknet_leaf_20_root_clk from clkbuf_leaf_20_root_clk (BUFx8_ASAP7_75t_SL), 89.59 ps at g_node[0].u_node/head_select[0]$_SDFF_PN0_/CLK
+  round 1: clknet_leaf_77_root_clk from clkbuf_leaf_77_root_clk (BUFx8_ASAP7_75t_SL), 90.61 ps at g_node[3].u_node/progress_key[31]$_SDFFE_PN0P_/CLK
+  clock leaves changed: 8
+
+The estimate inside the stage does not follow a split: a net whose sinks
+are moved in the database keeps its old parasitics in that session, so
+both leaves read the same figure in all three rounds, and each was upsized
+and then split twice (three BUFx12 each), where one split may have been
+enough. Read in a new session from the stage's database, the pins of those
+leaves are at 15.3 to 15.7 ps at SS and the slowest leaf at 23.3 ps. A
+resize is followed correctly in the session (a leaf set to BUFx4 there read
+19.2 ps).
+
+=============================  ==========================  ==========================
+item                           s16                         s17
+=============================  ==========================  ==========================
+global route (after repair)    -15.4 ps, TNS -441.9 ps,    -10.7 ps, TNS -170.7 ps,
+                               hold -13.6 ps               hold +5.0 ps
+ECO stage, before              --                          setup +0.76 ps, hold
+                                                           -0.80 ps at FF, clock-pin
+                                                           slew 20.2 ps at TT
+ECO stage, after               setup +6.32 ps, hold        setup +7.97 ps, hold
+                               +2.87 ps                    +2.41 ps
+ECO changes                    198 hold buffers, 2         79 hold buffers, no clock
+                               leaves upsized, 1 split     leaf changed
+=============================  ==========================  ==========================
+
+s17's whole sign-off run (signoff 1.6d, 6 jobs, ``--record``, started by
+``make signoff`` from a clean checkout)::
+
+  PASS  slack        36 of 36 items passed
+  PASS  clocks       16 of 16 items passed
+  SIGNOFF PASS mrg_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=============================  ==========================  ==========================
+item (sign-off)                s16                         s17
+=============================  ==========================  ==========================
+setup at SS                    +6.92 ps                    +7.42 ps
+hold at FF                     +2.42 ps                    +2.28 ps
+clock-pin slew at TT           50.5 ps                     20.3 ps
+mean clock arrival at SS       251.2 ps, skew 36.3 ps      252.4 ps, skew 37.0 ps
+port skew at SS                19.2 ps                     19.5 ps
+static IR drop                 0.386%                      0.386%
+cell area, utilization         4,392 um2                   4,360 um2, 65.3%
+power (bench workload)         28.9 mW                     29.0 mW
+=============================  ==========================  ==========================
+
+The worst setup path is still ``lane_event[22]`` into lane 0's progress
+key, and the worst hold path at FF is ``lane_event[510]`` into lane 7's
+``hit_counted``. Hold at FF is 0.14 ps thinner than s16's. The ``make
+signoff`` in the same build that went on to build t13 (the top run record)
+ran the slice's sign-off again and got the same verdict and figures.
+

@@ -1,4 +1,4 @@
-Top clock tree and routing, runs t6 and t7
+Top clock tree and routing, runs t6 to t13
 ==========================================
 
 The top was placed again from the views of the routed slice (run s9), with
@@ -537,3 +537,135 @@ bank write. ``make handoff-check`` afterwards gave the same figures as on
 t10: the flat netlist and its parasitics time as the levels' own files
 (+4.06 ps setup at SS, +3.78 ps hold at FF), and the Liberty check fails on
 15 of 17 top figures and 8 of 12 slice figures (the integration notes).
+
+t12: the top on s17's views
+---------------------------
+
+t12 is the top built by ``make`` from its floorplan on the views of s17
+(the slice run record), with the global route stage reading the SDC again
+on its own wire estimates, on 8 threads. Global routing read -16.5 ps
+(TNS -23.6 ps) after its repair, against -51.3 ps (TNS -778.3 ps) in t11,
+and the router ended with 0 violations. The ECO stage read -36.41 ps of
+setup (TNS -1983.6 ps) and -11.86 ps of hold at FF before its repairs
+(t11: -49.13 ps and -12.10 ps), added 48 slew buffers, sized 156 cells and
+added 353 hold buffers, and after its route read setup +9.68 ps but hold
+-4.35 ps at FF. The sign-off run agreed::
+
+  FAIL  slack        35 of 36 items passed
+  SIGNOFF FAIL mrg_top: 28 passed, 1 failed
+
+with ``hold/func/FF`` and ``hold/shift/FF`` at -4.347 ps on three
+endpoints, all in ``g_link[0].u_link_rx``: ``landing_event[42]`` into
+``hop_event[42]`` (-4.35 ps), ``hop_event[58]`` (-0.52 ps) and
+``hop_event[52]`` (-0.05 ps). The path is one NOR2 from a register on the
+landing gate's branch (297.0 ps at FF) to one on the hop gate's branch
+(367.2 ps), which runs through eight of the balance's delay buffers, so
+each such path needs about 70 ps of data delay at FF.
+
+The ECO had not touched the path. Read on the stage's own databases and
+extractions, the startpoint's net ``_0188_`` (from ``landing_event[42]``'s
+QN to ``hop_event[42]``'s NOR2 and ``landing_event[45]``'s SI) keeps its
+sinks, its cells' locations and its 26 wire segments through the ECO, yet
+its capacitance fell from 9.50 to 7.05 fF: before the ECO it had 3.04 fF of
+coupling to one neighbour and 2.67 fF to another (8.15 fF in all to other
+nets), after it 0.49 fF to the first and none to the second, since the ECO
+had rerouted both. With less load the clock-to-output fell from 46.45 to
+43.04 ps and the NOR2 from 25.56 to 20.72 ps, and the path's slack went from
++5.37 ps, just over the 5 ps margin, to -4.35 ps. The ECO's repairs are
+judged with the coupling extracted before them, so a change can only be
+seen on the nets beside it once it is routed and extracted.
+
+A trial of the same ECO with a 15 ps hold margin (4 threads, outside make)
+added 1,871 hold buffers and ended at hold +1.06 ps at FF and setup +9.02
+ps: the routing of its own changes again took about 14 ps from the margin
+somewhere, and five times the buffers cost idle power.
+
+t13: hold passes after the ECO
+------------------------------
+
+t13 is t12 taken on from its ECO stage's database by ``make`` in the same
+build, on 8 threads; every stage before it kept its stamp and its database.
+The first fix tried was the ECO script itself once more on its own routed
+result, with setup and slew margins of zero, so that it would repair only
+the hold endpoints under its margin. Its design repair stopped at once::
+
+  [ERROR RSZ-0074] Failed to build tree from global routes for pin 'g_link\[1\].u_link_rx/_3134_/Y' and net 'g_link\[1\].u_link_rx/_1619_' at grid (241965, 88065): found route to 1 pins, expected 10
+
+as s15's second repair round had: the first route leaves the global routes
+of some nets incomplete for the next incremental route. The hold pass
+(``flow/common/hold_eco.tcl``) therefore runs the hold repair alone, on the
+ECO's routed and extracted result, to the same 5 ps margin with 20 ps of
+setup kept, then routes its changes as the ECO does and extracts again. Its
+steps are the ECO's, as procedures in ``flow/common/eco_steps.tcl``.
+
+=============================  ==========================  ==========================
+stage (own readings, FF hold)  first hold pass             second hold pass
+=============================  ==========================  ==========================
+hold before                    -4.35 ps                    -0.48 ps
+endpoints repaired             24 (24 buffers)             3 (3 buffers)
+nets rerouted                  48 touched, 107 along       6 touched, 106 along
+                               split pins                  split pins
+hold after                     -0.48 ps                    +5.05 ps
+setup at SS after              +9.68 ps                    +9.69 ps
+routing violations             0                           0
+time                           38 min                      35 min
+=============================  ==========================  ==========================
+
+After the first pass, ``hop_event[34]``, which had read more than 5 ps and
+was not repaired, read -0.48 ps: the same bundle of landing-to-hop paths in
+``g_link[0]``'s receiver, whose nets sit beside the nets that the pass had
+buffered. Every pass also routes again about 106 nets whose wires run along
+their own pins across a gcell line (the ECO stage's guard against
+DRT-1231), spread over the whole top, 8 of them in ``g_link[0]``'s
+receiver, so each pass disturbs some coupling beyond its own changes.
+
+The first pass put 9 of its 24 buffers in ``g_link[0]``'s receiver and 15
+at the top level; the second put its 3 in that receiver. After the second
+pass no hold endpoint is under the margin at either corner, and setup is
+unchanged.
+
+A trial of the first pass with that guard limited to pins within 10 gcells
+of the touched nets (8 threads, outside make, on the same input) routed 25
+such nets again instead of 107, left the router 205 faults after its first
+pass instead of 563 and routed in 28 minutes instead of 31, but ended at
+the same -0.48 ps at FF. The endpoint that the pass uncovers is therefore
+the work of its own changes beside the bundle, not of the guard, and
+the guard stays as it is.
+
+The make run then built t13's final stage and GDS from the second pass's
+database and ran the top's whole sign-off run (signoff 1.6d, 12 jobs,
+``--record``), after the slice's own run on s17 had passed again::
+
+  PASS  slack        36 of 36 items passed, 2305 s
+  PASS  clocks       16 of 16 items passed, 5260 s
+  PASS  routing      6 of 6 items passed, 6260 s
+  SIGNOFF PASS mrg_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=============================  ==========================  ==========================
+item (sign-off)                t11                         t13
+=============================  ==========================  ==========================
+setup at SS                    +8.4 ps                     +9.7 ps
+hold at FF                     +3.8 ps                     +3.7 ps, ``scan_in[11]``
+                                                           into ``g_link[0]``'s
+                                                           ``hop_event[14]``
+clock-pin slew at TT           47.8 ps                     49.3 ps
+port-register skew at SS       29.0 ps (44.5 ps allowed)   29.3 ps
+static IR drop                 0.83%                       0.83%
+cell area, utilization         4,254 um2, 45.4%            4,256 um2, 45.4%
+DRC, LVS, routing              pass, 0 router violations   pass, 0 router violations
+=============================  ==========================  ==========================
+
+The stage and sign-off agree on setup (+9.69 ps both). On hold the second
+pass read +5.05 ps and sign-off +3.7 ps, on the path from the port
+``scan_in[11]`` to the scan input of ``hop_event[14]``, not on a
+landing-to-hop path; why the two differ on that port path has not been
+read.
+
+The own checks in the same make run all passed on s17 and t13: flat
+functional setup +5.2 ps at SS (``lane_valid[6]`` into ``u_slice1``) and
+hold +3.8 ps at FF, with every slice port met (least setup 5.2 ps, least
+hold 13.8 ps); flat clock insertion 570.3 ps and skew 88.9 ps at SS (595
+and 100 ps allowed); SLVT 23.8% of the slice's cells, 22.7% of the top's,
+23.6% of the design's (28% allowed); idle power 11.73% in the slice and
+14.93% over the design (7.388 of 49.488 mW; 15% allowed); scan shift
+through 9 and 14 chains; 21 cycles from a lane port to the bank write.
