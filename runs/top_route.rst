@@ -669,3 +669,8 @@ and 100 ps allowed); SLVT 23.8% of the slice's cells, 22.7% of the top's,
 23.6% of the design's (28% allowed); idle power 11.73% in the slice and
 14.93% over the design (7.388 of 49.488 mW; 15% allowed); scan shift
 through 9 and 14 chains; 21 cycles from a lane port to the bank write.
+
+``make handoff-check`` afterwards in the same build passed: the hand-off's
+flat netlist and parasitics time as the levels' own files (setup +5.2 ps
+at SS, hold +3.8 ps at FF), and the Liberty views, with their derate split,
+are within 5 ps of the layout at all 12 slice and 17 top figures.

@@ -70,16 +70,19 @@ Open: the placement and tree stages still read the SDC before any wire is
 estimated (the global route stage now reads it again on its estimates);
 the slice's tree stage over-splits the two leaves that take the register
 files' clock pins, because its estimate does not follow a split net (the
-slice run record, s17); the ECO stage's script still holds its
-own copy of the steps that the hold pass takes from
-`flow/common/eco_steps.tcl`; the top's `scan_out` keeps 50 ps of outside delay in
+slice run record, s17); the ECO stage's script still holds its own copy
+of the steps that the hold pass takes from `flow/common/eco_steps.tcl`,
+because changing it builds both levels again: the top's view stamp hashes
+the slice's SPEF, whose date line is new whenever the slice's final stage
+runs again; the hold pass runs a fixed two times, not until no endpoint is
+left under its margin; the top's `scan_out` keeps 50 ps of outside delay in
 functional mode, since the chains end in `u_slice3` (`doc/floorplan_top.rst`
 says why moving their end costs more than it gains); the flow's own slice
 Liberty views, which the top is built and signed off with, carry no early
 and late derate split (below); and the mutant survivors rest on arguments,
 not proofs (`doc/verification.rst`). Since release 1.0 the hand-off Liberty
 views carry the derate split, and `make handoff-liberty-check` passes on
-them (the integration notes).
+them (the integration notes; on s16 and t11, and on s17 and t13).
 
 Margins are thin in places: slice hold +2.3 ps at FF, top hold +3.7 ps at
 FF, flat setup +5.2 ps (`lane_valid[6]` into `u_slice1`), and idle power
