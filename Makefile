@@ -95,7 +95,7 @@ $(eval $(call slice_stage,11_global_route,10_clock_tree,flow/common/global_route
 $(eval $(call slice_stage,12_detail_route,11_global_route,flow/common/detail_route.tcl,,$(SLICE_ROUTE_SETTINGS)))
 # The ECO stage repairs the routed database from its extracted parasitics
 # and routes the changed nets again (the slice run record).
-$(eval $(call slice_stage,13_eco,12_detail_route,flow/common/eco.tcl,flow/common/clock_leaves.tcl $(SLICE_SDC),$(SLICE_ECO_SETTINGS) $(SLICE_CLOCK_SETTINGS) $(SLICE_ROUTE_SETTINGS)))
+$(eval $(call slice_stage,13_eco,12_detail_route,flow/common/eco.tcl,flow/common/eco_steps.tcl flow/common/clock_leaves.tcl $(SLICE_SDC),$(SLICE_ECO_SETTINGS) $(SLICE_CLOCK_SETTINGS) $(SLICE_ROUTE_SETTINGS)))
 $(eval $(call slice_stage,final,13_eco,flow/common/finish.tcl,$(SLICE_SDC)))
 $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef: $(SLICE)/final.odb
 

@@ -29,7 +29,8 @@ HANDOFF_TOP_FILES := $(OUT_TOP)/mrg_top.gds $(OUT_TOP)/mrg_top.lef \
   $(foreach mode,$(HANDOFF_MODES),$(OUT_TOP)/mrg_top_$(mode).sdc) \
   $(OUT_TOP)/mrg_top_flat.v $(OUT_TOP)/mrg_slice.spef
 
-.PHONY: handoff handoff-slice handoff-top handoff-check handoff-flat-check handoff-liberty-check budget-table
+.PHONY: handoff handoff-slice handoff-top handoff-check handoff-flat-check handoff-liberty-check budget-table \
+  budget-table-check
 
 handoff: handoff-slice handoff-top budget-table
 handoff-slice: $(HANDOFF_SLICE_FILES)
@@ -38,7 +39,7 @@ handoff-check: handoff-flat-check handoff-liberty-check
 
 # SLICE
 # The slice's LEF is the one that the top was built and signed off with.
-# Its Liberty is the flow's view with the derate split added (below).
+# Its Liberty is the split view that the top was built from (flow/mrg_top/top.mk).
 $(OUT_SLICE)/mrg_slice.gds: $(HANDOFF_SLICE)/final.gds
 $(OUT_SLICE)/mrg_slice.v: $(HANDOFF_SLICE)/final.v
 $(OUT_SLICE)/mrg_slice.spef: $(HANDOFF_SLICE)/final.spef
@@ -134,25 +135,21 @@ handoff-flat-check: $(HANDOFF_FLAT_RUNS)
 	tclsh scripts/handoff_flat_compare.tcl $(HANDOFF_FLAT) SS FF | tee $(HANDOFF_FLAT)/summary.txt
 
 # DERATE SPLIT
-# write_timing_model leaves the derates out, so each input's setup and hold
-# constraints miss the split of the 5% early and late derates over the
-# level's own clock tree and paths. Every port is timed at the view's
-# corner with the derates, through the written model and through the
-# routed layout (the top flat), and each arc is raised by the difference.
-# The top's outputs that leave a slice gain the slice's clock-pin slew,
-# which the slice's view does not see.
+# As for the slice's views (flow/mrg_top/top.mk, where SDC_DERATE_PCT,
+# PAD_CORNER and PAD_ALL are set): write_timing_model leaves the derates
+# out, so every port is timed at the view's corner with the derates,
+# through the written model and through the routed layout (the top flat),
+# and each arc is raised by the difference. The top's outputs that leave a
+# slice gain the slice's clock-pin slew, which the slice's view does not
+# see. The slice's hand-off Liberty is the split view that the top was
+# built from.
 HANDOFF_PAD := $(HANDOFF_WORK)/liberty_pad
-PAD_CORNER = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
-SDC_DERATE_PCT := 5
-.PRECIOUS: $(HANDOFF_RAW)/mrg_top_%.lib $(foreach level,mrg_slice mrg_top,$(foreach side,liberty layout,\
-  $(HANDOFF_PAD)/$(level)/$(side)_%.tsv))
-PAD_ALL := CHECK_INPUTS=all CHECK_OUTPUTS=all KINDS='setup hold clock_to_output' DERATE_PCT=$(SDC_DERATE_PCT)
+.PRECIOUS: $(HANDOFF_RAW)/mrg_top_%.lib $(foreach side,liberty layout,$(HANDOFF_PAD)/mrg_top/$(side)_%.tsv)
 
-$(OUT_SLICE)/mrg_slice_%.lib: $(HANDOFF_SLICE)/mrg_slice_%.lib $(HANDOFF_PAD)/mrg_slice/liberty_%.tsv \
-  $(HANDOFF_PAD)/mrg_slice/layout_%.tsv scripts/handoff_liberty_pad.py
+$(OUT_SLICE)/mrg_slice_%.lib: $(HANDOFF_SLICE)/mrg_slice_%.lib
 	mkdir -p $(@D)
-	python3 scripts/handoff_liberty_pad.py --liberty $< --view-figures $(word 2,$^) \
-	  --layout-figures $(word 3,$^) --derate-pct $(SDC_DERATE_PCT) --output $@ | tee $(HANDOFF_PAD)/mrg_slice/pad_$*.txt
+	cp $< $@
+
 
 $(OUT_TOP)/mrg_top_%.lib: $(HANDOFF_RAW)/mrg_top_%.lib $(HANDOFF_PAD)/mrg_top/liberty_%.tsv \
   $(HANDOFF_PAD)/mrg_top/layout_%.tsv scripts/handoff_liberty_pad.py
@@ -160,19 +157,9 @@ $(OUT_TOP)/mrg_top_%.lib: $(HANDOFF_RAW)/mrg_top_%.lib $(HANDOFF_PAD)/mrg_top/li
 	python3 scripts/handoff_liberty_pad.py --liberty $< --view-figures $(word 2,$^) \
 	  --layout-figures $(word 3,$^) --derate-pct $(SDC_DERATE_PCT) --output $@ | tee $(HANDOFF_PAD)/mrg_top/pad_$*.txt
 
-$(HANDOFF_PAD)/mrg_slice/liberty_%.tsv: $(HANDOFF_SLICE)/mrg_slice_%.lib scripts/handoff_liberty_check.tcl
-	mkdir -p $(@D)
-	DESIGN=mrg_slice SIDE=liberty CORNER=$(call PAD_CORNER,$*) $(PAD_ALL) LIBERTY=$< WORK=$(@D) OUTPUT=$@ \
-	  $(HANDOFF_STA) scripts/handoff_liberty_check.tcl > $(basename $@).log 2>&1
-
 $(HANDOFF_PAD)/mrg_top/liberty_%.tsv: $(HANDOFF_RAW)/mrg_top_%.lib scripts/handoff_liberty_check.tcl
 	mkdir -p $(@D)
 	DESIGN=mrg_top SIDE=liberty CORNER=$(call PAD_CORNER,$*) $(PAD_ALL) LIBERTY=$< WORK=$(@D) OUTPUT=$@ \
-	  $(HANDOFF_STA) scripts/handoff_liberty_check.tcl > $(basename $@).log 2>&1
-
-$(HANDOFF_PAD)/mrg_slice/layout_%.tsv: $(OUT_SLICE)/mrg_slice.v $(OUT_SLICE)/mrg_slice.spef scripts/handoff_liberty_check.tcl
-	mkdir -p $(@D)
-	DESIGN=mrg_slice SIDE=layout CORNER=$(call PAD_CORNER,$*) $(PAD_ALL) $(SLICE_CHECK_LAYOUT) WORK=$(@D) OUTPUT=$@ \
 	  $(HANDOFF_STA) scripts/handoff_liberty_check.tcl > $(basename $@).log 2>&1
 
 $(HANDOFF_PAD)/mrg_top/layout_%.tsv: $(OUT_TOP)/mrg_top_flat.v $(OUT_TOP)/mrg_top.spef $(OUT_TOP)/mrg_slice.spef \
@@ -207,7 +194,7 @@ $(HANDOFF_LIBERTY)/$(1)/$(2)_%.tsv: scripts/handoff_liberty_check.tcl FORCE
 	  $(HANDOFF_STA) scripts/handoff_liberty_check.tcl > $$(basename $$@).log 2>&1
 endef
 
-CHECK_SLICE_VIEWS := $(if $(filter 0,$(DERATE_PCT)),$(HANDOFF_SLICE),$(OUT_SLICE))
+CHECK_SLICE_VIEWS := $(if $(filter 0,$(DERATE_PCT)),$(HANDOFF_SLICE)/views,$(OUT_SLICE))
 CHECK_TOP_VIEWS := $(if $(filter 0,$(DERATE_PCT)),$(HANDOFF_RAW),$(OUT_TOP))
 $(eval $(call liberty_check,mrg_slice,liberty,$(SLICE_CHECK_PORTS),LIBERTY=$(CHECK_SLICE_VIEWS)/mrg_slice_$$(if $$(filter SS,$$*),slow,fast).lib))
 $(eval $(call liberty_check,mrg_top,liberty,$(TOP_CHECK_PORTS),LIBERTY=$(CHECK_TOP_VIEWS)/mrg_top_$$(if $$(filter SS,$$*),slow,fast).lib))
@@ -234,13 +221,27 @@ handoff-liberty-check: $(HANDOFF_LIBERTY_FILES)
 
 # BUDGET TABLE
 # Every slice port budget before and after the rebudget, beside each port
-# group's worst flat slack in every instance. BUDGET_FLAT_PORTS lists the
-# flat timing tables (scripts/flat_timing_table.tcl), one table each.
+# group's worst flat slack in every instance, from the committed flat port
+# tables (scripts/flat_timing_table.tcl): the first routed pair after the
+# rebudget (t7) and the pair that BUDGET_RUN names. The constraints note
+# includes doc/budget_table.rst, and the hand-off carries the same table.
+# make budget-table-check fails when the committed table of BUDGET_RUN
+# differs from the flat timing run in build/.
 BUDGET_BEFORE ?= 9da65c1^
-BUDGET_FLAT_PORTS ?= runs/flat_slice_ports_t7.tsv $(FLAT)/slice_ports.tsv
+BUDGET_RUN ?= t13
+BUDGET_RUN_PORTS := runs/flat_slice_ports_$(BUDGET_RUN).tsv
+BUDGET_FLAT_PORTS ?= runs/flat_slice_ports_t7.tsv $(BUDGET_RUN_PORTS)
 
-budget-table: $(HANDOFF)/budget_table.rst
+budget-table: doc/budget_table.rst $(HANDOFF)/budget_table.rst
 
-$(HANDOFF)/budget_table.rst: scripts/budget_table.py signoff/mrg_slice.toml constraints/mrg_slice_func.sdc $(BUDGET_FLAT_PORTS)
-	mkdir -p $(@D)
+doc/budget_table.rst: scripts/budget_table.py signoff/mrg_slice.toml constraints/mrg_slice_func.sdc $(BUDGET_FLAT_PORTS)
 	python3 scripts/budget_table.py --before $(BUDGET_BEFORE) --output $@ $(BUDGET_FLAT_PORTS)
+
+$(HANDOFF)/budget_table.rst: doc/budget_table.rst
+	mkdir -p $(@D)
+	cp $< $@
+
+budget-table-check: $(FLAT)/slice_ports.tsv $(BUDGET_RUN_PORTS)
+	@grep -v '^#' $(BUDGET_RUN_PORTS) | cmp -s - $(FLAT)/slice_ports.tsv || \
+	  { echo "FAIL: $(BUDGET_RUN_PORTS) differs from $(FLAT)/slice_ports.tsv"; exit 1; }
+	@echo "$(BUDGET_RUN_PORTS) equals $(FLAT)/slice_ports.tsv"

@@ -1,8 +1,6 @@
 # ECO STEPS
-# The steps of an ECO on a routed database, as procedures, for the hold
-# pass after the ECO (hold_eco.tcl). The ECO stage (eco.tcl) runs the same
-# steps inline. It is left as it is for now, since any change to it builds
-# both levels again from the slice's ECO stage, the top from its floorplan.
+# The steps of an ECO on a routed database, as procedures, for the ECO
+# stage (eco.tcl) and the hold pass after it (hold_eco.tcl).
 #
 # Extraction rewrites the wires and drops the router's patches, after which
 # the router sees violations all over the block. Each database is therefore
@@ -348,7 +346,7 @@ proc route_changes {block changed pins_before base} {
 # A routing fault fails the stage, and the database is kept under another
 # name, because make removes the target of a failed stage. Timing left over
 # is reported here and judged by sign-off.
-proc eco_report {title before after changed routed base} {
+proc eco_report {title name before after changed routed base} {
   print_figures "BEFORE $title" $before
   print_figures "AFTER $title" $after
   puts "\nCHANGED INSTANCES"
@@ -382,10 +380,10 @@ proc eco_report {title before after changed routed base} {
     if {$slew_violations > 0 || $cap_violations > 0} {
       lappend timing "$slew_violations slew and $cap_violations capacitance violations"
     }
-    puts "timing left after the [string tolower $title]: [expr {[llength $timing] ? [join $timing {, }] : "none"}]"
+    puts "timing left after the $name: [expr {[llength $timing] ? [join $timing {, }] : "none"}]"
   }
   if {[llength $left] > 0} {
     file rename -force $::env(OUTPUT) ${base}_failed.odb
-    error "left after the [string tolower $title]: [join $left {, }]"
+    error "left after the $name: [join $left {, }]"
   }
 }

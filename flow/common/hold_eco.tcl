@@ -15,8 +15,12 @@ source flow/common/eco_steps.tcl
 # design repair: on a database that an incremental route has already
 # changed, that stops with RSZ-0074 (global routes of some nets left
 # incomplete; the slice run record, s15, and t13's first trial).
-# With nothing to repair, the database is written unchanged and nothing is
-# routed.
+# The pass repeats, each time in a session of its own on the result of the
+# one before (flow/mrg_top/top.mk), until a pass finds no endpoint under
+# HOLD_MARGIN at either corner: that pass writes its database unchanged,
+# routes nothing and prints HOLD PASS CLEAN. A pass that finds endpoints
+# under the margin and changes nothing fails, since repeating it would not
+# help.
 eco_read_design
 set block [ord::get_db_block]
 set base [file rootname $::env(OUTPUT)]
@@ -29,6 +33,13 @@ set_propagated_clock [all_clocks]
 set before [figures $typical_before]
 print_figures "BEFORE HOLD PASS" $before
 
+if {[dict get $before hold_wns] >= $::env(HOLD_MARGIN) && [dict get $before hold_wns_slow] >= $::env(HOLD_MARGIN)} {
+  puts "no endpoint under the hold margin of $::env(HOLD_MARGIN) ps: the database is written unchanged"
+  write_db $::env(OUTPUT)
+  puts "HOLD PASS CLEAN"
+  return
+}
+
 set cells_before [placement_snapshot $block]
 set pins_before [net_pins $block]
 
@@ -39,14 +50,10 @@ legalize_changes $block $cells_before
 set changed [changed_instances $cells_before [placement_snapshot $block]]
 
 if {[llength $changed] == 0} {
-  puts "no endpoint under the hold margin: the database is written unchanged"
-  global_route -end_incremental
-  write_db $::env(OUTPUT)
-  print_figures "AFTER HOLD PASS" $before
-  return
+  error "endpoints under the hold margin of $::env(HOLD_MARGIN) ps, and the hold repair changed nothing"
 }
 
 set routed [route_changes $block $changed $pins_before $base]
 write_db $::env(OUTPUT)
 set after [figures [extract_in_session $::env(OUTPUT) ${base}.spef]]
-eco_report "HOLD PASS" $before $after $changed $routed $base
+eco_report "HOLD PASS" "hold pass" $before $after $changed $routed $base

@@ -126,7 +126,8 @@ proc trim_branch {node removed_name} {
 }
 
 proc balance_clock {block clock_net window slice_window} {
-  global clock_children clock_sinks clock_arrival clock_window clock_delay
+  global clock_children clock_sinks clock_arrival clock_window clock_delay clock_name
+  set clock_name $clock_net
   foreach table {clock_children clock_sinks clock_arrival clock_window clock_delay} {
     array unset $table
   }
@@ -155,7 +156,7 @@ proc balance_clock {block clock_net window slice_window} {
       if {$time eq ""} continue
       set clock_arrival($pin) $time
       set clock_window($pin) $window
-      if {[string match u_slice*/clk $pin]} {
+      if {[string match u_slice*/$clock_net $pin]} {
         set clock_window($pin) $slice_window
       }
     }
@@ -170,7 +171,7 @@ proc balance_clock {block clock_net window slice_window} {
 }
 
 proc report_clock_window {title} {
-  upvar #0 clock_arrival arrival clock_window window
+  upvar #0 clock_arrival arrival clock_window window clock_name clock
   set early 0
   set late 0
   set top_times {}
@@ -179,14 +180,14 @@ proc report_clock_window {title} {
     lassign $window($pin) low high
     if {$arrival($pin) < $low} { incr early }
     if {$arrival($pin) > $high} { incr late }
-    if {[string match u_slice*/clk $pin]} {
+    if {[string match u_slice*/$clock $pin]} {
       lappend slice_times $arrival($pin)
     } else {
       lappend top_times $arrival($pin)
     }
   }
-  puts [format "clock window %s: top registers %.1f to %.1f ps, slice pins %.1f to %.1f ps, %d early, %d late of %d" \
-    $title [tcl::mathfunc::min {*}$top_times] [tcl::mathfunc::max {*}$top_times] \
+  puts [format "%s window %s: top registers %.1f to %.1f ps, slice pins %.1f to %.1f ps, %d early, %d late of %d" \
+    $clock $title [tcl::mathfunc::min {*}$top_times] [tcl::mathfunc::max {*}$top_times] \
     [tcl::mathfunc::min {*}$slice_times] [tcl::mathfunc::max {*}$slice_times] \
     $early $late [array size arrival]]
 }
@@ -397,4 +398,129 @@ proc move_late_sinks {block max_distance} {
     }
   }
   return $moved
+}
+
+# RING CLOCK SLICE BRANCH
+# The builder drove each pair of neighbouring slice ring_clk pins from one
+# buffer beside the nearer pin, 130 to 145 um from the other, and took the
+# eastern pair's branch 70 um south and back through a repeater. The four
+# pins came 160 ps apart at SS (run t13), and the builder padded the
+# register branch to the latest. Each chain of buffers from the branch
+# point to a pair of pins is laid out again on a straight line, with the
+# leaf buffer at the middle of its pins, and its repeaters are removed.
+# Every buffer then drives at most 70 um of wire to each load, alike for
+# every pin.
+proc buffer_chain_above {net} {
+  set chain {}
+  set driver [net_driver $net]
+  while {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+    set chain [linsert $chain 0 $driver]
+    set input [[$driver findITerm A] getNet]
+    set loads 0
+    foreach iterm [$input getITerms] {
+      if {![$iterm isOutputSignal]} { incr loads }
+    }
+    if {$loads > 1 || [llength [$input getBTerms]] > 0} {
+      return [list [net_driver $input] $chain]
+    }
+    set driver [net_driver $input]
+  }
+  return [list NULL $chain]
+}
+
+proc straighten_slice_branch {block clock_net} {
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match u_slice* [$inst getName]]} continue
+    set net [[$inst findITerm $clock_net] getNet]
+    if {$net ne "NULL" && [lsearch -exact $leaves $net] < 0} {
+      lappend leaves $net
+    }
+  }
+
+  foreach leaf $leaves {
+    lassign [buffer_chain_above $leaf] root chain
+    if {$root eq "NULL" || [llength $chain] == 0} {
+      error "no branch point above [$leaf getName]"
+    }
+    foreach buffer $chain {
+      if {[string match wire* [$buffer getName]] && [llength $chain] > 1} {
+        puts "$clock_net slice branch: repeater [$buffer getName] removed"
+        set chain [lsearch -all -inline -not -exact $chain $buffer]
+        remove_tree_buffer $buffer
+      }
+    }
+    set leaf [[[lindex $chain end] findITerm Y] getNet]
+
+    set sum_x 0
+    set low_y ""
+    set pins {}
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      if {$low_y eq "" || $y < $low_y} { set low_y $y }
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set end_x [expr {$sum_x / [llength $pins]}]
+    set y [expr {$low_y - [ord::microns_to_dbu 4]}]
+    lassign [$root getLocation] root_x root_y
+    set count [llength $chain]
+    for {set i 1} {$i <= $count} {incr i} {
+      set buffer [lindex $chain [expr {$i - 1}]]
+      $buffer setLocation [expr {$root_x + ($end_x - $root_x) * $i / $count}] $y
+      $buffer setPlacementStatus PLACED
+    }
+    puts [format "%s slice branch: %s from %s to the middle of %s" $clock_net \
+      [join [lmap buffer $chain {$buffer getName}] ", "] [$root getName] [join $pins ", "]]
+  }
+}
+
+# RING CLOCK LEAF SPLITS
+# The ring node's ring_out registers spread up to 200 um west of the other
+# ring registers. The leaf repair gives the far half of their leaf a buffer
+# of its own at those registers, driven from the leaf buffer's input net,
+# so it gets that net's wire back east and a level of the tree more than
+# it needs: ring_out[0] came 60 ps after the other ring registers at SS
+# (run t13). Such a buffer joins the net one level up when that net's
+# driver is nearer to it.
+proc tree_distance {first second} {
+  lassign [$first getLocation] first_x first_y
+  lassign [$second getLocation] second_x second_y
+  expr {abs($first_x - $second_x) + abs($first_y - $second_y)}
+}
+
+proc lift_far_splits {block clock_net} {
+  set splits {}
+  set queue [list [$block findNet $clock_net]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      if {[string match *_split* [$inst getName]]} {
+        lappend splits $inst
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend queue $output
+      }
+    }
+  }
+
+  set lifted 0
+  foreach split $splits {
+    set parent [net_driver [[$split findITerm A] getNet]]
+    if {$parent eq "NULL" || ![string match BUF* [[$parent getMaster] getName]]} continue
+    set upper_net [[$parent findITerm A] getNet]
+    set upper [net_driver $upper_net]
+    if {$upper eq "NULL" || [tree_distance $split $upper] >= [tree_distance $split $parent]} continue
+    [$split findITerm A] disconnect
+    [$split findITerm A] connect $upper_net
+    puts [format "%s leaf split %s: from the net of %s to that of %s, %.1f um nearer" $clock_net [$split getName] \
+      [$parent getName] [$upper getName] \
+      [ord::dbu_to_microns [expr {[tree_distance $split $parent] - [tree_distance $split $upper]}]]]
+    incr lifted
+  }
+  return $lifted
 }

@@ -80,11 +80,17 @@ clock_tree_synthesis \
   -balance_levels \
   -repair_clock_nets
 attach_to_nearest_leaf $block $macro_clocks $::env(CLOCK_ROOT_BUFFER)
+source flow/mrg_top/clock_balance.tcl
+straighten_slice_branch $block ring_clk
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
 
 # CONSTRAINTS AFTER THE TREE
+# The SDC's port budgets count from the register nearest the mean clock
+# arrival, picked as the SDC is read, so every net is estimated first, on
+# the legalized placement.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -122,7 +128,6 @@ estimate_parasitics -placement
 # to 20% late. The leaf limit stands for sign-off's 60 ps at TT: the worst
 # pin of run t7 (113.8 ps at TT) read 115.4 ps in these estimates, and the
 # others more.
-source flow/mrg_top/clock_balance.tcl
 set leaf_slew_limit 55
 for {set round 1} {$round <= 8} {incr round} {
   set removed [balance_clock $block clk $::env(CLOCK_WINDOW) $::env(CLOCK_SLICE_WINDOW)]
@@ -134,6 +139,14 @@ for {set round 1} {$round <= 8} {incr round} {
   puts "balance round $round: $removed delay buffers removed, $moved late pins moved, $changed leaves repaired"
   if {$removed == 0 && $moved == 0 && $changed == 0} break
 }
+
+# RING CLOCK BALANCE
+# The ring registers' window holds the slices' ring registers too, which
+# come the slice view's 55 to 65 ps after their pins.
+lift_far_splits $block ring_clk
+estimate_parasitics -placement
+balance_clock $block ring_clk $::env(RING_CLOCK_WINDOW) $::env(RING_CLOCK_SLICE_WINDOW)
+estimate_parasitics -placement
 report_clock_arrivals clk
 report_clock_arrivals ring_clk
 

@@ -1,22 +1,68 @@
 # SLICE VIEWS
-# The hand-off views of the routed slice, which the top is built from. Each
-# corner's Liberty is written in a session of its own.
+# The views of the routed slice, which the top is built and signed off
+# from. Each corner's Liberty is written in a session of its own
+# (flow/mrg_slice/views.tcl) under views/, and then gets the derate split
+# below; the split views are the ones that the top reads.
 TOP_STAMPS := $(TOP)/stamps
 TOP_SLICE_SDC := constraints/mrg_slice_func.sdc
 SLICE_VIEWS := $(foreach corner,slow fast typical,$(SLICE)/mrg_slice_$(corner).lib) $(SLICE)/mrg_slice.lef
+SLICE_RAW_VIEWS := $(SLICE)/views
+SLICE_PAD := $(SLICE)/views/derate_split
+SDC_DERATE_PCT := 5
+VIEW_STA := sta -no_init -threads 1 -exit
+PAD_CORNER = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+PAD_ALL := CHECK_INPUTS=all CHECK_OUTPUTS=all KINDS='setup hold clock_to_output' DERATE_PCT=$(SDC_DERATE_PCT)
+SLICE_VIEW_SCRIPTS := flow/mrg_slice/views.tcl flow/common/setup.tcl $(TOP_SLICE_SDC) scripts/handoff_liberty_check.tcl \
+  scripts/handoff_liberty_pad.py
+.PRECIOUS: $(SLICE_RAW_VIEWS)/mrg_slice_%.lib $(SLICE_PAD)/liberty_%.tsv $(SLICE_PAD)/layout_%.tsv
 
-$(TOP_STAMPS)/mrg_top_abstract.sha: $(SLICE)/final.odb FORCE
-	$(call stamp,$(SLICE)/final.odb $(SLICE)/final.spef flow/mrg_slice/views.tcl flow/common/setup.tcl $(TOP_SLICE_SDC),)
+# The slice's SPEF counts without its date line, which the final stage
+# writes anew whenever it runs: with it, a rerun of that stage that changed
+# nothing built the top again from its floorplan.
+$(SLICE)/final.spef.sha: $(SLICE)/final.odb FORCE
+	@grep -v '^\*DATE' $(SLICE)/final.spef | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(SLICE)/mrg_slice_slow.lib: $(TOP_STAMPS)/mrg_top_abstract.sha $(SLICE)/final.odb
+$(TOP_STAMPS)/mrg_top_abstract.sha: $(SLICE)/final.odb $(SLICE)/final.spef.sha FORCE
+	$(call stamp,$(SLICE)/final.odb $(SLICE)/final.spef.sha $(SLICE_VIEW_SCRIPTS),$(SDC_DERATE_PCT))
+
+# The views follow the stamp alone, so a slice database written again with
+# the same content keeps them and the top.
+$(SLICE_RAW_VIEWS)/mrg_slice_slow.lib: $(TOP_STAMPS)/mrg_top_abstract.sha
+	mkdir -p $(@D)
 	MACROS=fakeregfile_128x64 SDC=$(TOP_SLICE_SDC) INPUT=$(SLICE)/final.odb SPEF=$(SLICE)/final.spef CORNER=slow \
 	  OUTPUT=$@ LEF=$(SLICE)/mrg_slice.lef $(OPENROAD) flow/mrg_slice/views.tcl > $(SLICE)/logs/views_slow.log 2>&1
 
-$(SLICE)/mrg_slice.lef: $(SLICE)/mrg_slice_slow.lib
+$(SLICE)/mrg_slice.lef: $(SLICE_RAW_VIEWS)/mrg_slice_slow.lib
 
-$(SLICE)/mrg_slice_%.lib: $(SLICE)/mrg_slice_slow.lib
+$(SLICE_RAW_VIEWS)/mrg_slice_%.lib: $(SLICE_RAW_VIEWS)/mrg_slice_slow.lib
 	MACROS=fakeregfile_128x64 SDC=$(TOP_SLICE_SDC) INPUT=$(SLICE)/final.odb SPEF=$(SLICE)/final.spef CORNER=$* \
 	  OUTPUT=$@ $(OPENROAD) flow/mrg_slice/views.tcl > $(SLICE)/logs/views_$*.log 2>&1
+
+# DERATE SPLIT
+# write_timing_model leaves the derates out, so each input's setup and hold
+# constraints miss the split of the 5% early and late derates over the
+# slice's own clock tree and paths: up to 27.2 ps of setup at SS and 12.5 ps
+# of hold at FF (s17). Every port is timed at the view's corner with the derates,
+# through the written model in a wrapper and through the routed layout, and
+# each arc is raised by the difference. Both sides read the slice alone
+# (its netlist and SPEF), so the top's stages, its sign-off and its own
+# hand-off views read the paths into the slices as they are.
+$(SLICE_PAD)/liberty_%.tsv: $(SLICE_RAW_VIEWS)/mrg_slice_%.lib scripts/handoff_liberty_check.tcl
+	mkdir -p $(@D)/liberty_$*
+	DESIGN=mrg_slice SIDE=liberty CORNER=$(call PAD_CORNER,$*) $(PAD_ALL) LIBERTY=$< WORK=$(@D)/liberty_$* OUTPUT=$@ \
+	  $(VIEW_STA) scripts/handoff_liberty_check.tcl > $(basename $@).log 2>&1
+
+$(SLICE_PAD)/layout_%.tsv: $(SLICE_RAW_VIEWS)/mrg_slice_%.lib scripts/handoff_liberty_check.tcl
+	mkdir -p $(@D)/layout_$*
+	DESIGN=mrg_slice SIDE=layout CORNER=$(call PAD_CORNER,$*) $(PAD_ALL) NETLIST=$(SLICE)/final.v SPEF=$(SLICE)/final.spef \
+	  WORK=$(@D)/layout_$* OUTPUT=$@ $(VIEW_STA) scripts/handoff_liberty_check.tcl > $(basename $@).log 2>&1
+
+$(SLICE)/mrg_slice_%.lib: $(SLICE_RAW_VIEWS)/mrg_slice_%.lib $(SLICE_PAD)/liberty_%.tsv $(SLICE_PAD)/layout_%.tsv \
+  scripts/handoff_liberty_pad.py
+	python3 scripts/handoff_liberty_pad.py --liberty $< --view-figures $(word 2,$^) \
+	  --layout-figures $(word 3,$^) --derate-pct $(SDC_DERATE_PCT) --output $@ > $(SLICE_PAD)/pad_$*.txt
+	cat $(SLICE_PAD)/pad_$*.txt
 
 views-slice: $(SLICE_VIEWS)
 
@@ -32,7 +78,8 @@ TOP_PLACE_SETTINGS := DONT_USE_CELLS='$(DONT_USE_CELLS)' PLACE_DENSITY=0.6 SIGNA
 TOP_SCAN_SETTINGS := SCAN_CORE_CHAINS='9 10 11 12' SCAN_RING_CHAIN=13 SCAN_ENDS=west
 TOP_CLOCK_SETTINGS := CLOCK_ROOT_BUFFER=BUFx12_ASAP7_75t_SL \
   CLOCK_BUFFERS='BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL' HOLD_MARGIN=5 \
-  CLOCK_WINDOW='560 625' CLOCK_SLICE_WINDOW='330 355' CLOCK_DELAY_BUFFER=BUFx4_ASAP7_75t_SL
+  CLOCK_WINDOW='560 625' CLOCK_SLICE_WINDOW='330 355' CLOCK_DELAY_BUFFER=BUFx4_ASAP7_75t_SL \
+  RING_CLOCK_WINDOW='370 430' RING_CLOCK_SLICE_WINDOW='310 370'
 TOP_ROUTE_SETTINGS := CLOCK_LAYERS=M4-M7 ROUTING_ADJUSTMENT=0.25
 TOP_ECO_SETTINGS := CLOCK_SLEW_LIMIT=60 CLOCK_SLEW_MARGIN=5 SLOW_SLEW_RATIO=1.25 SETUP_MARGIN=20 HOLD_SETUP_MARGIN=20 SLEW_MARGIN=20
 TOP_ENV := MACROS='$(TOP_MACROS)' BLOCK_VIEWS='$(TOP_BLOCK_VIEWS)' SDC=$(TOP_SDC) \
@@ -76,24 +123,49 @@ place-top: $(TOP)/placed.odb
 $(eval $(call top_stage,10_clock_tree,9_place,flow/mrg_top/clock_tree.tcl,flow/common/clock_tools.tcl flow/mrg_top/clock_balance.tcl $(TOP_SDC),$(TOP_CLOCK_SETTINGS)))
 $(eval $(call top_stage,11_global_route,10_clock_tree,flow/common/global_route.tcl,$(TOP_SDC),$(TOP_ROUTE_SETTINGS)))
 $(eval $(call top_stage,12_detail_route,11_global_route,flow/common/detail_route.tcl,,$(TOP_ROUTE_SETTINGS)))
-$(eval $(call top_stage,13_eco,12_detail_route,flow/common/eco.tcl,flow/common/clock_leaves.tcl $(TOP_SDC),$(TOP_ECO_SETTINGS) $(TOP_CLOCK_SETTINGS) $(TOP_ROUTE_SETTINGS)))
+$(eval $(call top_stage,13_eco,12_detail_route,flow/common/eco.tcl,flow/common/eco_steps.tcl flow/common/clock_leaves.tcl $(TOP_SDC),$(TOP_ECO_SETTINGS) $(TOP_CLOCK_SETTINGS) $(TOP_ROUTE_SETTINGS)))
+# HOLD PASSES
 # A hold pass on the ECO's routed and extracted result repairs the hold
 # endpoints that the routing of the ECO's changes uncovered (run t12). The
 # routing of its own changes can uncover more, though fewer: on t12's ECO
 # result the first pass added 24 buffers and left one endpoint at -0.48 ps
-# at FF, in the same bundle of landing-to-hop paths (run t13). So the pass
-# runs twice. A pass with nothing under the margin writes its database
-# unchanged and routes nothing.
-HOLD_STAGE_INPUTS := flow/common/eco_steps.tcl $(TOP_SDC)
-HOLD_STAGE_SETTINGS := $(TOP_ECO_SETTINGS) $(TOP_CLOCK_SETTINGS) $(TOP_ROUTE_SETTINGS)
-$(eval $(call top_stage,14_hold,13_eco,flow/common/hold_eco.tcl,$(HOLD_STAGE_INPUTS),$(HOLD_STAGE_SETTINGS)))
-$(eval $(call top_stage,15_hold,14_hold,flow/common/hold_eco.tcl,$(HOLD_STAGE_INPUTS),$(HOLD_STAGE_SETTINGS)))
-$(eval $(call top_stage,final,15_hold,flow/common/finish.tcl,$(TOP_SDC)))
+# at FF, in the same bundle of landing-to-hop paths, and a second pass
+# closed it (run t13). So the pass repeats, each on the result of the one
+# before, until one finds no endpoint under HOLD_MARGIN at either corner.
+# The stage fails after HOLD_PASSES_MAX passes without that.
+HOLD_PASSES_MAX := 4
+HOLD_STAGE_INPUTS := flow/common/hold_eco.tcl flow/common/eco_steps.tcl $(TOP_SDC) flow/common/setup.tcl
+HOLD_STAGE_SETTINGS := $(TOP_ECO_SETTINGS) $(TOP_CLOCK_SETTINGS) $(TOP_ROUTE_SETTINGS) HOLD_PASSES_MAX=$(HOLD_PASSES_MAX)
+
+$(TOP_STAMPS)/mrg_top_14_hold.sha: $(TOP_STAMPS)/mrg_top_13_eco.sha FORCE
+	$(call stamp,$(HOLD_STAGE_INPUTS) $(TOP_STAMPS)/mrg_top_13_eco.sha,$(HOLD_STAGE_SETTINGS))
+
+$(TOP)/14_hold.odb: $(TOP_STAMPS)/mrg_top_14_hold.sha $(TOP)/13_eco.odb
+	mkdir -p $(TOP)/logs $(TOP)/hold
+	rm -f $(TOP)/hold/pass_* $(TOP)/logs/14_hold_*.log
+	input=$(TOP)/13_eco.odb; \
+	for pass in $$(seq 1 $(HOLD_PASSES_MAX)); do \
+	  output=$(TOP)/hold/pass_$$pass.odb; \
+	  $(TOP_ENV) INPUT=$$input OUTPUT=$$output $(OPENROAD) flow/common/hold_eco.tcl 2>&1 \
+	    | tee $(TOP)/logs/14_hold_$$pass.log > /dev/null; \
+	  if grep -q '^HOLD PASS CLEAN' $(TOP)/logs/14_hold_$$pass.log; then \
+	    echo "hold passes: clean at pass $$pass"; cp $$output $@; exit 0; \
+	  fi; \
+	  input=$$output; \
+	done; \
+	echo "hold passes: endpoints under the hold margin after $(HOLD_PASSES_MAX) passes ($(TOP)/logs)"; exit 1
+
+$(eval $(call top_stage,final,14_hold,flow/common/finish.tcl,$(TOP_SDC)))
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb
 
-# The slices' own GDS is merged under their instances.
+# The slices' own GDS is merged under their instances. It counts by its
+# content without the dates that every write of the stream records.
 TOP_MACRO_LEFS := $(SLICE)/mrg_slice.lef $(foreach macro,fakeram7_2048x39 fakeram_256x64 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
-$(TOP)/final.gds: $(TOP)/final.odb $(SLICE)/final.gds
+$(SLICE)/final.gds.sha: $(SLICE)/final.gds scripts/gds_digest.py FORCE
+	@python3 scripts/gds_digest.py $(SLICE)/final.gds > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP)/final.gds: $(TOP)/final.odb $(SLICE)/final.gds.sha
 	$(call stream_gds,$(TOP),mrg_top,$(TOP_MACRO_LEFS),$(SLICE)/final.gds)
 
 gds-top: $(TOP)/final.gds
