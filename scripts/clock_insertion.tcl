@@ -4,8 +4,9 @@ set output $::env(OUTPUT)
 file mkdir $output
 
 # LIMITS
-# The specification's limits hold for clk at SS. The fast corner and
-# ring_clk are reported only.
+# The specification's limits hold from a top clock pin to any register, at
+# SS: for clk and for ring_clk, which enters at a top pin too. The fast
+# corner is reported only.
 set insertion_limit 595
 set skew_limit 100
 set judged [expr {$corner eq "SS"}]
@@ -61,13 +62,13 @@ foreach clock {clk ring_clk} {
       [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
   }
 
-  if {$clock eq "clk" && $judged} {
+  if {$judged} {
     if {$last > $insertion_limit} {
-      puts [format "FAIL: clk insertion %.1f ps over %d ps" $last $insertion_limit]
+      puts [format "FAIL: %s insertion %.1f ps over %d ps" $clock $last $insertion_limit]
       set failed 1
     }
     if {$skew > $skew_limit} {
-      puts [format "FAIL: clk skew %.1f ps over %d ps" $skew $skew_limit]
+      puts [format "FAIL: %s skew %.1f ps over %d ps" $clock $skew $skew_limit]
       set failed 1
     }
   }
