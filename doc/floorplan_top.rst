@@ -46,7 +46,12 @@ The top sees each slice through the hand-off views of the routed slice
 written one corner to a session, because with several corners loaded the
 fast view takes the slow clock-to-output. They are written from a copy of
 the slice SDC without its ``set_driving_cell``, which ``write_timing_model``
-would otherwise count into every arc.
+would otherwise count into every arc. ``write_timing_model`` leaves the
+derates out, so each view then gets the early and late derate split over
+the slice's own tree and paths (``flow/mrg_top/top.mk``): every port is
+timed with the derates through the view and through the routed slice, and
+each arc is raised by the difference. Every stage of the top and its
+sign-off read the split views.
 
 Each view gives the slice's clock pins their clock tree path (the slice's own
 insertion delay). The top's tree builder balances the slice pins against the
@@ -224,11 +229,23 @@ coupling of the nets beside them: in t12 an untouched receiver path lost
 hold pass reads the ECO's routed and extracted result, repairs hold alone
 to the 5 ps margin, routes its changes and extracts again. It runs no design
 repair, which stops with RSZ-0074 on a database that an incremental route
-has already changed. The pass runs twice (stages ``14_hold`` and
-``15_hold``), because the routing of its own changes can uncover a few more
-endpoints in the same way (t13); a pass with nothing under the margin writes
-its database unchanged and routes nothing. The slice has no hold pass: its ECO leaves hold at
+has already changed. The routing of its own changes can uncover a few more
+endpoints in the same way (t13), so the stage (``14_hold``) repeats the pass,
+each time in a session of its own on the result of the one before, until
+no endpoint is under the margin at either corner on a pass's extracted
+result (a pass that finds none on its input writes it unchanged and routes
+nothing). After six passes without that the stage fails, and so does a
+pass that finds endpoints under the margin and changes nothing. The slice has no hold pass: its ECO leaves hold at
 +2.3 ps at FF with nothing uncovered (s17).
+
+The flow times both corners in one session, and sign-off one corner at a
+time. The SDC's port budgets count from the register nearest the mean
+clock arrival, which the flow then picks once for both corners and
+sign-off picks at each corner. On t13 the two picks were 1.5 ps apart at
+FF, so the path from ``scan_in[11]`` into ``g_link[0]``'s
+``hop_event[14]`` read +5.2 ps of hold in the hold pass and +3.7 ps in
+sign-off, with every delay on the path equal to 0.05 ps. The 5 ps hold
+margin and the 20 ps setup margin cover that error at the ports.
 
 Scan
 ----
@@ -331,3 +348,29 @@ all         insertion 671.0,       insertion 570.4,
 
 The earliest sink is a result bank's clock pin and the latest a register
 file's read clock in ``u_slice3``.
+
+The ring clock gets a balance of its own in the same stage. The
+requirements bound ``ring_clk`` as they bound ``clk``, from its top pin to
+every register, and on t13 it failed that bound: timed flat at SS its
+registers were clocked 300.4 to 420.3 ps after the pin, a skew of 120.0 ps.
+The builder had hung each pair of neighbouring slice ring pins on one
+buffer beside the nearer pin, 130 to 145 um from the other, and taken the
+eastern pair's branch 70 um south and back through a repeater, so the four
+slice pins came 160 ps apart. It then padded the register branch with two
+delay buffers to meet the latest pin, and the leaf repair drove the far
+half of the ``ring_out`` registers' leaf from the leaf buffer's input net,
+which made ``ring_out[0]`` 60 ps later than the other ring registers.
+
+* Right after the tree is built, each chain of buffers from the branch point
+  to a pair of slice ring pins is laid out on a straight line, with the leaf
+  buffer at the middle of its two pins, and its repeaters are removed.
+* After the ``clk`` balance, a leaf split on ``ring_clk`` joins the net one
+  level up where that net's driver is nearer, and the delay buffers are
+  trimmed as for ``clk``, to 370 to 430 ps for the top's ring registers and
+  310 to 370 ps for the slice ring pins.
+
+On t13's placement this adds no cell and removes two (a BUFx16f repeater
+and a delay buffer), and leaves ``clk`` and the stage's timing unchanged.
+In the stage's estimates the ring registers then span 376.5 to 419.7 ps
+(skew 43.2 ps, 138.7 ps before). The windows are fixed numbers that suit
+this placement.

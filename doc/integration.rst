@@ -133,11 +133,21 @@ times the views as written without derates. The slice's view then agrees
 within 0.8 ps, and the top's within 3.1 ps at its inputs, but the check
 fails on the three outputs that leave a slice (7.5 to 23.3 ps), as above.
 
-The flow's own slice views, which the top was built and signed off with,
-do not carry the split. The top's sign-off therefore reads the paths into
-the slices optimistic by up to 47 ps of setup at SS and 12.5 ps of hold at
-FF, and flat timing, which passes at every slice port, is the reference
-there.
+The slice's views that the top is built and signed off with now carry the
+same split, written by the slice's own make rules from the slice alone
+(its netlist and SPEF), and the hand-off copies them. t13, the last top
+signed off, was built on views without it, and its sign-off read the lane
+inputs of the slices 32 to 38 ps optimistic for setup at SS and up to 9 ps
+for hold at FF against flat timing (``make slice-port-slack``). Timed
+through the split views, the same layout reads them 5 to 11 ps optimistic
+for setup and 2 to 8 ps pessimistic for hold. About 7 ps of that is the
+budget register: flat timing takes the mean clock arrival over the slices'
+registers too, the top through the views over its own. The ring and scan
+hops between slices stay up to 79 ps optimistic for setup, because the
+views cannot see the slew of those long unbuffered nets, and the reset
+pins as the constraints note says, all with over 150 ps to spare. Until
+a top built on the split views is signed off (t14), flat timing, which
+passes at every slice port, is the reference at the slice inputs.
 
 Ring
 ----
@@ -253,7 +263,7 @@ table of the slice ports is written beside the two folders
   hides hold misses.
 * The top's views read the slice's views of the same corner for the four
   instances. The slice's views are the ones that the top was placed,
-  routed and signed off with (s16 under t11).
+  routed and signed off with.
 * The views are written from a copy of the functional SDC without
   ``set_driving_cell``, because ``write_timing_model`` would count the
   clock port's driver into every arc. The chip's own drivers stand in.

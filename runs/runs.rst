@@ -42,6 +42,7 @@ t11  mrg_top    s16 views, built by make  routed        +8.4    0        +3.8   
 s17  mrg_slice  leaves sized in tree      routed        +7.4    0        +2.3     0    0           4949 (65%)
 t12  mrg_top    s17 views                 routed        +9.7    0        -4.3     0    0           44288 (45%)
 t13  mrg_top    two hold passes           routed        +9.7    0        +3.7     0    0           44290 (45%)
+t14  mrg_top    split slice views, ring   ECO route     +12.3   0        -0.5     --   0           --
 ===  =========  ========================  ============  ======  =======  =======  ===  ==========  ===============
 
 Top areas include the four slices and seven SRAMs, and the top's timing rests
@@ -137,6 +138,14 @@ make run exited 0: both sign-off runs ended SIGNOFF PASS (28 and 29 checks),
 the own checks passed and make built the hand-off views. The layout pictures in this
 folder show s17 and t13.
 
+t14 is the top built again from its floorplan on slice views with the
+derate split, on s17, with the ring clock balanced in the tree stage and
+the hold passes repeated until none is needed; its row gives the flow's own
+figures after the ECO stage (the top run record). Its sign-off has not run
+at the time of this record. The slice's ECO stage, whose script is now
+built from the steps that the hold pass shares, gave s17's database again
+byte for byte.
+
 Records: ``slice_placement.rst`` (s1 to s4), ``top_placement.rst`` (t1 to
-t4), ``slice_route.rst`` (s6 to s17), ``top_route.rst`` (t6 to t13),
+t4), ``slice_route.rst`` (s6 to s18), ``top_route.rst`` (t6 to t14),
 ``flat_timing.rst`` (s9 with t6 and t7, s11 with t8), ``idle_power.rst``.

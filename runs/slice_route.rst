@@ -1,4 +1,4 @@
-Slice clock tree and routing, runs s6 to s17
+Slice clock tree and routing, runs s6 to s18
 ============================================
 
 These runs took the slice from its placed database through the clock tree,
@@ -407,3 +407,47 @@ key, and the worst hold path at FF is ``lane_event[510]`` into lane 7's
 signoff`` in the same build that went on to build t13 (the top run record)
 ran the slice's sign-off again and got the same verdict and figures.
 
+
+The ECO stage's script is now built from the steps that the top's hold
+pass shares (``flow/common/eco_steps.tcl``). Run again on s17's routing in
+the build that went on to t14, it gave a ``13_eco`` and a final database
+byte for byte equal to s17's, and a SPEF equal apart from its date line.
+
+s18: the tree stage's leaf repair and budget register
+-----------------------------------------------------
+
+s17's tree stage split the two leaves that take the register files' clock
+pins twice each. A session that printed the leaf's driver slew after each
+change showed the cause: the first round's resize to BUFx12 brought the
+driver from 89 to 65 ps at SS, and with that reading taken, the estimate
+after the round kept it (65.6 ps at the pin) and the repair stopped after
+one round. Without it, the estimate taken with the round's changes still
+pending left the pins at their old 89.6 ps, and the next two rounds split
+leaves that were already under the target. The leaf repair now brings
+timing up to date after each round and before the estimate. The stage also
+estimates every net on the legalized placement before it reads the SDC
+again, so that the budget register is picked on wire.
+
+s18 is s17's placement taken through the tree stage with both changes and
+on to the final stage (3 threads, outside the main flow). Judged at global
+route against the same placement with the leaf change alone:
+
+=============================  ==================  ==================  ==================
+stage                          s17                 leaf change alone   s18 (both)
+=============================  ==================  ==================  ==================
+tree: leaves changed           8 (2 split twice)   2 (resized)         2 (resized)
+tree: after repair             +0.2 ps, hold +0.3  +0.5 ps, hold +0.9  +0.1 ps, hold -5.9
+global route, after repair     -10.7 ps, TNS       -12.9 ps, TNS       -13.3 ps, TNS
+                               -170.7, hold +5.0   -226.1, hold +4.7   -144.6, hold +4.6
+ECO, before                    +0.76 ps, hold      --                  -1.29 ps, hold
+                               -0.80, 20.2 ps TT                       -1.88, 58.1 ps TT
+ECO, after                     +7.97 ps, hold      --                  +5.61 ps, hold
+                               +2.41, 20.3 ps TT                       +0.57, 30.4 ps TT
+=============================  ==================  ==================  ==================
+
+With the leaves only resized in the tree stage, the routed wire brought
+them to 58.1 ps at TT, and the ECO stage split each once (69.1 and 74.1 ps
+at SS against its 68.75 ps target), which left them at 30.4 ps. Setup and
+hold after the ECO came out thinner than s17's. @S18_SIGNOFF@ The two
+changes are not in the flow yet, because they change the slice and the top
+would have to be built on it again.

@@ -1,4 +1,4 @@
-Top clock tree and routing, runs t6 to t13
+Top clock tree and routing, runs t6 to t14
 ==========================================
 
 The top was placed again from the views of the routed slice (run s9), with
@@ -674,3 +674,91 @@ through 9 and 14 chains; 21 cycles from a lane port to the bank write.
 flat netlist and parasitics time as the levels' own files (setup +5.2 ps
 at SS, hold +3.8 ps at FF), and the Liberty views, with their derate split,
 are within 5 ps of the layout at all 12 slice and 17 top figures.
+
+t14: the top on slice views with the derate split
+-------------------------------------------------
+
+The flow's own slice views had no early and late derate split, so every
+stage of the top and its sign-off read the paths into the slices
+optimistic. The hand-off views carried the split, but the top was not built
+on them. The split now belongs to the slice's make rules: each corner's
+view is written under ``build/mrg_slice/views/``, every port is timed with
+the derates through that view in a wrapper and through the slice's routed
+layout, and each arc is raised by the difference. Every top stage, the
+top's sign-off and the top's own hand-off views read the split views. On
+s17 they raise the input checks by 5.7 to 27.2 ps of setup at SS and 4.7
+to 12.5 ps of hold at FF, leave the clock-tree arcs as written, and equal
+the hand-off views of s17 byte for byte.
+
+t14 is the top built again from its floorplan on those views, on s17, by
+``make NUM_CORES=12 TOP_SIGNOFF_CORES=14 -j2 -k signoff`` in a copy of the
+t13 build. The slice's ECO stage ran first, since its script is now built
+from the steps that the hold pass shares, and gave a database byte for byte
+equal to s17's (the final stage too, the SPEF apart from its date line).
+The first make run was stopped in global routing to take the ring clock's
+balance into the tree stage, and a second one continued from the tree
+stage, so the stages up to placement are those of the first run. The tree
+stage now also estimates every net before it reads the SDC again.
+
+=============================  ==========================  ==========================
+stage (flow's own figures)     t13 (raw views)             t14 (split views)
+=============================  ==========================  ==========================
+placement                      -0.8 ps, TNS -8.5 ps        -0.8 ps, TNS -8.5 ps
+tree                           +0.1 ps, hold +4.9 ps       +0.1 ps, hold +4.9 ps
+global route, after repair     -16.5 ps, TNS -23.6 ps      -20.1 ps, TNS -192.4 ps
+ECO, before                    -36.4 ps, hold -11.9 ps     -18.1 ps, hold -12.9 ps
+ECO, after                     +9.7 ps, hold -4.35 ps      +12.3 ps, hold -0.53 ps
+=============================  ==========================  ==========================
+
+With the split views the lane inputs of the slices enter the top's worst
+paths at global route (``u_slice2/lane_valid[6]`` at -8.8 ps, behind the
+``scan_out`` ports), and the ECO repairs them with the rest: 394 cells
+added, 347 of them hold buffers. Detailed routing took 57 minutes on 12
+threads and ended with no violation.
+
+The ring clock's balance (the top floorplan notes) laid the two slice ring
+branches out straight, removed the repeater ``wire2789``, moved two leaf
+splits of the ring registers one level up and trimmed one delay buffer. In
+the stage's estimates at SS the top's ring registers then span 334.6 to
+419.7 ps (``report_clock_latency``, skew 85.1 ps with the derated early
+minimum against the late maximum), against 268.7 to 430.6 ps on t13. The
+flat figure needs the final databases and has not been read on t14.
+
+The first make run's hold stage ran its passes under the rule of that
+time, which judged each pass on its input only, so the result of the last
+allowed pass was never judged:
+
+=====  ===============  ==============================
+pass   buffers added    hold at FF after its routing
+=====  ===============  ==============================
+1      21               +2.46 ps
+2      1                +3.59 ps
+3      2                +4.72 ps
+=====  ===============  ==============================
+
+Each pass gains about 1.1 ps on the same bundle of landing-to-hop paths in
+``g_link[0]``'s receiver, because routing its one or two buffers shifts
+the coupling of the neighbouring nets, so a 5 ps margin is reached only
+step by step. Setup stayed at +12.2 ps. That run was stopped in its fourth
+pass. The stage now judges each pass on its extracted result and stops at
+the first one with nothing under the margin, with six passes at most, and
+make was run again on that rule, from the ECO's result.
+
+``make clock-insertion`` now holds ``ring_clk`` to the bounds of ``clk``.
+Run on t13's layout (s17 and t13, SS), it fails on the ring clock, as it
+should::
+
+  ring_clk SS: 530 registers, insertion 420.3 ps at u_ring_node/ring_out[0]$_SDFF_PN0_/CLK, earliest 300.4 ps at u_slice1/u_ring_node/packet[31]$_SDFFE_PN0P_/CLK, skew 120.0 ps
+    top        106 registers, 345.2 to 420.3 ps
+    u_slice0   106 registers, 384.3 to 391.4 ps
+    u_slice1   106 registers, 300.4 to 307.4 ps
+    u_slice2   106 registers, 343.7 to 350.8 ps
+    u_slice3   106 registers, 408.1 to 415.2 ps
+  FAIL: ring_clk skew 120.0 ps over 100 ps
+
+On t13's layout the top timed through the split views reads the lane inputs
+of the slices 5 to 11 ps optimistic for setup against flat timing, where
+the views without the split read them 32 to 38 ps optimistic
+(``slice_ports_views_t13.rst``, written by ``make slice-port-slack``); the
+integration notes say where the rest comes from. The same table on t14
+needs its final databases.

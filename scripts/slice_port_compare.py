@@ -82,7 +82,7 @@ def text(number):
 
 def difference(view, flat):
     if view is None and flat is None:
-        return "--"
+        return "none"
     if view is None or flat is None:
         return "timed on one side"
     return f"{view - flat:+.1f}"

@@ -16,11 +16,12 @@ source flow/common/eco_steps.tcl
 # changed, that stops with RSZ-0074 (global routes of some nets left
 # incomplete; the slice run record, s15, and t13's first trial).
 # The pass repeats, each time in a session of its own on the result of the
-# one before (flow/mrg_top/top.mk), until a pass finds no endpoint under
-# HOLD_MARGIN at either corner: that pass writes its database unchanged,
-# routes nothing and prints HOLD PASS CLEAN. A pass that finds endpoints
-# under the margin and changes nothing fails, since repeating it would not
-# help.
+# one before (flow/mrg_top/top.mk), until no endpoint is under HOLD_MARGIN
+# at either corner, as read on the extracted result of a pass or before
+# the first one. A pass then prints HOLD PASS CLEAN, and one that finds
+# nothing under the margin writes its database unchanged and routes
+# nothing. A pass that finds endpoints under the margin and changes nothing
+# fails, since repeating it would not help.
 eco_read_design
 set block [ord::get_db_block]
 set base [file rootname $::env(OUTPUT)]
@@ -57,3 +58,6 @@ set routed [route_changes $block $changed $pins_before $base]
 write_db $::env(OUTPUT)
 set after [figures [extract_in_session $::env(OUTPUT) ${base}.spef]]
 eco_report "HOLD PASS" "hold pass" $before $after $changed $routed $base
+if {[dict get $after hold_wns] >= $::env(HOLD_MARGIN) && [dict get $after hold_wns_slow] >= $::env(HOLD_MARGIN)} {
+  puts "HOLD PASS CLEAN"
+}

@@ -131,9 +131,10 @@ $(eval $(call top_stage,13_eco,12_detail_route,flow/common/eco.tcl,flow/common/e
 # result the first pass added 24 buffers and left one endpoint at -0.48 ps
 # at FF, in the same bundle of landing-to-hop paths, and a second pass
 # closed it (run t13). So the pass repeats, each on the result of the one
-# before, until one finds no endpoint under HOLD_MARGIN at either corner.
-# The stage fails after HOLD_PASSES_MAX passes without that.
-HOLD_PASSES_MAX := 4
+# before, until no endpoint is under HOLD_MARGIN at either corner on a
+# pass's extracted result (or on the ECO's, before the first pass). The
+# stage fails after HOLD_PASSES_MAX passes without that.
+HOLD_PASSES_MAX := 6
 HOLD_STAGE_INPUTS := flow/common/hold_eco.tcl flow/common/eco_steps.tcl $(TOP_SDC) flow/common/setup.tcl
 HOLD_STAGE_SETTINGS := $(TOP_ECO_SETTINGS) $(TOP_CLOCK_SETTINGS) $(TOP_ROUTE_SETTINGS) HOLD_PASSES_MAX=$(HOLD_PASSES_MAX)
 
