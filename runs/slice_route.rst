@@ -448,6 +448,10 @@ ECO, after                     +7.97 ps, hold      --                  +5.61 ps,
 With the leaves only resized in the tree stage, the routed wire brought
 them to 58.1 ps at TT, and the ECO stage split each once (69.1 and 74.1 ps
 at SS against its 68.75 ps target), which left them at 30.4 ps. Setup and
-hold after the ECO came out thinner than s17's. @S18_SIGNOFF@ The two
+hold after the ECO came out thinner than s17's. s18's whole sign-off run
+(signoff 1.6d, 3 jobs, without ``--record``, outside the locked copy's
+folder, so ``lock`` had nothing to compare) ended SIGNOFF PASS with 28
+checks passed: setup +6.23 ps at SS, hold +0.64 ps at FF (s17 +7.42 and
++2.28 ps), mean clock arrival 251.6 ps at SS. The two
 changes are not in the flow yet, because they change the slice and the top
 would have to be built on it again.

@@ -79,8 +79,9 @@ after it, and then one clean build of the release commit from an empty
 and 100 ps as `clk`, and t13 misses that bound (skew 120.0 ps). The slice's
 tree stage still over-splits the two leaves that take the register files'
 clock pins and reads the SDC before it estimates the legalized nets; both
-are mended in run s18 (the slice run record) but are not in the flow yet,
-since they change the slice and the top would be built on it again. The
+are mended in run s18 (the slice run record, SIGNOFF PASS with hold
++0.64 ps at FF) but are not in the flow yet, since they change the slice
+and the top would be built on it again. The
 ring clock's windows are fixed numbers that suit this placement. The flat
 port table takes each pin's slack figure, which on a few ring, scan and
 link pins differs from the path reports by up to 18 ps. The top's
