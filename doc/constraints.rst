@@ -27,10 +27,25 @@ typical view, so their cells take 10%.
 
 The clock tree budget at SS is 330 ps from the top's clock pin to the slice's
 clock pin and 230 ps inside the slice, so every slice register is clocked
-about 560 ps after the top pin. The top's own registers are held to at most
-560 ps, so a top register is never clocked later than the slice registers it
-talks to. Before the tree is built, the budgets stand in as ideal latency
-(230 ps in the slice's SDC, 560 ps in the top's).
+about 560 ps after the top pin. The top's flow balances its tree into
+windows at SS, judged in placement estimates, which read the routed tree 10 to
+20% late:
+
+=============  ==================  ================
+clock          top registers (ps)  slice pins (ps)
+=============  ==================  ================
+``clk``        560 to 625          330 to 355
+``ring_clk``   370 to 430          310 to 370
+=============  ==================  ================
+
+It takes delay buffers out of a branch that ends after its window, as long as
+no register below moves before it, and adds none to a register that comes
+early. A top register can therefore be clocked later than the slice registers
+it talks to. The ``-min 0`` budgets of ``out_valid``, ``out_event`` and
+``out_credit`` rest on flat hold (``make flat-timing``), which passes for every
+instance in the tables below, and not on the order of the clock arrivals.
+Before the tree is built, the budgets stand in as ideal latency (230 ps in the
+slice's SDC, 560 ps in the top's).
 
 The slice's routed tree is longer than its budget: 252.4 ps mean at SS on
 s17, 22 ps over. Once the tree is built, nothing rests on the 230 ps. Every

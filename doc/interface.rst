@@ -31,7 +31,8 @@ or when the flows are equal and ``a.offset < b.offset`` as unsigned numbers.
 Flow tags of the events in flight, markers included, span less than ``2^19``.
 Two hits are exact duplicates when bits 56:0 are equal.
 
-A hit's span is ``[offset - length + 1, offset]``, computed as signed 17-bit
+A hit's length is 1 to 1023. Lanes never send a hit of length 0. A hit's span
+is ``[offset - length + 1, offset]``, computed as signed 17-bit
 integers. A hit ``n`` overlaps an earlier hit ``e`` when both have the same flow
 and rule and ``n.offset - n.length + 1 <= e.offset``. Because hits leave in key
 order, ``n.offset >= e.offset`` always holds, so this is the whole test.
@@ -118,7 +119,8 @@ never leave a level.
 
 Each lane must send its events in non-decreasing key order, markers included.
 A marker carries the lowest key that the lane may still send. A hit may carry
-the same key as the marker before it.
+the same key as the marker before it. Bits 61:36 of a lane marker are ignored,
+except by the parity check.
 
 Slice to top link
 -----------------
@@ -129,10 +131,10 @@ credits by ``out_credit`` pulses on eight consecutive cycles, starting 8 cycles
 after its own reset ends. It returns a credit two cycles after each hit that it
 takes from its input FIFO, and one in the cycle after each marker lands. When
 two fall due together one waits, and ``out_credit`` carries at most one pulse
-a cycle. Hits leave the slice in key order. A marker is
-sent only when no hit is inside the slice beyond the skid buffers, and carries
-a key at or below every hit that the slice can still send, so it never passes a
-hit.
+a cycle. Hits leave the slice in key order. A marker is sent only when the
+duplicate filter and the queue hold no hit, and carries a key at or below every
+hit that the slice can still send, those waiting in its merge tree included, so
+it never passes a hit.
 
 Result link
 -----------
@@ -140,9 +142,10 @@ Result link
 ``result_valid`` and ``result_event`` are driven from registers. A result moves
 when ``result_valid`` and ``result_ready`` are both high at a rising edge. While
 ``result_valid`` is high and ``result_ready`` is low, ``result_event`` is held.
-``result_valid`` is low while the core is in reset. Results are hits only; no
-marker leaves ``mrg_top``. Results leave in key order. The order of hits with
-equal keys is free.
+Once high, ``result_valid`` stays high until the result is taken, and it is
+low while the core is in reset. Results are hits only; no marker leaves
+``mrg_top``. Results leave in key order. The order of hits with equal keys is
+free.
 
 With ``result_ready`` held high and hits arriving at the lanes at full rate,
 one result leaves in every cycle.
@@ -155,7 +158,9 @@ clocks are stopped, with every other lane's head already at or above its key,
 is written to a result bank at most 24 cycles after the cycle in which it was
 presented at the lane port. With ``result_ready`` high and the result queue
 empty, it appears on ``result_event`` at most 2 cycles after the bank write, so
-at most 26 cycles after it was presented.
+at most 26 cycles after it was presented. It meets no contention when no other
+hit with a key at or below its own is inside the design, the result queue has
+room, and no INIT sweep or ring access to RULE or COUNT is under way.
 
 Ring
 ----
@@ -176,8 +181,7 @@ bit   meaning
 ====  ==========================================
 
 A packet is seven valid flits on consecutive cycles, the first with bit 8 set.
-A flit with bit 9 clear is idle. Its other bits carry no meaning, and no node
-claims it or counts it as part of a packet.
+A flit with bit 9 clear is idle, and no node claims it.
 
 ======  =================================================================
 byte    content
@@ -199,9 +203,9 @@ five.
 A node is busy from the header that it claims until the last flit of its
 response has been sent. Flits that reach a busy node are discarded. The ring
 controller therefore sends a request only when the previous one has come back.
-A response leaves the node at most 40 ``ring_clk`` cycles after the last flit
-of its request, when the ring access meets no wait for a pipeline slot (see
-the rule table below).
+The last flit of a response leaves the node at most 40 ``ring_clk`` cycles
+after the last flit of its request, when the ring access meets no wait for a
+pipeline slot (see the rule table below).
 
 The refused bit is set when the core domain was in reset for the access. A
 refused access has no effect and a refused read returns 0. An access whose
@@ -210,15 +214,19 @@ and its effect stands, so an answered access always has its effect and a
 refused one never has.
 
 A claimed packet is taken as the header and the next six cycles, without a
-look at their valid bits. Hop counts count down modulo 64. A valid flit that is
-not a first flit and reaches an idle node is forwarded unchanged.
+look at their valid bits, except while the node runs late after a ring reset,
+when every flit of a request must be valid. Hop counts count down modulo 64. A
+valid flit that is not a first flit and reaches an idle node is forwarded
+unchanged.
 
 The ring reset reaches a node through its two-flop synchronizer, two
 ``ring_clk`` cycles after the pin. So that a request whose first flit arrives
 in the first cycle after ``ring_rst_n`` rises at the pin is served, the node
 keeps the last three flits that arrive before its own reset ends and handles
 them afterwards. It then runs up to three cycles late until ``ring_in`` falls
-idle. Flits that arrive earlier in the reset are discarded.
+idle. Flits that arrive earlier in the reset are discarded. A request whose
+header arrives in the last ring cycle before ``ring_rst_n`` rises at the pin
+may be served or discarded, and one whose header arrives earlier is discarded.
 
 Slice registers
 ---------------
@@ -268,6 +276,10 @@ address           name                access   content
 
 Counters behave as in the slice.
 
+A CONTROL write, in either level, takes effect between two hits, for each bit
+at one point of the hit order inside the access. Which hits in flight see the
+old value is free.
+
 The rule table and counts are not reset. They must be written, or filled and
 cleared by INIT, after power-up.
 
@@ -312,7 +324,9 @@ uncorrectable error is dropped and counted in ECC_UNCORRECTABLE only.
 
 With ECC_TEST set, every rule write (ring or fill) stores the check bits and
 parity XORed with ECC_TEST_MASK (bit 8 of CONTROL flips ``c0``, bit 14 the
-parity). This is how single and double errors are made for test.
+parity). This is how single and double errors are made for test. A fill
+writes each entry with RULE_FILL, ECC_TEST and ECC_TEST_MASK as they stand when
+it writes that entry.
 
 Each hit that passes the overlap filter reads its rule's entry and count. With
 LIMIT_ENABLE set and a correctable entry, the hit passes when its count is below
@@ -376,7 +390,8 @@ A ring reset (``ring_rst_n`` alone):
 * clears every ring node's state. Flits inside a node are lost, ``ring_out``
   carries no valid flit, and flits at ``ring_in`` are discarded.
 * A core access already started completes with its effect, and its response is
-  lost. No access is started during the reset or by leaving it.
+  lost. No access is started during the reset or by leaving it. A request that
+  reaches the node while that access still runs waits for it to end.
 * Hit traffic is not affected.
 
 A request whose first flit arrives in the first cycle after either reset ends

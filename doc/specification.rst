@@ -81,12 +81,20 @@ stale marker never meets a live key.
 Watermark path
 --------------
 
-The watermark is the minimum over the eight lane heads, computed by a
-registered tree of three levels on its own leaf clock gate. When no hit is
-inside the slice beyond the skid buffers, at the time the heads were sampled
-and since, the minimum is a lower bound on every hit that the slice can still
-send. ``mrg_slice_out`` then sends it to the top as a marker whenever it has
-risen above the key of the last event sent.
+The watermark is a lower bound on every key that the slice can still send,
+the hits that wait in its merge tree included. While no hit has been beyond
+the skid buffers (in the merge tree, duplicate filter or queue) in the cycle
+in which the lane heads were sampled and since, it is the minimum over the
+eight lane heads, computed by a registered tree of three levels on its own
+leaf clock gate. Otherwise the third level takes the root node's progress key,
+when the root's head is a marker (its buffer holds no hit and its progress key
+is valid) while the root gate is open. That key lies at or below every lane
+head and every hit that waits in the tree, because each node's head is at or
+below everything that its subtree can still send. It counts as the watermark
+in the next cycle if the duplicate filter and the queue then hold no hit, so a
+hit parked in the tree does not stop the slice's markers. ``mrg_slice_out``
+sends the watermark to the top as a marker whenever it has risen above the key
+of the last event sent.
 
 The watermark path, the link sender's data and the duplicate window's valid
 bits share one leaf gate. It is open while the root gate is open and for 8
@@ -96,10 +104,9 @@ after an ``out_credit`` that arrives while the link holds no credit (so a marker
 held back for want of a credit still goes out). ``out_valid`` and the link
 credit counter are on the free-running branch, so ``out_valid`` falls in the
 cycle after a send whatever the gate does. A bad-parity event writes no
-progress key. A watermark sample counts only if no hit was beyond the skid
-buffers at the start of the sampling cycle, and a hit waiting at the sender
-always goes before a marker. So a slice whose last hit has left sends
-its new watermark without a further marker from the lanes.
+progress key. A hit waiting at the sender always goes before a marker. So a
+slice whose last hit has left sends its new watermark without a further
+marker from the lanes.
 
 Duplicate filter
 ----------------
@@ -108,9 +115,10 @@ Duplicate filter
 passed and drops a hit equal on bits 56:0 to a valid entry, counting it in
 DUP_DROPS. It runs in two stages at full rate. An entry becomes invalid once the
 slice watermark's flow has passed the entry's flow, because then no lane can
-still send that flow. It expires only while the watermark is valid, that is
-while no hit has been beyond the skid buffers since the heads were sampled,
-since a duplicate of the entry may still be inside the tree. A hit is compared
+still send that flow. It expires only while the watermark is valid, which
+includes times when hits wait in the tree. A twin of the entry that is still
+in the tree or a lane has a key at or above the watermark, so its flow has not
+been passed and the entry is kept. A hit is compared
 with the valid entries and with the hit one stage ahead when that hit passes in
 the same cycle. Dropped hits do not enter the window. With DUP_ENABLE clear
 every hit passes and enters the window. The invalidation runs on the watermark path's gate, so
@@ -137,7 +145,9 @@ Slice queue and link
 (``mrg_rf_128x64``), interleaved by address bit 0, with a bypass register while
 the queue is empty and a prefetch buffer on the read side. ``mrg_slice_out``
 sends from the queue while it holds a link credit. Its credit counter is on the
-ungated branch.
+ungated branch. With no link credit, a slice takes at least 256 hits from its
+lanes before their credits stop, unless an invalid lane head or one below the
+hits holds them in the merge tree.
 
 Top link and merge
 ------------------

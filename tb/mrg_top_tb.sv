@@ -1299,6 +1299,101 @@ module mrg_top_tb;
                                            worst_latency));
     endtask
 
+    // A hit parks in one slice behind a lower marker of a lane of the same
+    // slice. A lower hit then enters another slice with every other head at or
+    // above it, and must meet the latency limit. The parked slice has to send
+    // the quiet lane's key as a marker, since its last one is below the hit.
+    task case_parked_hit(int parked_lane, int quiet_lane, int hit_lane, output int latency);
+      string name;
+      logic [19:0] flow;
+      longint first;
+      longint presented;
+      event_t hit;
+      expect_t expected [$];
+      name = $sformatf("latency/parked %0d %0d %0d", parked_lane, quiet_lane, hit_lane);
+      flow = jump_flow(1) >> 16;
+      queue_end_markers({flow, 16'd100}, cycle + 1);
+      wait_lanes_drained();
+      repeat (60) @(posedge clk);
+      for (int lane = 0; lane < LANES; lane++) begin
+        expect_credits(name, lane, LANE_CREDITS);
+        lane_send_cycles[lane].delete();
+      end
+
+      // parked hit, quiet marker, hit lane marker and the rest above, in one cycle
+      send_watch = 1'b1;
+      first = cycle + 2;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane == parked_lane) begin
+          queue_hit(lane, {flow, 16'd200}, 600, 4, first);
+        end else begin
+          queue_marker(lane, {flow, (lane == quiet_lane) ? 16'd150 : (lane == hit_lane) ? 16'd110 : 16'd300}, first);
+        end
+      end
+      for (longint when = first + 256; when < first + 1024; when += 256) begin
+        queue_marker(quiet_lane, {flow, 16'd150}, when);
+      end
+      hit = make_event(flow, 16'd120, 10'd3, 11'd601, hit_lane, 1'b0);
+      queue_event(hit_lane, hit, first + 300, 1'b1);
+
+      while (lane_send_cycles[hit_lane].size() < 2) begin
+        @(posedge clk);
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_send_cycles[lane][0] != lane_send_cycles[parked_lane][0]) begin
+          fail($sformatf("%s: lane %0d sent in cycle %0d, the parked lane in %0d", name, lane,
+                         lane_send_cycles[lane][0], lane_send_cycles[parked_lane][0]));
+        end
+      end
+      if (taken.size() != 0) begin
+        fail($sformatf("%s: result %h while the quiet lane was below the parked hit", name, taken[0]));
+      end
+
+      // lower hit of another slice
+      presented = lane_send_cycles[hit_lane][1];
+      repeat (LATENCY_LIMIT + 6) @(posedge clk);
+      if (taken.size() != 1 || taken[0] !== hit) begin
+        fail($sformatf("%s: hit %h of lane %0d not out %0d cycles after it was presented, %s %0d", name, hit,
+                       hit_lane, cycle - presented, "held by the parked hit of lane", parked_lane));
+      end
+      latency = int'(taken_cycle[0] - presented);
+
+      while (lane_send_cycles[quiet_lane].size() < 4) begin
+        @(posedge clk);
+      end
+      repeat (LATENCY_LIMIT + 6) @(posedge clk);
+      if (taken.size() != 1) begin
+        fail($sformatf("%s: parked hit left while the quiet lane was below it", name));
+      end
+      send_watch = 1'b0;
+
+      // release the parked hit
+      close_flow();
+      wait_lanes_drained();
+      predict_epoch(expected);
+      if (expected.size() != 2) begin
+        fail($sformatf("%s: the model expects %0d results, not 2", name, expected.size()));
+      end
+      wait_results(expected.size(), 40);
+      check_taken(name, expected);
+      note(name, $sformatf("hit of lane %0d out %0d cycles after it was presented", hit_lane, latency));
+    endtask
+
+    // Parked and quiet lanes under different first-level nodes, then under one.
+    task case_parked_hits();
+      int lanes [9][3];
+      int latency;
+      int worst;
+      worst = 0;
+      lanes = '{'{0, 7, 8}, '{1, 4, 13}, '{2, 6, 31}, '{9, 15, 0}, '{16, 20, 25}, '{27, 24, 3},
+                '{0, 1, 8}, '{10, 11, 2}, '{22, 23, 5}};
+      foreach (lanes[index]) begin
+        case_parked_hit(lanes[index][0], lanes[index][1], lanes[index][2], latency);
+        worst = (latency > worst) ? latency : worst;
+      end
+      note("latency/parked", $sformatf("9 parked hits, lower hit of another slice, worst %0d cycles", worst));
+    endtask
+
     task run_latency();
       init_tables(32'h0000_00FF);
       ready_mode = READY_HIGH;
@@ -1310,6 +1405,7 @@ module mrg_top_tb;
       case_bad_events();
       case_equal_key_marker();
       case_last_hit_key();
+      case_parked_hits();
       $display("FIGURE lane_latency_cycles %0d", worst_latency);
 
       // every lane now has hits and a parity error, so a clear of one lane
@@ -1318,6 +1414,14 @@ module mrg_top_tb;
       check_counters("latency/counters");
       clear_lane_counters(-1);
       check_counters("latency/cleared");
+    endtask
+
+    // The parked cases alone, which the latency run also takes.
+    task run_parked();
+      init_tables(32'h0000_00FF);
+      ready_mode = READY_HIGH;
+      case_parked_hits();
+      check_counters("parked/counters");
     endtask
 
     // TEST: FLOW
@@ -2804,6 +2908,7 @@ module mrg_top_tb;
         "workload": run_workload();
         "idle": run_idle();
         "latency": run_latency();
+        "parked": run_parked();
         "flow": run_flow();
         "random": run_random();
         "rules": run_rules();

@@ -86,6 +86,8 @@ module mrg_slice
   logic                   queue_busy;
 
   logic                   slice_empty;
+  logic                   output_empty;
+  logic                   root_valid;
   logic                   watermark_valid;
   logic [KEY_WIDTH-1:0]   watermark_key;
   logic                   credit_empty;
@@ -247,14 +249,20 @@ module mrg_slice
   );
 
   // WATERMARK AND LINK
-  assign slice_empty = ~((|node_busy) | filter_busy | queue_busy);
+  // The root's progress key is live only while the root gate is open.
+  assign output_empty = ~(filter_busy | queue_busy);
+  assign slice_empty = ~(|node_busy) & output_empty;
+  assign root_valid = root_enable & tree_valid[14] & tree_event[14][MARKER_BIT];
 
   mrg_slice_watermark u_watermark (
     .clk             (link_clk),
     .rst_n           (core_rst_n),
     .head_valid      (head_valid),
     .head_key        (head_key),
+    .root_valid      (root_valid),
+    .root_key        (tree_event[14][KEY_WIDTH-1:0]),
     .slice_empty     (slice_empty),
+    .output_empty    (output_empty),
     .watermark_valid (watermark_valid),
     .watermark_key   (watermark_key)
   );

@@ -40,7 +40,8 @@ module mrg_slice_out
 
   // SEND CHOICE
   // A marker is sent only when the watermark has risen above the key of the
-  // last event sent. The watermark is valid only while the slice holds no hit.
+  // last event sent. The watermark is valid only while the duplicate filter
+  // and the queue hold no hit.
   logic [KEY_WIDTH-1:0] last_key;
   logic                 last_valid;
   logic                 watermark_risen;

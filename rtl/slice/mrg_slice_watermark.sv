@@ -1,4 +1,4 @@
-// Registered minimum over the eight lane heads, sent to the top while the slice holds no hit.
+// Registered lower bound on every key that the slice can still send, sent to the top as a marker.
 module mrg_slice_watermark
   import mrg_pkg::*;
 (
@@ -6,7 +6,10 @@ module mrg_slice_watermark
   input  logic                   rst_n,
   input  logic [7:0]             head_valid,
   input  logic [8*KEY_WIDTH-1:0] head_key,       // lane n in bits 36n+35:36n
+  input  logic                   root_valid,     // root head is a live marker
+  input  logic [KEY_WIDTH-1:0]   root_key,
   input  logic                   slice_empty,    // no hit beyond the skid buffers
+  input  logic                   output_empty,   // no hit in the duplicate filter or the queue
   output logic                   watermark_valid,
   output logic [KEY_WIDTH-1:0]   watermark_key
 );
@@ -49,22 +52,9 @@ module mrg_slice_watermark
     end
   end
 
-  // THIRD LEVEL
-  logic minimum_valid;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      minimum_valid <= 1'b0;
-      watermark_key <= '0;
-    end else begin
-      minimum_valid <= half_valid[0] & half_valid[1];
-      watermark_key <= key_below(half_key[1], half_key[0]) ? half_key[1] : half_key[0];
-    end
-  end
-
   // QUIET TRACKING
-  // A minimum counts only if no hit was beyond the skid buffers when its
-  // heads were sampled, or at any time since. A hit already past the skid
+  // The lane minimum counts only if no hit was beyond the skid buffers when
+  // its heads were sampled, or at any time since. A hit already past the skid
   // buffers can sit below every lane head.
   logic [2:0] quiet;
 
@@ -76,6 +66,29 @@ module mrg_slice_watermark
     end
   end
 
-  assign watermark_valid = minimum_valid & quiet[2] & slice_empty;
+  // THIRD LEVEL
+  // Otherwise the root's progress key is the bound, since it lies at or below
+  // every lane head and every hit that waits in the tree.
+  logic minimum_valid;
+  logic root_bound_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      minimum_valid <= 1'b0;
+      root_bound_valid <= 1'b0;
+      watermark_key <= '0;
+    end else begin
+      minimum_valid <= half_valid[0] & half_valid[1];
+      root_bound_valid <= root_valid;
+      if (quiet[1] & slice_empty) begin
+        watermark_key <= key_below(half_key[1], half_key[0]) ? half_key[1] : half_key[0];
+      end else begin
+        watermark_key <= root_key;
+      end
+    end
+  end
+
+  assign watermark_valid = quiet[2] ? minimum_valid & slice_empty
+                                    : root_bound_valid & output_empty;
 
 endmodule
