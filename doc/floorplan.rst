@@ -198,11 +198,14 @@ Right after they join, every register clock pin is read at SS on the
 placement estimate against (60 - 5) ps x 1.25, the typical limit less a
 margin, scaled by the least ratio of slow to typical slew seen at the clock
 pins. A leaf over that target gets the next larger clock buffer, and a leaf
-already on BUFx12 is split in two by sink capacitance. The ECO stage runs
-the same repair on the extracted routing.
+already on BUFx12 is split in two by sink capacitance. Timing is brought up
+to date after each round before the pins are read again, so a leaf already
+under the target is left alone. The ECO stage runs the same repair on the
+extracted routing.
 
-Once the tree is built, the SDC is read again, so the port budgets count
-from the tree's mean arrival, and the lane bands are removed. The setup
+Once the tree is built, every net is estimated on the legalized placement
+and the SDC is read again, so the port budgets count from the tree's mean
+arrival, and the lane bands are removed. The setup
 repair (which may swap Vt), the hold repair (5 ps margin, both corners) and
 a last setup pass (sizing and buffering only) are each legalized before the
 next is judged.

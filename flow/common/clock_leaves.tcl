@@ -106,8 +106,10 @@ proc split_leaf {block net_name master} {
 
 # Up to three rounds over the leaves that are still over the target.
 # REFRESH, where given, is run after each round, since the estimator does
-# not follow leaves that were split in the database. Returns the number of
-# leaves changed.
+# not follow leaves that were split in the database. Timing is brought up to
+# date before it, or the estimate keeps the slews from before the round and
+# the next round splits leaves already under the target. Returns the number
+# of leaves changed.
 proc repair_clock_leaves {block target clock_buffers refresh} {
   set changed 0
   for {set round 1} {$round <= 3} {incr round} {
@@ -128,6 +130,7 @@ proc repair_clock_leaves {block target clock_buffers refresh} {
       incr changed
     }
     if {$refresh ne ""} {
+      sta::worst_slack_cmd max
       uplevel #0 $refresh
     }
   }

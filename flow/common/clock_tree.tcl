@@ -62,7 +62,10 @@ detailed_placement
 
 # CONSTRAINTS AFTER THE TREE
 # The SDC is read again, so the port budgets take the tree's mean arrival in
-# place of the ideal latency.
+# place of the ideal latency. They count from the register nearest the mean
+# arrival, picked as the SDC is read, so every net is estimated first, on
+# the legalized placement.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
