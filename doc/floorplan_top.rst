@@ -232,10 +232,16 @@ repair, which stops with RSZ-0074 on a database that an incremental route
 has already changed. The routing of its own changes can uncover a few more
 endpoints in the same way (t13), so the stage (``14_hold``) repeats the pass,
 each time in a session of its own on the result of the one before, until
-no endpoint is under the margin at either corner on a pass's extracted
-result (a pass that finds none on its input writes it unchanged and routes
-nothing). After six passes without that the stage fails, and so does a
-pass that finds endpoints under the margin and changes nothing. The slice has no hold pass: its ECO leaves hold at
+no endpoint is under a clean margin of 2 ps at either corner on a pass's
+extracted result (a pass that finds none on its input writes it unchanged
+and routes nothing). After six passes without that the stage fails, and so
+does a pass that finds endpoints under the clean margin and changes
+nothing. The clean margin is below the repair's 5 ps because the routing of
+each pass's own buffers takes 1 to 2.5 ps back from the endpoints that it
+repaired: judged against 5 ps, t14's passes crept up by about 1 ps each and
+took five passes (+2.46 to +5.05 ps at FF). Nothing is routed after the
+last pass, and 2 ps covers the 1.5 ps by which the flow and sign-off can
+differ at FF (below). The slice has no hold pass: its ECO leaves hold at
 +2.3 ps at FF with nothing uncovered (s17).
 
 The flow times both corners in one session, and sign-off one corner at a
@@ -244,8 +250,8 @@ clock arrival, which the flow then picks once for both corners and
 sign-off picks at each corner. On t13 the two picks were 1.5 ps apart at
 FF, so the path from ``scan_in[11]`` into ``g_link[0]``'s
 ``hop_event[14]`` read +5.2 ps of hold in the hold pass and +3.7 ps in
-sign-off, with every delay on the path equal to 0.05 ps. The 5 ps hold
-margin and the 20 ps setup margin cover that error at the ports.
+sign-off, with every delay on the path equal to 0.05 ps. The hold pass's
+2 ps clean margin and the 20 ps setup margin cover that error at the ports.
 
 Scan
 ----

@@ -64,12 +64,18 @@ proc repair_setup {} {
 }
 repair_setup
 # Gates that the setup repair makes larger load their drivers more, so the
-# design repair runs again after it, and where it changes anything, the
-# setup repair as well.
-set sized [placement_snapshot $block]
-repair_slew
-if {[placement_snapshot $block] ne $sized} {
-  repair_setup
+# design repair runs again after it where a slew or capacitance limit is now
+# exceeded, and where it changes anything, the setup repair as well. It
+# runs only then because a resized gate's pins move and the design repair
+# builds every net's tree from its global route: on s19 it stopped with
+# RSZ-0074 on a net whose route no longer reached its resized driver, also
+# with the incremental route closed and opened again before it.
+if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+  set sized [placement_snapshot $block]
+  repair_slew
+  if {[placement_snapshot $block] ne $sized} {
+    repair_setup
+  }
 }
 repair_timing -hold -setup_margin $::env(HOLD_SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap
 

@@ -312,7 +312,11 @@ proc route_changes {block changed pins_before base} {
   }
   puts "[llength $split_nets] more wires removed along pins split by gcell lines"
 
-  global_route -end_incremental
+  # The rerouted nets may leave a few gcells over capacity where the block
+  # is dense (s19's ECO: 1,352 nets, GRT-0116 without this option). The
+  # guides then still cover them, and the detailed router, whose faults fail
+  # the stage, settles the rest.
+  global_route -end_incremental -allow_congestion -congestion_report_file ${base}_congestion.rpt -verbose
 
   # The router judges the wires that it reads from the database by the
   # clock tree's non-default rules in full, and then sees spacing faults at

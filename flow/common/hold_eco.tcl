@@ -16,12 +16,20 @@ source flow/common/eco_steps.tcl
 # changed, that stops with RSZ-0074 (global routes of some nets left
 # incomplete; the slice run record, s15, and t13's first trial).
 # The pass repeats, each time in a session of its own on the result of the
-# one before (flow/mrg_top/top.mk), until no endpoint is under HOLD_MARGIN
-# at either corner, as read on the extracted result of a pass or before
-# the first one. A pass then prints HOLD PASS CLEAN, and one that finds
-# nothing under the margin writes its database unchanged and routes
-# nothing. A pass that finds endpoints under the margin and changes nothing
+# one before (flow/mrg_top/top.mk), until no endpoint is under
+# HOLD_CLEAN_MARGIN at either corner, as read on the extracted result of a
+# pass or before the first one. A pass then prints HOLD PASS CLEAN, and one
+# that finds nothing under that margin writes its database unchanged and
+# routes nothing. A pass that finds endpoints under it and changes nothing
 # fails, since repeating it would not help.
+#
+# The repair works to HOLD_MARGIN, but a pass is judged against the smaller
+# HOLD_CLEAN_MARGIN. The routing of each pass's own buffers costs the
+# repaired endpoints 1 to 2.5 ps, so judged against HOLD_MARGIN the passes
+# crept up by about 1 ps each (t14: +2.46, +3.59, +4.72, +4.52 and +5.05 ps
+# at FF, five passes). Nothing is routed after the last pass, and the one
+# known difference from sign-off is the budget register, 1.5 ps at FF on
+# t13 (the top floorplan notes), which HOLD_CLEAN_MARGIN covers.
 eco_read_design
 set block [ord::get_db_block]
 set base [file rootname $::env(OUTPUT)]
@@ -34,8 +42,8 @@ set_propagated_clock [all_clocks]
 set before [figures $typical_before]
 print_figures "BEFORE HOLD PASS" $before
 
-if {[dict get $before hold_wns] >= $::env(HOLD_MARGIN) && [dict get $before hold_wns_slow] >= $::env(HOLD_MARGIN)} {
-  puts "no endpoint under the hold margin of $::env(HOLD_MARGIN) ps: the database is written unchanged"
+if {[dict get $before hold_wns] >= $::env(HOLD_CLEAN_MARGIN) && [dict get $before hold_wns_slow] >= $::env(HOLD_CLEAN_MARGIN)} {
+  puts "no endpoint under the clean margin of $::env(HOLD_CLEAN_MARGIN) ps: the database is written unchanged"
   write_db $::env(OUTPUT)
   puts "HOLD PASS CLEAN"
   return
@@ -51,13 +59,13 @@ legalize_changes $block $cells_before
 set changed [changed_instances $cells_before [placement_snapshot $block]]
 
 if {[llength $changed] == 0} {
-  error "endpoints under the hold margin of $::env(HOLD_MARGIN) ps, and the hold repair changed nothing"
+  error "endpoints under the clean margin of $::env(HOLD_CLEAN_MARGIN) ps, and the hold repair changed nothing"
 }
 
 set routed [route_changes $block $changed $pins_before $base]
 write_db $::env(OUTPUT)
 set after [figures [extract_in_session $::env(OUTPUT) ${base}.spef]]
 eco_report "HOLD PASS" "hold pass" $before $after $changed $routed $base
-if {[dict get $after hold_wns] >= $::env(HOLD_MARGIN) && [dict get $after hold_wns_slow] >= $::env(HOLD_MARGIN)} {
+if {[dict get $after hold_wns] >= $::env(HOLD_CLEAN_MARGIN) && [dict get $after hold_wns_slow] >= $::env(HOLD_CLEAN_MARGIN)} {
   puts "HOLD PASS CLEAN"
 }

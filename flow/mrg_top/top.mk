@@ -131,12 +131,14 @@ $(eval $(call top_stage,13_eco,12_detail_route,flow/common/eco.tcl,flow/common/e
 # result the first pass added 24 buffers and left one endpoint at -0.48 ps
 # at FF, in the same bundle of landing-to-hop paths, and a second pass
 # closed it (run t13). So the pass repeats, each on the result of the one
-# before, until no endpoint is under HOLD_MARGIN at either corner on a
+# before, until no endpoint is under HOLD_CLEAN_MARGIN at either corner on a
 # pass's extracted result (or on the ECO's, before the first pass). The
 # stage fails after HOLD_PASSES_MAX passes without that.
 HOLD_PASSES_MAX := 6
+HOLD_CLEAN_MARGIN := 2
 HOLD_STAGE_INPUTS := flow/common/hold_eco.tcl flow/common/eco_steps.tcl $(TOP_SDC) flow/common/setup.tcl
-HOLD_STAGE_SETTINGS := $(TOP_ECO_SETTINGS) $(TOP_CLOCK_SETTINGS) $(TOP_ROUTE_SETTINGS) HOLD_PASSES_MAX=$(HOLD_PASSES_MAX)
+HOLD_STAGE_SETTINGS := $(TOP_ECO_SETTINGS) $(TOP_CLOCK_SETTINGS) $(TOP_ROUTE_SETTINGS) HOLD_PASSES_MAX=$(HOLD_PASSES_MAX) \
+  HOLD_CLEAN_MARGIN=$(HOLD_CLEAN_MARGIN)
 
 $(TOP_STAMPS)/mrg_top_14_hold.sha: $(TOP_STAMPS)/mrg_top_13_eco.sha FORCE
 	$(call stamp,$(HOLD_STAGE_INPUTS) $(TOP_STAMPS)/mrg_top_13_eco.sha,$(HOLD_STAGE_SETTINGS))
@@ -147,14 +149,14 @@ $(TOP)/14_hold.odb: $(TOP_STAMPS)/mrg_top_14_hold.sha $(TOP)/13_eco.odb
 	input=$(TOP)/13_eco.odb; \
 	for pass in $$(seq 1 $(HOLD_PASSES_MAX)); do \
 	  output=$(TOP)/hold/pass_$$pass.odb; \
-	  $(TOP_ENV) INPUT=$$input OUTPUT=$$output $(OPENROAD) flow/common/hold_eco.tcl 2>&1 \
+	  $(TOP_ENV) HOLD_CLEAN_MARGIN=$(HOLD_CLEAN_MARGIN) INPUT=$$input OUTPUT=$$output $(OPENROAD) flow/common/hold_eco.tcl 2>&1 \
 	    | tee $(TOP)/logs/14_hold_$$pass.log > /dev/null; \
 	  if grep -q '^HOLD PASS CLEAN' $(TOP)/logs/14_hold_$$pass.log; then \
 	    echo "hold passes: clean at pass $$pass"; cp $$output $@; exit 0; \
 	  fi; \
 	  input=$$output; \
 	done; \
-	echo "hold passes: endpoints under the hold margin after $(HOLD_PASSES_MAX) passes ($(TOP)/logs)"; exit 1
+	echo "hold passes: endpoints under the clean margin after $(HOLD_PASSES_MAX) passes ($(TOP)/logs)"; exit 1
 
 $(eval $(call top_stage,final,14_hold,flow/common/finish.tcl,$(TOP_SDC)))
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb
