@@ -2,41 +2,33 @@ Mutant survivors
 ================
 
 Sign-off draws mutants of the RTL and runs the benches on each. The figures
-below are from ``signoff run --only mutants`` on the frozen RTL with the
-benches of this commit. Mutant numbers are those the command prints, and they
-shift when the RTL's statements move.
+below are from ``signoff run --only design,bench,mutants,coverage`` on the RTL
+and benches of this commit. Mutant numbers are those the command prints, and
+they shift when the RTL's statements move.
 
 =========  ===========  ===========
 level      all          control
 =========  ===========  ===========
-mrg_slice  29 of 30     19 of 20
+mrg_slice  30 of 30     19 of 20
 mrg_top    26 of 30     19 of 20
 =========  ===========  ===========
 
-The slice's control draw went from 18 to 19 with the case ``clear_race`` in the
-``registers`` run, which catches mutant 105. The top's ``all`` draw stays
-exactly at its bar of 26, because none of its four survivors in that draw
-changes a port.
+The top's ``all`` draw stays exactly at its bar of 26, because none of its
+four survivors in that draw changes a port.
 
-Every run of each level's bench was run on the mutated netlist, once with
-each survivor switched on and once with none, and every output port was
-compared in every ``clk`` and ``ring_clk`` cycle, valid or not. That
+For 8, 9, 27, 28 and 107, on the RTL before the watermark took the root's
+progress key, every run of each level's bench was run on the mutated netlist,
+once with each survivor switched on and once with none, and every output port
+was compared in every ``clk`` and ``ring_clk`` cycle, valid or not. That
 comparison was made outside the repository, and no committed script repeats
-it. No survivor changed a single port value in any run. The arguments below
-say why, and whether any input sequence within the interface note could make
-a port differ. They are arguments from the RTL, not proofs: the command's
-own proof gave up on every one of them.
+it. No survivor changed a single port value in any run. It was not made for
+111. The arguments below say why no port differs, and whether any input
+sequence within the interface note could make one differ. They are arguments
+from the RTL, not proofs: the command's own proof decided none of them.
 
 Slice
 -----
 
-- 10, ``restart`` held at 0 in node 0 alone. Node 0 then offers its stale
-  progress key in the first cycle after the root gate opens. Its parent also
-  needs node 1, whose restart still works, so the parent cannot step in that
-  cycle in either design. Node 0 steps in that same cycle, because the gate
-  closes only with every buffer empty and both of its lanes have valid heads
-  once it has ever stepped, so from the next cycle its key is live. No cycle
-  of any output can differ.
 - 107, node 3's ``right_lower`` changed for two marker heads of equal key. A
   marker head is always exactly the marker form of its key, so both children
   offer the same 64-bit event, nothing is pushed, and the slot and the
@@ -59,6 +51,9 @@ Top
   live progress keys instead of dropping them at a restart. In the design,
   live keys then climb one level a cycle, and a node whose children are both
   stale pushes nothing in either design, so the pushes and pops are the same.
+  The root's progress key counts toward the watermark only while the root
+  gate is open, and a live key is at or below every hit that the slice can
+  still send, so the markers sent are the same.
 - 9, the window gate never closes, because the count runs 4, 5, 6, 5, 6 and
   never reaches 0. Expiry then runs in every cycle against a minimum that is
   never stale, and ``window_restart`` never fires. An entry expires only once
@@ -85,28 +80,36 @@ Top
   clear can also load the refused flag and read data once during the reset,
   and the next access overwrites both before the ring side reads them. A
   four-state simulation would show an unknown toggle after power-up.
-- 104 (control), ``pair_key[2]`` in ``u_slice0`` loses its reset (the reset
-  select is inverted there, so the load wins out of reset and the register
-  holds in reset). It loads at every watermark gate edge, the first after the
-  reset included, on the same edge as ``pair_valid``, which resets. A stale key
-  moves down the watermark levels only beside valid bits that are 0, and so
-  reaches neither ``out_event`` nor the duplicate window's expiry.
+- 111 (control), the top's ``credit_hold`` inverted. The command names it at
+  ``g_link[0]``, but in the netlist the inversion sits on the one net that
+  drives all four link receivers and the startup counter's enable. The counter
+  then never leaves 7, the inverted hold stays low, and every link grants its
+  eight credits from the first cycle after the core reset instead of the
+  eighth. The delay exists for a slice whose reset synchronizer releases one
+  cycle after the top's. In simulation the top's and every slice's
+  synchronizer take the one ``rst_n`` and release on the same edge, so each
+  slice counts all eight grants in either design. The bench run that the
+  command chose for it (``rules``) passed. A copy of the RTL with link 0's
+  hold alone inverted, which sends only during the startup cycles, fails 11
+  of the 12 bench runs, which confirms that the survivor is the missing delay
+  and not a lost credit.
 
-No case in the top's bench can catch 8, 9, 28 or 104. Each changes only a
-clock gate's enable or a register whose value no port reads, and the bench
-sees the design at its ports alone. A bench check of each slice's root gate
+No case in the top's bench can catch 8, 9, 28 or 111. Each changes only a
+clock gate's enable, a register whose value no port reads, or a margin
+against a reset synchronizer that releases late, and the bench sees the
+design at its ports alone. A bench check of each slice's root gate
 enable against its wake terms (the plan's clocking and idle power sections)
 was written and passed the idle, latency and reset runs on the RTL, but
 sign-off rejects a bench that reaches inside the design (``bench/inside``,
 12 places), and the mutants are simulated on a flattened netlist in which
 such a reference does not build. The check was therefore not kept. A check
-of the gate enables or of the ring toggles after a ring reset would have to
-be structural or formal, outside the bench, and there is none yet; it would
-not count in the mutant draw. Mutant 27 shows only after a ring reset shorter
-than the interface note's minimum of twelve cycles, or with nodes leaving the
-ring reset on different edges. A whole run of the top's design, bench,
-coverage and mutants groups on the unchanged bench gave 26 of 30 (survivors
-8, 9, 27, 28) and 19 of 20 (survivor 104), lines 99.7% and branches 99.7%.
+of the gate enables, of the ring toggles after a ring reset or of the
+startup credit delay would have to be structural or formal, outside the
+bench, and there is none yet; it would not count in the mutant draw. Mutant
+27 shows only after a ring reset shorter than the interface note's minimum of
+twelve cycles, or with nodes leaving the ring reset on different edges. The
+same run of the top gave lines 99.7% and branches 99.7%, and of the slice
+99.5% and 99.5%.
 
 Bench cases
 -----------
