@@ -167,3 +167,14 @@ Second review
        a duplicate.
      - ``mrg_slice:latency`` (marker after a dropped duplicate), which failed
        before the fix
+   * - S7
+     - Found later against the bench. A hit parked in a slice's merge tree
+       behind a lower marker on the other side of the root stopped that
+       slice's markers, since a watermark sample counted only while no hit
+       was beyond the skid buffers, so a lower hit of another slice waited
+       without bound.
+     - serious
+     - While hits have been in the tree, the watermark is the root node's
+       progress key, counted when the duplicate filter and the queue hold
+       no hit.
+     - ``mrg_top:latency/parked``, which failed before the fix

@@ -43,6 +43,8 @@ s17  mrg_slice  leaves sized in tree      routed        +7.4    0        +2.3   
 t12  mrg_top    s17 views                 routed        +9.7    0        -4.3     0    0           44288 (45%)
 t13  mrg_top    two hold passes           routed        +9.7    0        +3.7     0    0           44290 (45%)
 t14  mrg_top    split slice views, ring   ECO route     +12.3   0        -0.5     --   0           --
+s19  mrg_slice  root key marker RTL       routed        +0.9    0        -2.5     0    0           --
+t15  mrg_top    on s19, 2 ps hold clean   routed        +6.7    0        +5.0     0    0           --
 ===  =========  ========================  ============  ======  =======  =======  ===  ==========  ===============
 
 Top areas include the four slices and seven SRAMs, and the top's timing rests
@@ -145,6 +147,23 @@ figures after the ECO stage (the top run record). Its sign-off has not run
 at the time of this record. The slice's ECO stage, whose script is now
 built from the steps that the hold pass shares, gave s17's database again
 byte for byte.
+
+s19 and t15 are both levels built from an empty ``build/`` on the RTL whose
+slice markers bound the hits waiting in the merge tree, by ``make
+NUM_CORES=12 TOP_SIGNOFF_CORES=14 -j2 -k signoff``. The slice's ECO stage
+stopped twice first, with RSZ-0074 in its second design repair and then with
+GRT-0116 at the end of the incremental route (2 gcells over capacity); the
+stage's script was changed for each and make was started again (commit
+message of ``02ef9ae``). The slice's sign-off ended SIGNOFF FAIL on one
+shift-mode hold endpoint at FF (-2.5 ps, ``rst_n`` into the core reset
+synchronizer), the top's on ``levels`` alone. Hold in the table is the
+worst over modes. Flat timing, clock insertion (``ring_clk`` skew 49.4 ps),
+SLVT share, scan shift and latency passed; idle power read 15.04% against
+15%. The stages ran from 08:57 to 12:38 (slice from synthesis to the top's
+final database, with the two restarts). The make run was then stopped in
+``make handoff``, which had started the top again from its floorplan; why
+its stamps differed was not found before the stop. The layout pictures in
+this folder are still those of s17 and t13.
 
 Records: ``slice_placement.rst`` (s1 to s4), ``top_placement.rst`` (t1 to
 t4), ``slice_route.rst`` (s6 to s18), ``top_route.rst`` (t6 to t14),

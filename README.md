@@ -18,135 +18,70 @@ and the clock, reset, ring and scan pins are on the west edge.
 ## Status
 
 **Release 1.0** is the commit that carries `doc/release.rst`: both levels
-signed off, every target in the table below met, and the hand-off views
-built by `make signoff`. The release note names the run that it rests on
-and what stays open.
+signed off on runs s16 and t11, from the RTL frozen at commit `408da30`.
+The release note names the run that it rests on and what stays open.
 
-The current flow builds the top, and signs it off, on slice views that
-carry the early and late derate split over the slice's own tree, made by
-the slice's own make rules. The slice's whole sign-off run on run s17 ends SIGNOFF PASS with 28
-checks passed. The top of the current flow, run t14, is built from its
-floorplan on those views through its ECO stage (setup +12.3 ps at SS and
-hold -0.5 ps at FF in the stage's own figures, before its hold passes);
-its hold passes and its sign-off run were still running at this commit.
-The table's top figures and the own checks' figures are still those of
-t13, the top of the previous flow, built and signed off on views without
-the split (SIGNOFF PASS, 29 checks passed). RTL freeze is declared at
-commit `408da30`, and `signoff/pending` is empty.
+The RTL freeze is reopened at commit `5c2bc32` for one change: a slice's
+marker also bounds the hits that wait in its merge tree, so that a hit
+parked in one slice's tree no longer holds back a lower hit of another
+slice without bound (the specification, Watermark path; bench case
+`latency/parked`, whose lower hit now leaves in 22 cycles). The design was
+laid out again on it in one run of `make NUM_CORES=12 TOP_SIGNOFF_CORES=14
+-j2 -k signoff` from an empty `build/`: slice s19 and top t15, with the
+slice tree stage's leaf repair, the ECO stage's changes and the hold
+passes' clean margin of this flow (`runs/runs.rst`).
 
-s17 is the slice of the current flow: its ECO stage, whose script is now
-built from the steps that the hold pass shares, ran again on s17's routing
-and gave a database byte for byte equal to s17's. t14 is the top of the
-current flow on s17, built by `make NUM_CORES=12 TOP_SIGNOFF_CORES=14 -j2 -k
-signoff` in a copy of the t13 build. That make run was stopped in global
-routing to take the ring clock's balance into the tree stage, and a second
-one continued from the tree stage (`runs/top_route.rst`). No clean checkout
-of the current flow has been built from an empty `build/` yet, so release
-1.1 waits for that run.
+The design is not signed off. On s19 and t15:
 
-Release 1.0 rests on s16 and t11. One `make NUM_CORES=8 -j2 -k signoff`
-from a clean checkout of commit `6669ee2` with an empty `build/`, beside
-the locked copy of the limits, took 6 h 34 min and exited 0. It built both levels byte for byte as s16 and
-t11 (SPEF and DEF apart from their date lines, GDS apart from the date
-fields of its records), both sign-off runs ended SIGNOFF PASS (28 and 29
-checks, `lock` passing at both) with every figure of s16's and t11's
-reports, the own checks passed with the figures of the release note, and
-make built the hand-off views (`runs/runs.rst`).
+- The slice's sign-off ends SIGNOFF FAIL with 27 checks passed: hold is
+  -2.5 ps at FF in shift mode on `rst_n` into the core reset synchronizer.
+  The top's ends SIGNOFF FAIL only on `levels`, which follows the slice's
+  verdict; its other 28 checks pass.
+- Idle standard-cell power is 15.04% of full load against 15%.
+- Every other target in the table below is met, `ring_clk` included
+  (skew 49.4 ps flat at SS after the top's ring balance).
 
-The ECO stage reads the SDC after the extracted parasitics: the SDC's
-port budgets count from the register nearest the mean clock arrival, which
-it picks when it is read, and t9's stage had picked it without wire, 12 ps
-early, so that it read +1.6 ps where sign-off read -10.4 ps. With the same
-pick, the stage and sign-off agree on t10 and t11 (+8.4 ps both), within
-0.6 ps on s16 and within 0.1 ps on t13. The setup repair works to a 20 ps
-margin, since the routing of the stage's own changes cost untouched paths
-up to 8 ps (s14), and the design repair takes a 20% slew margin at the top
-(the top run record). The routing of the ECO's changes also alters the
-coupling of the nets beside them, which cost an untouched top path 9.7 ps
-of hold in t12, so the top's ECO is followed by hold passes, each on the
-routed and extracted result of the one before, until a pass finds no
-endpoint under the 5 ps margin. The flow times both corners in one
-session, so the SDC picks one budget register for both, where sign-off
-picks one at each corner: on t13 that put the flow 1.5 ps optimistic on
-the hold of the path from `scan_in[11]` (the top floorplan notes), which
-the margin covers.
-
-Open: release 1.1 needs the top of the current flow signed off on the
-split views (t14, above), the own checks on it, among them the flat
-insertion and skew of `ring_clk` after its new balance and the idle power
-after it, and then one clean build of the release commit from an empty
-`build/`. `make clock-insertion` now holds `ring_clk` to the same 595 ps
-and 100 ps as `clk`, and t13 misses that bound (skew 120.0 ps). The slice's
-tree stage still over-splits the two leaves that take the register files'
-clock pins and reads the SDC before it estimates the legalized nets; both
-are mended in run s18 (the slice run record, SIGNOFF PASS with hold
-+0.64 ps at FF) but are not in the flow yet, since they change the slice
-and the top would be built on it again. The
-ring clock's windows are fixed numbers that suit this placement. The flat
-port table takes each pin's slack figure, which on a few ring, scan and
-link pins differs from the path reports by up to 18 ps. The top's
-`scan_out` keeps 50 ps of outside delay in functional mode, since the
-chains end in `u_slice3` (`doc/floorplan_top.rst` says why moving their
-end costs more than it gains), and the mutant survivors rest on arguments,
-not proofs (`doc/verification.rst`). The hand-off Liberty views carry the
-derate split, and `make handoff-liberty-check` passes on them (the
-integration notes; on s16 and t11, and on s17 and t13).
-
-Margins are thin in places: slice hold +2.3 ps at FF, top hold +3.7 ps at
-FF, flat setup +5.2 ps (`lane_valid[6]` into `u_slice1`), and idle power
-14.93% against 15% (s17 and t13).
+Each miss stands in `signoff/pending` with its figure. The make run was
+stopped after the own checks, while `make handoff` was rebuilding the top
+from its floorplan, so the hand-off views of s19 and t15 were not built.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | s17, sign-off |
-| core clock at SS, slice routed | 889 ps, WNS >= 0 | WNS +7.4 ps | s17, sign-off |
-| hold, slice routed | >= 0 | +2.3 ps at FF; shift mode passes | s17, sign-off |
-| slice clock latency and skew | 230 ps planned inside the slice (the flat insertion below is what the requirements bound) | 252.4 ps mean at SS, 22 ps over the plan; skew 37.0 ps, port skew 19.5 ps | s17, sign-off |
-| slice clock-pin slew at TT | <= 60 ps | 20.3 ps | s17, sign-off |
-| slice static IR drop | <= 0.5% | 0.386% | s17, sign-off |
-| slice DRC, LVS, routing | clean | 0 router violations, DRC and LVS passed | s17, sign-off |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | t13, sign-off |
-| core clock at SS, top routed | 889 ps, WNS >= 0 | WNS +9.7 ps (slices as views) | t13, sign-off |
-| hold, top routed | >= 0 | +3.7 ps at FF; shift mode passes | t13, sign-off |
-| top static IR drop | <= 1.5% | 0.83% | t13, sign-off |
-| top DRC, LVS, routing | clean | 0 router violations, DRC and LVS passed | t13, sign-off |
-| top clock-pin slew at TT, port skew | <= 60 ps, within 44.5 ps of the mean | 49.3 ps; port skew 29.3 ps at SS (44.5 ps allowed) | t13, sign-off |
-| top slew at SS | <= 320 ps | no pin over the limit | t13, sign-off |
-| flat timing, both levels | WNS >= 0, hold >= 0 | func SS WNS +5.2 ps (`lane_valid[6]` into `u_slice1`), hold +3.8 ps at FF; every slice port meets setup and hold | `make flat-timing` on s17 and t13 |
-| clock insertion, skew (flat, SS) | <= 595 ps, <= 100 ps | 570.3 ps, 88.9 ps | `make clock-insertion` on s17 and t13 |
-| `ring_clk` insertion, skew (flat, SS) | <= 595 ps, <= 100 ps | 420.3 ps, 120.0 ps: skew over the limit (the current flow's ring balance not yet measured flat) | `make clock-insertion` on s17 and t13 |
-| SLVT share | <= 28% | slice 23.8%, top 22.7%, design 23.6% | `make slvt-share` on s17 and t13 |
-| idle standard-cell power | <= 15% of full load | slice 11.73%, design 14.93% (7.388 of 49.488 mW) | `make idle-power` on s17 and t13 |
-| scan shift through every chain | all chains | slice 9 chains, top 14 chains (24,288 flops), no mismatch | `make scan-shift-slice`, `scan-shift-top` on s17 and t13 |
-| results per 1000 cycles, `result_ready` high | 1000 | 1000 | `mrg_top:workload`, t13 sign-off |
-| lane port to bank write | <= 24 cycles | 21 (23 to `result_event`, bank write + 2) | `make latency` on the frozen RTL |
-| die area | slice <= 8,260 um2, top <= 100,500 um2 | 8,258.7 um2 (128.52 x 64.26 um), 100,450 um2 (575.91 x 174.42 um) | s17 and t13 |
-| slice cells at synthesis | about 22,000 (plan estimate) | 26,479 (DUP_DEPTH 4), 20% over the estimate | synthesis of the frozen RTL |
-| top cells at synthesis (slices aside) | about 17,000 (plan estimate) | 23,519, 38% over the estimate | synthesis of the frozen RTL |
-| mutants caught, slice | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (18 of 20 at release 1.0) | `signoff run --only design,bench,mutants,coverage` on the slice with the current bench; CI runs it too |
-| mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | signoff mutants, t13 sign-off |
+| slice sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks passed, `slack` failed (pending) | s19, sign-off |
+| core clock at SS, slice routed | 889 ps, WNS >= 0 | WNS +0.9 ps | s19, sign-off |
+| hold, slice routed | >= 0 | func +3.2 ps at FF; shift -2.5 ps at FF on `rst_n` (missed, pending) | s19, sign-off |
+| slice clock latency and skew | 230 ps planned inside the slice (the flat insertion below is what the requirements bound) | 252.5 ps mean at SS; skew 51.5 ps, port skew 21.5 ps | s19, sign-off |
+| slice clock-pin slew at TT | <= 60 ps | 46.2 ps | s19, sign-off |
+| slice static IR drop | <= 0.5% | 0.386% | s19, sign-off |
+| slice DRC, LVS, routing | clean | passed | s19, sign-off |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed, `levels` failed on the slice's verdict (pending) | t15, sign-off |
+| core clock at SS, top routed | 889 ps, WNS >= 0 | WNS +6.7 ps (slices as views) | t15, sign-off |
+| hold, top routed | >= 0 | +5.0 ps at FF; shift mode passes | t15, sign-off |
+| top static IR drop | <= 1.5% | 0.83% | t15, sign-off |
+| top DRC, LVS, routing | clean | passed | t15, sign-off |
+| top clock-pin slew at TT, port skew | <= 60 ps, within 44.5 ps of the mean | 46.4 ps; port skew 34.8 ps at SS | t15, sign-off |
+| flat timing, both levels | WNS >= 0, hold >= 0 | func SS WNS +7.1 ps, hold +4.2 ps at FF; shift passes | `make flat-timing` on s19 and t15 |
+| clock insertion, skew (flat, SS) | <= 595 ps, <= 100 ps | 581.6 ps, 98.6 ps | `make clock-insertion` on s19 and t15 |
+| `ring_clk` insertion, skew (flat, SS) | <= 595 ps, <= 100 ps | 352.5 ps, 49.4 ps | `make clock-insertion` on s19 and t15 |
+| SLVT share | <= 28% | slice 24.1%, top 22.9%, design 23.9% | `make slvt-share` on s19 and t15 |
+| idle standard-cell power | <= 15% of full load | slice 11.84%, design 15.04% (7.403 of 49.207 mW): missed (pending) | `make idle-power` on s19 and t15 |
+| scan shift through every chain | all chains | slice 9 chains, top 14 chains (24,292 flops), no mismatch | `make scan-shift-slice`, `scan-shift-top` on s19 and t15 |
+| results per 1000 cycles, `result_ready` high | 1000 | 1000 | `mrg_top:workload`, t15 sign-off |
+| lane port to bank write | <= 24 cycles | 21 (23 to `result_event`); parked case 22 to `result_event` | `make latency`; `mrg_top:latency` |
+| die area | slice <= 8,260 um2, top <= 100,500 um2 | 8,258.7 um2, 100,450 um2 | s19 and t15 |
+| slice cells at synthesis | about 22,000 (plan estimate) | 26,163 (DUP_DEPTH 4), 19% over the estimate | s19 |
+| top cells at synthesis (slices aside) | about 17,000 (plan estimate) | 23,508, 38% over the estimate | t15 |
+| mutants caught, slice | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | s19 sign-off; CI runs it too |
+| mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | t15 sign-off |
 | line and branch coverage | 90% | slice 99.5%, 99.5%; top 99.7%, 99.7% | signoff coverage, in CI |
 | no unknown control output after reset | none | none at either level | `make four-state` |
 
-The routed figures come from runs s17 (slice) and t13 (top), from the RTL
-of commit `408da30` and the flow of commit `abac3e7`; the own checks ran in
-the same `make signoff` as both sign-off runs. Release 1.0's figures (s16
-and t11) are in its release note. The slice's control mutant figure has
-risen since the release, with a bench case added after it. Both whole
-sign-off runs were started by one `make signoff` with `--record`, the top's
-after the slice's, so their figures are in `runs/signoff.csv`. The flow
-stages ran on 8 threads. Figures that rest on the slice's Liberty views or
-on the SRAMs' typical-only views are estimates. t13 was built and signed
-off on slice views without the split of the early and late derates over
-the slice's own tree, so its sign-off reads the paths into the slices
-optimistic for setup and hold (on t13, up to 38 ps of setup at SS and 9 ps
-of hold at FF at the lane inputs against flat timing, `make
-slice-port-slack`); flat timing, which passes at every slice port, is the
-reference there. The current flow builds the top on views with the split.
-Run records are in `runs/`.
-
-The mutant survivors that no bench case catches are argued, not proved, in
-`doc/verification.rst`.
+The routed figures come from s19 and t15, built from the RTL of commit
+`5c2bc32` and the flow of commit `02ef9ae` in one make run on 12 threads
+(signoff 1.6d); the own checks ran in the same run. Figures that rest on
+the slice's Liberty views or on the SRAMs' typical-only views are
+estimates. The earlier runs and their figures are in `runs/`, and the
+mutant survivors are argued, not proved, in `doc/verification.rst`.
 
 ## Layout of the repository
 
