@@ -1,11 +1,12 @@
 const
-  LANE_COUNT : 2;
+  TREE_LEVELS : 1;      -- 1 or 2, where 2 adds a node below the root and a third lane
   LANE_CREDITS : 3;     -- skid depth
   NODE_DEPTH : 2;
   LINK_CREDITS : 2;     -- also the depth of the top's input FIFO
   KEY_COUNT : 8;
   KEY_TOP : 3;          -- live keys lie in 0..KEY_TOP after each cycle
-  HOLD_CYCLES : 2;      -- watermark path hold, 8 in the design
+  WATERMARK_LEVELS : 3; -- register levels of the watermark path, 1 to 3
+  HOLD_CYCLES : 4;      -- watermark path hold, 8 in the design
   TOP_MAY_STALL : 1;    -- 0: the top takes a hit every cycle
   PARITY_ERRORS : 1;    -- 0: no event with bad parity
 
@@ -23,7 +24,14 @@ const
   SPEC_TOP_KEY_FROM_MARKERS : 10;
   R6_MARKER_BIT_CREDITS : 11;
   MARKER_AHEAD_OF_HITS : 12;     -- the sender does not see hits in the stages before it
+  OLD_EMPTY_SLICE_MARKERS : 13;  -- no root bound, the lane minimum of an empty slice only
   VARIANT : DESIGN;
+
+  -- Node n merges node n-1 (lane 0 for node 0) with lane n+1.
+  LANE_COUNT : TREE_LEVELS + 1;
+  NODE_COUNT : TREE_LEVELS;
+  ROOT : TREE_LEVELS - 1;
+  ACTION_TOP : 8 + 2 * PARITY_ERRORS;  -- no rules for events never sent
 
   IDLE : 0;
   FIRST_HIT : 1;        -- 1..4: hit with key 0..3
@@ -34,7 +42,9 @@ const
 type
   Key : 0..7;
   LaneIndex : 0..LANE_COUNT - 1;
+  NodeIndex : 0..NODE_COUNT - 1;
   Action : 0..10;
+  Actions : array [LaneIndex] of Action;
   Kind : enum { NONE, HIT, MARK };
   Mode : enum { RUN, DRAIN, QUIET };
 
@@ -50,6 +60,13 @@ type
     raised : boolean;       -- drain marker sent
   end;
 
+  Node : record
+    fill : 0..2;
+    buffer : array [0..1] of Key;
+    key_valid : boolean;
+    key : Key;
+  end;
+
   State : record
     mode : Mode;
     in_reset : boolean;
@@ -59,16 +76,14 @@ type
     gate_enable : boolean;
     gate_previous : boolean;
 
-    -- merge node
-    node_fill : 0..2;
-    node_buffer : array [0..1] of Key;
-    node_key_valid : boolean;
-    node_key : Key;
+    node : array [NodeIndex] of Node;
 
     -- watermark path and link sender
     hold : 0..HOLD_CYCLES;
+    level_valid : array [0..1] of boolean;  -- lane minimum before the last level
+    level : array [0..1] of Key;
+    quiet : 0..WATERMARK_LEVELS;            -- cycles with no hit beyond the skids
     watermark_valid : boolean;
-    watermark_clean : boolean;
     watermark : Key;
     credits : 0..3;
     last_valid : boolean;
@@ -84,7 +99,7 @@ type
     top_owed : 0..3;
 
     -- checks only
-    pending : array [0..3] of 0..11;  -- hits sent by the lanes and not yet taken, per key
+    pending : array [0..3] of 0..15;  -- hits sent by the lanes and not yet taken, per key
     seen_valid : boolean;
     seen : Key;                       -- key of the last event landed at the top
   end;
@@ -106,7 +121,7 @@ begin
   return a = b | below(a, b);
 end;
 
--- LANE HEADS
+-- TREE HEADS
 
 function head_kind(i : LaneIndex) : Kind;
 begin
@@ -130,8 +145,45 @@ begin
   return now.lane[i].key;
 end;
 
+-- The key is hidden in the first cycle after the root gate opens.
+function node_kind(n : NodeIndex) : Kind;
+begin
+  if now.node[n].fill > 0 then
+    return HIT;
+  end;
+  if now.node[n].key_valid
+     & (now.gate_previous | !now.gate_enable | VARIANT = NODE_KEY_KEPT) then
+    return MARK;
+  end;
+  return NONE;
+end;
+
+function node_key(n : NodeIndex) : Key;
+begin
+  if now.node[n].fill > 0 then
+    return now.node[n].buffer[0];
+  end;
+  return now.node[n].key;
+end;
+
+function left_kind(n : NodeIndex) : Kind;
+begin
+  if n = 0 then
+    return head_kind(0);
+  end;
+  return node_kind(n - 1);
+end;
+
+function left_key(n : NodeIndex) : Key;
+begin
+  if n = 0 then
+    return head_key(0);
+  end;
+  return node_key(n - 1);
+end;
+
 -- The lower head; hits win ties against markers, the left child wins the rest.
-function lower_lane(kind0 : Kind; key0 : Key; kind1 : Kind; key1 : Key) : LaneIndex;
+function lower_side(kind0 : Kind; key0 : Key; kind1 : Kind; key1 : Key) : 0..1;
 begin
   if key0 = key1 then
     if kind0 = kind1 then
@@ -145,17 +197,36 @@ begin
   return below(key0, key1) ? 0 : 1;
 end;
 
-function hits_inside() : boolean;
+function tree_empty() : boolean;
 begin
-  return now.lane[0].fill > 0 | now.lane[1].fill > 0 | now.node_fill > 0;
+  return forall n : NodeIndex do now.node[n].fill = 0 end;
 end;
 
-function marker_due() : boolean;
+function hits_inside() : boolean;
+begin
+  return !tree_empty() | exists i : LaneIndex do now.lane[i].fill > 0 end;
+end;
+
+-- The lane minimum counts while no hit has been in the tree since the heads
+-- were sampled, the root's key otherwise. The model has no duplicate filter or
+-- queue, and a hit in the root buffer goes to the sender before any marker.
+function watermark_counts() : boolean;
 begin
   if !now.watermark_valid then
     return false;
   end;
-  if !now.watermark_clean & VARIANT != MARKER_AHEAD_OF_HITS then
+  if VARIANT = MARKER_AHEAD_OF_HITS then
+    return true;
+  end;
+  if now.quiet = WATERMARK_LEVELS then
+    return tree_empty();
+  end;
+  return true;
+end;
+
+function marker_due() : boolean;
+begin
+  if !watermark_counts() then
     return false;
   end;
   return !now.last_valid | below(now.last, now.watermark);
@@ -172,7 +243,7 @@ end;
 
 function key_allowed(i : LaneIndex; k : Key) : boolean;
 begin
-  return !now.lane[i].key_valid | now.lane[i].key <= k;
+  return k <= KEY_TOP & (!now.lane[i].key_valid | now.lane[i].key <= k);
 end;
 
 -- While draining, each lane sends one marker at the top of the window as soon
@@ -204,7 +275,7 @@ begin
            & (now.lane[i].credits > 0
               | (free_markers() & (VARIANT = R6_FREE_MARKERS | !now.in_reset)));
   end;
-  -- Parity errors are sent on lane 0 alone, its credit logic stands for both.
+  -- Parity errors are sent on lane 0 alone, its credit logic stands for all.
   if a = BAD_EVENT then
     return PARITY_ERRORS = 1 & i = 0 & now.lane[i].credits > 0;
   end;
@@ -232,6 +303,15 @@ begin
   l.fill := l.fill + 1;
 end;
 
+procedure buffer_pop(var n : Node);
+begin
+  if n.fill > 1 then
+    n.buffer[0] := n.buffer[1];
+  end;
+  undefine n.buffer[n.fill - 1];
+  n.fill := n.fill - 1;
+end;
+
 -- RESET
 
 procedure clear_state(mode : Mode);
@@ -250,11 +330,16 @@ begin
   -- The reset term holds the root gate open.
   now.gate_enable := true;
   now.gate_previous := true;
-  now.node_fill := 0;
-  now.node_key_valid := false;
+  for n : NodeIndex do
+    now.node[n].fill := 0;
+    now.node[n].key_valid := false;
+  end;
   now.hold := 0;
+  for j : 0..1 do
+    now.level_valid[j] := false;
+  end;
+  now.quiet := 0;
   now.watermark_valid := false;
-  now.watermark_clean := false;
   now.credits := 0;
   now.last_valid := false;
   now.link_kind := NONE;
@@ -270,9 +355,9 @@ end;
 -- KEY ROTATION
 
 -- Keys are kept relative to the lowest live key, so the state space does not
--- repeat for every position of the window. The node key is not live while the
--- root gate is closed, and it moves with the others, which is how a stale key
--- falls behind by more than half the key space.
+-- repeat for every position of the window. The node keys are live only while
+-- the root gate stays open. While it is closed they move with the others,
+-- which is how a stale key falls behind by more than half the key space.
 function shifted(k : Key; base : Key) : Key;
 begin
   return (k + KEY_COUNT - base) % KEY_COUNT;
@@ -297,8 +382,16 @@ begin
       if j < now.lane[i].fill then note_live(now.lane[i].skid[j], base); end;
     end;
   end;
+  for n : NodeIndex do
+    for j : 0..1 do
+      if j < now.node[n].fill then note_live(now.node[n].buffer[j], base); end;
+    end;
+    if now.node[n].key_valid & now.gate_previous & now.gate_enable then
+      note_live(now.node[n].key, base);
+    end;
+  end;
   for j : 0..1 do
-    if j < now.node_fill then note_live(now.node_buffer[j], base); end;
+    if now.level_valid[j] then note_live(now.level[j], base); end;
     if j < now.fifo_fill then note_live(now.fifo[j], base); end;
   end;
   if now.watermark_valid then note_live(now.watermark, base); end;
@@ -321,11 +414,16 @@ begin
       if j < now.lane[i].fill then now.lane[i].skid[j] := shifted(now.lane[i].skid[j], base); end;
     end;
   end;
+  for n : NodeIndex do
+    for j : 0..1 do
+      if j < now.node[n].fill then now.node[n].buffer[j] := shifted(now.node[n].buffer[j], base); end;
+    end;
+    if now.node[n].key_valid then now.node[n].key := shifted(now.node[n].key, base); end;
+  end;
   for j : 0..1 do
-    if j < now.node_fill then now.node_buffer[j] := shifted(now.node_buffer[j], base); end;
+    if now.level_valid[j] then now.level[j] := shifted(now.level[j], base); end;
     if j < now.fifo_fill then now.fifo[j] := shifted(now.fifo[j], base); end;
   end;
-  if now.node_key_valid then now.node_key := shifted(now.node_key, base); end;
   if now.watermark_valid then now.watermark := shifted(now.watermark, base); end;
   if now.last_valid then now.last := shifted(now.last, base); end;
   if now.link_kind != NONE then now.link_key := shifted(now.link_key, base); end;
@@ -342,33 +440,8 @@ end;
 
 -- CHECKS
 
-function hit_count(k : Key) : 0..11;
-var count : 0..11;
-begin
-  count := 0;
-  for i : LaneIndex do
-    for j : 0..2 do
-      if j < now.lane[i].fill then
-        if now.lane[i].skid[j] = k then count := count + 1; end;
-      end;
-    end;
-  end;
-  for j : 0..1 do
-    if j < now.node_fill then
-      if now.node_buffer[j] = k then count := count + 1; end;
-    end;
-    if j < now.fifo_fill then
-      if now.fifo[j] = k then count := count + 1; end;
-    end;
-  end;
-  if now.link_kind = HIT then
-    if now.link_key = k then count := count + 1; end;
-  end;
-  return count;
-end;
-
-function hits_match_pending() : boolean;
-var count : array [0..3] of 0..11;
+function hit_counts() : array [0..3] of 0..15;
+var count : array [0..3] of 0..15;
 begin
   for k : 0..3 do
     count[k] := 0;
@@ -380,10 +453,14 @@ begin
       end;
     end;
   end;
-  for j : 0..1 do
-    if j < now.node_fill then
-      count[now.node_buffer[j]] := count[now.node_buffer[j]] + 1;
+  for n : NodeIndex do
+    for j : 0..1 do
+      if j < now.node[n].fill then
+        count[now.node[n].buffer[j]] := count[now.node[n].buffer[j]] + 1;
+      end;
     end;
+  end;
+  for j : 0..1 do
     if j < now.fifo_fill then
       count[now.fifo[j]] := count[now.fifo[j]] + 1;
     end;
@@ -391,28 +468,40 @@ begin
   if now.link_kind = HIT then
     count[now.link_key] := count[now.link_key] + 1;
   end;
-  return count = now.pending;
+  return count;
+end;
+
+function hits_match_pending() : boolean;
+begin
+  return hit_counts() = now.pending;
 end;
 
 function lowest_lane_key() : Key;
+var lowest : Key;
 begin
-  if below(now.lane[1].key, now.lane[0].key) then
-    return now.lane[1].key;
+  lowest := now.lane[0].key;
+  for i : LaneIndex do
+    if below(now.lane[i].key, lowest) then
+      lowest := now.lane[i].key;
+    end;
   end;
-  return now.lane[0].key;
+  return lowest;
 end;
 
 -- Every hit up to the lanes' keys has been taken by the top, and the top knows
 -- that the slice has passed those keys.
 function caught_up() : boolean;
-var lowest : Key;
+var
+  lowest : Key;
+  count : array [0..3] of 0..15;
 begin
-  if !(now.lane[0].key_valid & now.lane[1].key_valid) then
+  if exists i : LaneIndex do !now.lane[i].key_valid end then
     return true;
   end;
   lowest := lowest_lane_key();
+  count := hit_counts();
   for k : 0..3 do
-    if at_or_below(k, lowest) & hit_count(k) > 0 then
+    if at_or_below(k, lowest) & count[k] > 0 then
       return false;
     end;
   end;
@@ -421,43 +510,51 @@ end;
 
 function drained() : boolean;
 begin
-  return now.lane[0].raised & now.lane[1].raised & caught_up();
+  return (forall i : LaneIndex do now.lane[i].raised end) & caught_up();
 end;
 
 -- ONE CLOCK CYCLE
 
 -- Every section reads the registers it needs before any section writes them,
 -- so the new state is built in place from the state at the start of the cycle.
-procedure cycle(first_action : Action; second_action : Action; ready : boolean);
+procedure cycle(action : Actions; ready : boolean);
 var
   before : State;
-  action : array [LaneIndex] of Action;
   kind : array [LaneIndex] of Kind;
   key : array [LaneIndex] of Key;
   owed : array [LaneIndex] of 0..4;
+  child_kind : array [NodeIndex] of array [0..1] of Kind;
+  child_key : array [NodeIndex] of array [0..1] of Key;
+  root_kind : Kind;
+  root_key : Key;
   gate_was_open : boolean;
   first_open : boolean;
   busy : boolean;
+  empty : boolean;
   due : boolean;
-  node_fill : 0..2;
+  fill : 0..2;
   credits : 0..3;
   hold : 0..HOLD_CYCLES;
+  quiet : 0..WATERMARK_LEVELS;
+  level_valid : array [0..1] of boolean;
+  level : array [0..1] of Key;
+  lanes_valid : boolean;
+  lowest : Key;
   link_kind : Kind;
   link_key : Key;
   fifo_fill : 0..3;
   top_owed : 0..3;
-  winner : LaneIndex;
-  popped : boolean;
+  side : 0..1;
+  popped : array [NodeIndex] of boolean;
+  pushed : array [NodeIndex] of boolean;
+  pushed_key : array [NodeIndex] of Key;
   written : boolean;
   hit_sent : boolean;
   path_open : boolean;
   k : Key;
 begin
-  action[0] := first_action;
-  action[1] := second_action;
-
   if now.in_reset then
-    assert action[0] = IDLE & action[1] = IDLE "event sent into a slice in reset";
+    assert forall i : LaneIndex do action[i] = IDLE end "event sent into a slice in reset";
     return;
   end;
 
@@ -473,13 +570,33 @@ begin
     end;
     owed[i] := now.lane[i].owed;
   end;
+  for n : NodeIndex do
+    child_kind[n][0] := left_kind(n);
+    if child_kind[n][0] != NONE then
+      child_key[n][0] := left_key(n);
+    end;
+    child_kind[n][1] := kind[n + 1];
+    if kind[n + 1] != NONE then
+      child_key[n][1] := key[n + 1];
+    end;
+    popped[n] := false;
+    pushed[n] := false;
+  end;
+  root_kind := node_kind(ROOT);
+  if root_kind != NONE then
+    root_key := node_key(ROOT);
+  end;
   busy := hits_inside();
+  empty := tree_empty();
   due := marker_due();
   gate_was_open := now.gate_enable;
   first_open := now.gate_enable & !now.gate_previous;
-  node_fill := now.node_fill;
+  fill := now.node[ROOT].fill;
   credits := now.credits;
   hold := now.hold;
+  quiet := now.quiet;
+  level_valid := now.level_valid;
+  level := now.level;
   link_kind := now.link_kind;
   if link_kind != NONE then
     link_key := now.link_key;
@@ -487,28 +604,40 @@ begin
   fifo_fill := now.fifo_fill;
   top_owed := now.top_owed;
 
-  -- root gate, enable registered
+  -- root clock gate, enable registered
   now.gate_previous := gate_was_open;
   now.gate_enable := busy;
 
-  -- merge node
-  popped := false;
-  if gate_was_open & first_open & VARIANT != NODE_KEY_KEPT then
-    now.node_key_valid := false;
-    undefine now.node_key;
-  end;
-  if (gate_was_open | VARIANT = R7_UNQUALIFIED_POP)
-     & kind[0] != NONE & kind[1] != NONE & node_fill < NODE_DEPTH then
-    winner := lower_lane(kind[0], key[0], kind[1], key[1]);
-    popped := kind[winner] = HIT;
-    if popped then
-      skid_pop(now.lane[winner]);
-      now.lane[winner].owed := now.lane[winner].owed + 1;
+  -- merge nodes
+  for n : NodeIndex do
+    if gate_was_open & first_open & VARIANT != NODE_KEY_KEPT then
+      now.node[n].key_valid := false;
+      undefine now.node[n].key;
     end;
-    -- The R7 variant pops without a gated edge, so the node never sees the hit.
-    if gate_was_open then
-      now.node_key_valid := true;
-      now.node_key := key[winner];
+    if (gate_was_open | VARIANT = R7_UNQUALIFIED_POP)
+       & child_kind[n][0] != NONE & child_kind[n][1] != NONE
+       & now.node[n].fill < NODE_DEPTH then
+      side := lower_side(child_kind[n][0], child_key[n][0], child_kind[n][1], child_key[n][1]);
+      if child_kind[n][side] = HIT then
+        if side = 1 then
+          skid_pop(now.lane[n + 1]);
+          now.lane[n + 1].owed := now.lane[n + 1].owed + 1;
+        elsif n = 0 then
+          skid_pop(now.lane[0]);
+          now.lane[0].owed := now.lane[0].owed + 1;
+        else
+          popped[n - 1] := true;
+        end;
+        -- The R7 variant pops without a gated edge, so the node never sees the hit.
+        if gate_was_open then
+          pushed[n] := true;
+          pushed_key[n] := child_key[n][side];
+        end;
+      end;
+      if gate_was_open then
+        now.node[n].key_valid := true;
+        now.node[n].key := child_key[n][side];
+      end;
     end;
   end;
 
@@ -527,20 +656,16 @@ begin
       now.credits := now.credits - 1;
       now.last_valid := true;
       now.last := now.watermark;
-    elsif node_fill > 0 & credits > 0 & gate_was_open then
-      k := now.node_buffer[0];
+    elsif fill > 0 & credits > 0 & gate_was_open then
+      k := now.node[ROOT].buffer[0];
       now.link_kind := HIT;
       now.link_key := k;
       now.credits := now.credits - 1;
       now.last_valid := true;
       now.last := k;
-      if node_fill > 1 then
-        now.node_buffer[0] := now.node_buffer[1];
-      end;
-      undefine now.node_buffer[node_fill - 1];
-      now.node_fill := node_fill - 1;
+      popped[ROOT] := true;
       hit_sent := true;
-    elsif node_fill = 0 & due & credits > 0 then
+    elsif fill = 0 & due & credits > 0 then
       now.link_kind := MARK;
       now.link_key := now.watermark;
       now.credits := now.credits - 1;
@@ -548,20 +673,69 @@ begin
       now.last := now.watermark;
     end;
 
-    if kind[0] != NONE & kind[1] != NONE then
-      winner := lower_lane(kind[0], key[0], kind[1], key[1]);
-      now.watermark_valid := true;
-      now.watermark := key[winner];
-      now.watermark_clean := node_fill = 0;
+    -- lane minimum
+    lanes_valid := forall i : LaneIndex do kind[i] != NONE end;
+    if lanes_valid then
+      lowest := key[0];
+      for i : LaneIndex do
+        if below(key[i], lowest) then
+          lowest := key[i];
+        end;
+      end;
+    end;
+    if WATERMARK_LEVELS > 1 then
+      now.level_valid[0] := lanes_valid;
+      if lanes_valid then
+        now.level[0] := lowest;
+      else
+        undefine now.level[0];
+      end;
+    end;
+    if WATERMARK_LEVELS > 2 then
+      now.level_valid[1] := level_valid[0];
+      if level_valid[0] then
+        now.level[1] := level[0];
+      else
+        undefine now.level[1];
+      end;
+    end;
+    if WATERMARK_LEVELS > 1 then
+      lanes_valid := level_valid[WATERMARK_LEVELS - 2];
+      if lanes_valid then
+        lowest := level[WATERMARK_LEVELS - 2];
+      end;
+    end;
+
+    -- last level, from the lane minimum or the root's key
+    if empty then
+      if quiet < WATERMARK_LEVELS then
+        now.quiet := quiet + 1;
+      end;
     else
-      now.watermark_valid := false;
-      now.watermark_clean := false;
-      undefine now.watermark;
+      now.quiet := 0;
+    end;
+    now.watermark_valid := false;
+    undefine now.watermark;
+    if now.quiet = WATERMARK_LEVELS | VARIANT = MARKER_AHEAD_OF_HITS then
+      if lanes_valid then
+        now.watermark_valid := true;
+        now.watermark := lowest;
+      end;
+    elsif VARIANT != OLD_EMPTY_SLICE_MARKERS & gate_was_open & root_kind = MARK then
+      now.watermark_valid := true;
+      now.watermark := root_key;
     end;
   end;
-  if popped & gate_was_open then
-    now.node_buffer[now.node_fill] := key[winner];
-    now.node_fill := now.node_fill + 1;
+
+  -- node buffers
+  for n : NodeIndex do
+    if popped[n] then
+      buffer_pop(now.node[n]);
+    end;
+    if pushed[n] then
+      now.node[n].buffer[now.node[n].fill] := pushed_key[n];
+      now.node[n].fill := now.node[n].fill + 1;
+    end;
   end;
 
   -- lane ports
@@ -687,13 +861,22 @@ begin
   clear_state(RUN);
 end;
 
-ruleset first_action : Action; second_action : Action; ready : boolean do
+-- Lanes past the second exist only in the deeper tree.
+ruleset first_action : 0..ACTION_TOP; second_action : 0..ACTION_TOP;
+        third_action : 0..(LANE_COUNT - 2) * ACTION_TOP; ready : boolean do
   rule "cycle"
     may_send(0, first_action) & may_send(1, second_action)
+    & (LANE_COUNT = 2 | may_send(LANE_COUNT - 1, third_action))
     & (ready | (TOP_MAY_STALL = 1 & now.mode = RUN & now.fifo_fill > 0))
   ==>
+  var action : Actions;
   begin
-    cycle(first_action, second_action, ready);
+    action[0] := first_action;
+    action[1] := second_action;
+    if LANE_COUNT > 2 then
+      action[LANE_COUNT - 1] := third_action;
+    end;
+    cycle(action, ready);
   end;
 end;
 
@@ -745,10 +928,11 @@ invariant "link credits held, on the link, in the top FIFO and owed make the lin
 invariant "every hit sent is inside or taken, exactly once"
   hits_match_pending();
 
--- The key is hidden from the parent in the first cycle after the root gate opens.
-invariant "a node key that a parent can use is at or below both lane heads"
-  !(now.gate_enable & now.node_key_valid & now.node_fill = 0
-    & (now.gate_previous | VARIANT = NODE_KEY_KEPT))
-  | forall i : LaneIndex do
-      head_kind(i) = NONE | at_or_below(now.node_key, head_key(i))
-    end;
+-- The key is hidden from the parent in the first cycle after the root gate
+-- opens. The watermark path is the root's parent.
+invariant "a node key that a parent can use is at or below both child heads"
+  forall n : NodeIndex do
+    !(now.gate_enable & now.node[n].fill = 0 & node_kind(n) = MARK)
+    | ((left_kind(n) = NONE | at_or_below(now.node[n].key, left_key(n)))
+       & (head_kind(n + 1) = NONE | at_or_below(now.node[n].key, head_key(n + 1))))
+  end;

@@ -3,7 +3,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 work="$root/build/model"
-threads=${MODEL_THREADS:-2}
+threads=${MODEL_THREADS:-4}
 mkdir -p "$work"
 
 # TOOLS
@@ -19,13 +19,14 @@ fi
 # ONE RUN
 # run MODEL VARIANT EXPECTED [CONSTANT=VALUE ...]
 # EXPECTED is "pass", or text of the error that the variant must end on.
+# A tag set before the call is added to the run's name.
 
 unexpected=0
 
 run() {
   local model=$1 variant=$2 expected=$3
   shift 3
-  local name="${model}_${variant}"
+  local name="${model}_${variant}${tag:-}"
   local source="$work/$name.m"
 
   sed "s/^  VARIANT : DESIGN;/  VARIANT : $variant;/" "$root/model/$model.m" > "$source"
@@ -103,11 +104,19 @@ run lane_merge SPEC_HOLD_ONLY "slice settled" $quick
 run lane_merge SPEC_NO_OUT_VALID_TERM "link credits held" $quick
 run lane_merge SPEC_TOP_KEY_FROM_MARKERS "slice settled" $quick
 run lane_merge MARKER_AHEAD_OF_HITS "top received a key below an earlier event" $quick
+run lane_merge OLD_EMPTY_SLICE_MARKERS pass
+
+# A node below the root and a third lane, where a hit can wait below the root.
+# One lane credit and keys 0 to 2 keep the run within five minutes.
+deep="TREE_LEVELS=2 LANE_CREDITS=1 KEY_TOP=2 $quick"
+
+tag=_two_levels run lane_merge DESIGN pass $deep
+tag=_two_levels run lane_merge OLD_EMPTY_SLICE_MARKERS "quiet slice settled" $deep
 
 # RULE COUNT PIPELINE
 
 run count_pipeline DESIGN pass
-# Every check of this model compares with the plain model, and with two
+# Every check of this model compares with the plain model, and with several
 # threads the search may end on any of them first.
 run count_pipeline R8_BACK_TO_BACK_ONLY "plain model"
 run count_pipeline R8_WHOLE_WORD_WRITES "plain model"

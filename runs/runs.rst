@@ -161,8 +161,11 @@ worst over modes. Flat timing, clock insertion (``ring_clk`` skew 49.4 ps),
 SLVT share, scan shift and latency passed; idle power read 15.04% against
 15%. The stages ran from 08:57 to 12:38 (slice from synthesis to the top's
 final database, with the two restarts). The make run was then stopped in
-``make handoff``, which had started the top again from its floorplan; why
-its stamps differed was not found before the stop. The layout pictures in
+``make handoff``, which had started the top again from its floorplan. Its
+stamps were unchanged: the checkout's files had been written again
+(same content, new dates) during the run, the split slice Liberty views
+follow their scripts by date and were written again at 14:20, and the top's
+floorplan stage follows those views by date. The layout pictures in
 this folder are still those of s17 and t13.
 
 Records: ``slice_placement.rst`` (s1 to s4), ``top_placement.rst`` (t1 to

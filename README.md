@@ -45,6 +45,17 @@ Each miss stands in `signoff/pending` with its figure. The make run was
 stopped after the own checks, while `make handoff` was rebuilding the top
 from its floorplan, so the hand-off views of s19 and t15 were not built.
 
+Open besides those misses: the hand-off views and `make handoff-check` of
+s19 and t15; the layout pictures, which still show s17 and t13; the split
+slice Liberty views and the top stages that read them follow those views
+and their scripts by date, not by content, so a checkout whose files are
+written again reruns the top; the ring clock's windows are fixed numbers
+that suit this placement; the top's `scan_out` keeps 50 ps of outside
+delay in functional mode (`doc/floorplan_top.rst`); the flat port table
+takes each pin's slack figure, which on a few ring, scan and link pins
+differs from the path reports by up to 18 ps; and the mutant survivors rest
+on arguments (`doc/verification.rst`).
+
 | target | limit | measured | run |
 |---|---|---|---|
 | slice sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks passed, `slack` failed (pending) | s19, sign-off |
