@@ -29,6 +29,26 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# HOLD PASSES
+# $(1) input database, $(2) pass folder, $(3) log prefix, $(4) settings,
+# $(5) most passes, $(6) title. Each pass runs flow/common/hold_eco.tcl in a
+# session of its own on the result of the one before, and the first pass
+# that prints HOLD PASS CLEAN gives the target; the recipe fails when none
+# does.
+define hold_passes
+	input=$(1); \
+	for pass in $$(seq 1 $(5)); do \
+	  output=$(2)/pass_$$pass.odb; \
+	  $(4) INPUT=$$input OUTPUT=$$output $(OPENROAD) flow/common/hold_eco.tcl 2>&1 \
+	    | tee $(3)_$$pass.log > /dev/null; \
+	  if grep -q '^HOLD PASS CLEAN' $(3)_$$pass.log; then \
+	    echo "$(6): clean at pass $$pass"; cp $$output $@; exit 0; \
+	  fi; \
+	  input=$$output; \
+	done; \
+	echo "$(6): endpoints under the clean margin after $(5) passes ($(3)_*.log)"; exit 1
+endef
+
 # SLICE SYNTHESIS
 SLICE := build/mrg_slice
 STAMPS := $(SLICE)/stamps
@@ -56,7 +76,8 @@ SLICE_SCAN_SETTINGS := SCAN_CORE_CHAINS='0 1 2 3 4 5 6 7' SCAN_RING_CHAIN=8 SCAN
 SLICE_REGION_SETTINGS := LANE_BAND_DENSITY=0.6
 SLICE_CLOCK_SETTINGS := ROOT_GATE=u_root_gate/u_icg CLOCK_ROOT_BUFFER=BUFx12_ASAP7_75t_SL \
   CLOCK_BUFFERS='BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL' HOLD_MARGIN=5 \
-  CLOCK_SLEW_LIMIT=60 CLOCK_SLEW_MARGIN=5 SLOW_SLEW_RATIO=1.25
+  CLOCK_SLEW_LIMIT=60 CLOCK_SLEW_MARGIN=5 SLOW_SLEW_RATIO=1.25 \
+  CLOCK_PAD_BUFFERS='BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL'
 SLICE_ROUTE_SETTINGS := CLOCK_LAYERS=M4-M6 ROUTING_ADJUSTMENT=0.25
 SLICE_ECO_SETTINGS := SETUP_MARGIN=20 HOLD_SETUP_MARGIN=10
 SLICE_ENV := MACROS=fakeregfile_128x64 SDC=constraints/mrg_slice_func.sdc \
@@ -96,7 +117,41 @@ $(eval $(call slice_stage,12_detail_route,11_global_route,flow/common/detail_rou
 # The ECO stage repairs the routed database from its extracted parasitics
 # and routes the changed nets again (the slice run record).
 $(eval $(call slice_stage,13_eco,12_detail_route,flow/common/eco.tcl,flow/common/eco_steps.tcl flow/common/clock_leaves.tcl $(SLICE_SDC),$(SLICE_ECO_SETTINGS) $(SLICE_CLOCK_SETTINGS) $(SLICE_ROUTE_SETTINGS)))
-$(eval $(call slice_stage,final,13_eco,flow/common/finish.tcl,$(SLICE_SDC)))
+# SHIFT-MODE HOLD PASS
+# The stages above time the functional mode, where rst_n is asynchronous
+# and has no hold check. The shift mode times it against the port budget
+# like any input, and on s19 its path into the core reset synchronizer
+# missed hold there by 2.5 ps at FF. A hold pass with the shift-mode SDC
+# (flow/common/hold_eco.tcl) repairs what is under HOLD_CLEAN_MARGIN in that
+# mode, and writes the database unchanged when nothing is. It repeats, each
+# pass on the result of the one before, until a pass finds nothing under
+# that margin, and the stage fails after three passes without that.
+#
+# The pass loads the fast corner alone, as sign-off times it, so that the
+# port budgets count from the same register (the slow corner's shift-mode
+# hold had 13.8 ps on s19). It reads the SDC without the case analysis on
+# scan_en: OpenSTA passes no clock edge through a clock gate whose SE is
+# held at 1, so the gated registers would drop out of the mean clock
+# arrival and of the repair, where sign-off times them. With both, the pass
+# read rst_n's hold on s19 as sign-off did, -2.50 ps from the same
+# reference register; with neither, +6.9 ps.
+SLICE_SHIFT_SDC := constraints/mrg_slice_shift.sdc
+SLICE_SHIFT_FLOW_SDC := $(SLICE)/shift_hold/flow_shift.sdc
+SLICE_SHIFT_SETTINGS := SDC=$(SLICE_SHIFT_FLOW_SDC) FLOW_CORNERS=fast HOLD_CLEAN_MARGIN=2
+SCAN_CASE := ^set_case_analysis 1 \[get_ports scan_en\]$$
+$(STAMPS)/mrg_slice_14_shift_hold.sha: $(STAMPS)/mrg_slice_13_eco.sha FORCE
+	$(call stamp,flow/common/hold_eco.tcl flow/common/eco_steps.tcl $(SLICE_SHIFT_SDC) flow/common/setup.tcl \
+	  $(STAMPS)/mrg_slice_13_eco.sha,$(SLICE_SHIFT_SETTINGS))
+
+$(SLICE)/14_shift_hold.odb: $(STAMPS)/mrg_slice_14_shift_hold.sha $(SLICE)/13_eco.odb
+	mkdir -p $(SLICE)/logs $(SLICE)/shift_hold
+	rm -f $(SLICE)/shift_hold/pass_* $(SLICE)/logs/14_shift_hold_*.log
+	[ "$$(grep -c '$(SCAN_CASE)' $(SLICE_SHIFT_SDC))" = 1 ] \
+	  || { echo "no single scan_en case analysis in $(SLICE_SHIFT_SDC)"; exit 1; }
+	grep -v '$(SCAN_CASE)' $(SLICE_SHIFT_SDC) > $(SLICE_SHIFT_FLOW_SDC)
+	$(call hold_passes,$(SLICE)/13_eco.odb,$(SLICE)/shift_hold,$(SLICE)/logs/14_shift_hold,$(SLICE_ENV) $(SLICE_SHIFT_SETTINGS),3,shift-mode hold passes)
+
+$(eval $(call slice_stage,final,14_shift_hold,flow/common/finish.tcl,$(SLICE_SDC)))
 $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef: $(SLICE)/final.odb
 
 # GDS

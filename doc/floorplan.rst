@@ -188,6 +188,16 @@ below the pin and below every gate, with SLVT buffers (BUFx4 to BUFx12) and
 clock wires estimated on M5. It balances the gates' branches against each
 other with delay buffers.
 
+Those delay buffers come as chains of the root buffer, BUFx12, and switch
+every cycle whether the registers below them are gated or not: on s19 the
+nineteen of a slice drew 0.20 of its 1.43 mW of idle power (placement
+estimate, activity of the top bench's idle run). Right after the tree is
+built, each delay buffer becomes the smallest of BUFx2 to BUFx10 (SLVT)
+that keeps every clock pin below the net feeding its chain within 1.5 ps of
+its arrival before, the latest at SS and the earliest at FF. Read on s19's
+tree stage, that left 5 of the 19 on BUFx12, moved no register clock pin by
+more than 1.8 ps, and took the chains to 0.14 mW.
+
 The register files' clock pins are taken off before the tree is built and
 joined to the nearest leaf net of the register tree after it. Left in, they
 would get a macro tree of their own and be clocked well ahead of the flops
@@ -221,7 +231,14 @@ again with an incremental route after each repair. After detailed routing,
 the ECO stage (``flow/common/eco.tcl``) extracts the routed database, repairs
 slew, setup (20 ps margin, sizing and flavour swaps only) and hold from the
 extracted parasitics, and routes the changed nets again (the slice run
-record, s12 to s16). The final stage adds filler cells (no decap cells, which
+record, s12 to s16). The stages time the functional mode, in which
+``rst_n`` is asynchronous and has no hold check; the shift mode times it
+against its port budget like any other input, and on s19 its path into the
+core reset synchronizer missed hold there by 2.5 ps at FF. A hold pass with
+the shift-mode SDC therefore follows the ECO stage: it reads the extracted
+result, repairs hold in that mode to 5 ps where an endpoint is under 2 ps,
+routes the changes, and repeats on its own result until a pass finds
+nothing under 2 ps (at most three passes). The final stage adds filler cells (no decap cells, which
 can break spacing to wires placed before them) and writes the netlist, the
 DEF and the database, and then extracts with the kit's rules, which serve
 both corners.

@@ -50,6 +50,15 @@ attach_macro_clocks $block $macro_clocks
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# DELAY PADS
+# The tree builder's delay pads become the smallest buffers that keep every
+# clock arrival within 1.5 ps (flow/common/clock_tools.tcl).
+if {[info exists ::env(CLOCK_PAD_BUFFERS)]} {
+  resize_delay_pads $block $::env(CLOCK_PAD_BUFFERS) 1.5
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # CLOCK LEAVES
 # A leaf that takes a memory's two clock pins drives them beside its own
 # registers. On s11's tree the two such leaves, on BUFx8, read 90 ps at the

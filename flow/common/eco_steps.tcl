@@ -22,7 +22,7 @@ proc eco_read_design {} {
 # PARASITICS
 proc read_parasitics {spef} {
   estimate_parasitics -placement
-  foreach corner {slow fast} {
+  foreach corner [flow_corners] {
     read_spef -corner $corner $spef
   }
 }
@@ -89,9 +89,10 @@ proc extract_in_session {odb spef} {
 }
 
 # FIGURES
+# With one corner loaded, its figures stand for both.
 proc figures {typical} {
-  set slow [sta::find_scene slow]
-  set fast [sta::find_scene fast]
+  set slow [sta::find_scene [lindex [flow_corners] 0]]
+  set fast [sta::find_scene [lindex [flow_corners] end]]
   return [dict create \
     setup_wns [sta::format_time [sta::worst_slack_scene $slow max] 2] \
     setup_tns [sta::format_time [sta::total_negative_slack_scene_cmd $slow max] 2] \
@@ -105,8 +106,8 @@ proc figures {typical} {
 proc print_figures {title values} {
   puts "\n$title"
   dict with values {
-    puts "  setup at slow: WNS $setup_wns ps, TNS $setup_tns ps"
-    puts "  hold: WNS $hold_wns ps at fast, $hold_wns_slow ps at slow"
+    puts "  setup at [lindex [flow_corners] 0]: WNS $setup_wns ps, TNS $setup_tns ps"
+    puts "  hold: WNS $hold_wns ps at [lindex [flow_corners] end], $hold_wns_slow ps at [lindex [flow_corners] 0]"
     puts "  clock-pin slew at typical: $clock_slew ps at $clock_slew_pin, $clock_slew_over pins over $::env(CLOCK_SLEW_LIMIT) ps"
     puts "  max slew violations $slew_violations, max capacitance violations $cap_violations"
   }
@@ -373,10 +374,10 @@ proc eco_report {title name before after changed routed base} {
   dict with after {
     set timing {}
     if {$setup_wns < 0} {
-      lappend timing "setup WNS $setup_wns ps at slow"
+      lappend timing "setup WNS $setup_wns ps at [lindex [flow_corners] 0]"
     }
     if {$hold_wns < 0 || $hold_wns_slow < 0} {
-      lappend timing "hold WNS $hold_wns ps at fast, $hold_wns_slow ps at slow"
+      lappend timing "hold WNS $hold_wns ps at [lindex [flow_corners] end], $hold_wns_slow ps at [lindex [flow_corners] 0]"
     }
     if {$clock_slew_over > 0} {
       lappend timing "$clock_slew_over clock pins over $::env(CLOCK_SLEW_LIMIT) ps at typical"

@@ -30,6 +30,9 @@ source flow/common/eco_steps.tcl
 # at FF, five passes). Nothing is routed after the last pass, and the one
 # known difference from sign-off is the budget register, 1.5 ps at FF on
 # t13 (the top floorplan notes), which HOLD_CLEAN_MARGIN covers.
+#
+# The slice also runs it in shift mode on the fast corner alone, from its
+# shift-mode SDC less the case analysis on scan_en (Makefile).
 eco_read_design
 set block [ord::get_db_block]
 set base [file rootname $::env(OUTPUT)]
@@ -46,26 +49,25 @@ if {[dict get $before hold_wns] >= $::env(HOLD_CLEAN_MARGIN) && [dict get $befor
   puts "no endpoint under the clean margin of $::env(HOLD_CLEAN_MARGIN) ps: the database is written unchanged"
   write_db $::env(OUTPUT)
   puts "HOLD PASS CLEAN"
-  return
-}
+} else {
+  set cells_before [placement_snapshot $block]
+  set pins_before [net_pins $block]
 
-set cells_before [placement_snapshot $block]
-set pins_before [net_pins $block]
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -hold -setup_margin $::env(HOLD_SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap
+  legalize_changes $block $cells_before
+  set changed [changed_instances $cells_before [placement_snapshot $block]]
 
-remove_fillers
-global_route -start_incremental
-repair_timing -hold -setup_margin $::env(HOLD_SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap
-legalize_changes $block $cells_before
-set changed [changed_instances $cells_before [placement_snapshot $block]]
+  if {[llength $changed] == 0} {
+    error "endpoints under the clean margin of $::env(HOLD_CLEAN_MARGIN) ps, and the hold repair changed nothing"
+  }
 
-if {[llength $changed] == 0} {
-  error "endpoints under the clean margin of $::env(HOLD_CLEAN_MARGIN) ps, and the hold repair changed nothing"
-}
-
-set routed [route_changes $block $changed $pins_before $base]
-write_db $::env(OUTPUT)
-set after [figures [extract_in_session $::env(OUTPUT) ${base}.spef]]
-eco_report "HOLD PASS" "hold pass" $before $after $changed $routed $base
-if {[dict get $after hold_wns] >= $::env(HOLD_CLEAN_MARGIN) && [dict get $after hold_wns_slow] >= $::env(HOLD_CLEAN_MARGIN)} {
-  puts "HOLD PASS CLEAN"
+  set routed [route_changes $block $changed $pins_before $base]
+  write_db $::env(OUTPUT)
+  set after [figures [extract_in_session $::env(OUTPUT) ${base}.spef]]
+  eco_report "HOLD PASS" "hold pass" $before $after $changed $routed $base
+  if {[dict get $after hold_wns] >= $::env(HOLD_CLEAN_MARGIN) && [dict get $after hold_wns_slow] >= $::env(HOLD_CLEAN_MARGIN)} {
+    puts "HOLD PASS CLEAN"
+  }
 }

@@ -27,12 +27,21 @@ proc read_lefs {} {
   }
 }
 
-# Slow is SS at 0.63 V and 100 C, fast is FF at 0.77 V and 25 C.
+# Slow is SS at 0.63 V and 100 C, fast is FF at 0.77 V and 25 C. A stage
+# loads both unless FLOW_CORNERS names fewer.
+proc flow_corners {} {
+  if {[info exists ::env(FLOW_CORNERS)]} {
+    return $::env(FLOW_CORNERS)
+  }
+  return {slow fast}
+}
+
 proc read_libraries {} {
   global platform_dir vt_flavours
   source $platform_dir/liberty_suppressions.tcl
-  define_corners slow fast
-  foreach {corner process} {slow SS fast FF} {
+  define_corners {*}[flow_corners]
+  foreach corner [flow_corners] {
+    set process [dict get {slow SS fast FF} $corner]
     foreach flavour $vt_flavours {
       foreach group {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120} {
         lassign [split $group _] name date

@@ -48,18 +48,19 @@ $(SLICE_RAW_VIEWS)/mrg_slice_%.lib: $(SLICE_RAW_VIEWS)/mrg_slice_slow.lib
 # each arc is raised by the difference. Both sides read the slice alone
 # (its netlist and SPEF), so the top's stages, its sign-off and its own
 # hand-off views read the paths into the slices as they are.
-$(SLICE_PAD)/liberty_%.tsv: $(SLICE_RAW_VIEWS)/mrg_slice_%.lib scripts/handoff_liberty_check.tcl
+# The scripts of these steps count in the views' stamp, not by their dates,
+# so a checkout written again does not build the top again.
+$(SLICE_PAD)/liberty_%.tsv: $(SLICE_RAW_VIEWS)/mrg_slice_%.lib
 	mkdir -p $(@D)/liberty_$*
 	DESIGN=mrg_slice SIDE=liberty CORNER=$(call PAD_CORNER,$*) $(PAD_ALL) LIBERTY=$< WORK=$(@D)/liberty_$* OUTPUT=$@ \
 	  $(VIEW_STA) scripts/handoff_liberty_check.tcl > $(basename $@).log 2>&1
 
-$(SLICE_PAD)/layout_%.tsv: $(SLICE_RAW_VIEWS)/mrg_slice_%.lib scripts/handoff_liberty_check.tcl
+$(SLICE_PAD)/layout_%.tsv: $(SLICE_RAW_VIEWS)/mrg_slice_%.lib
 	mkdir -p $(@D)/layout_$*
 	DESIGN=mrg_slice SIDE=layout CORNER=$(call PAD_CORNER,$*) $(PAD_ALL) NETLIST=$(SLICE)/final.v SPEF=$(SLICE)/final.spef \
 	  WORK=$(@D)/layout_$* OUTPUT=$@ $(VIEW_STA) scripts/handoff_liberty_check.tcl > $(basename $@).log 2>&1
 
-$(SLICE)/mrg_slice_%.lib: $(SLICE_RAW_VIEWS)/mrg_slice_%.lib $(SLICE_PAD)/liberty_%.tsv $(SLICE_PAD)/layout_%.tsv \
-  scripts/handoff_liberty_pad.py
+$(SLICE)/mrg_slice_%.lib: $(SLICE_RAW_VIEWS)/mrg_slice_%.lib $(SLICE_PAD)/liberty_%.tsv $(SLICE_PAD)/layout_%.tsv
 	python3 scripts/handoff_liberty_pad.py --liberty $< --view-figures $(word 2,$^) \
 	  --layout-figures $(word 3,$^) --derate-pct $(SDC_DERATE_PCT) --output $@ > $(SLICE_PAD)/pad_$*.txt
 	cat $(SLICE_PAD)/pad_$*.txt
@@ -146,17 +147,7 @@ $(TOP_STAMPS)/mrg_top_14_hold.sha: $(TOP_STAMPS)/mrg_top_13_eco.sha FORCE
 $(TOP)/14_hold.odb: $(TOP_STAMPS)/mrg_top_14_hold.sha $(TOP)/13_eco.odb
 	mkdir -p $(TOP)/logs $(TOP)/hold
 	rm -f $(TOP)/hold/pass_* $(TOP)/logs/14_hold_*.log
-	input=$(TOP)/13_eco.odb; \
-	for pass in $$(seq 1 $(HOLD_PASSES_MAX)); do \
-	  output=$(TOP)/hold/pass_$$pass.odb; \
-	  $(TOP_ENV) HOLD_CLEAN_MARGIN=$(HOLD_CLEAN_MARGIN) INPUT=$$input OUTPUT=$$output $(OPENROAD) flow/common/hold_eco.tcl 2>&1 \
-	    | tee $(TOP)/logs/14_hold_$$pass.log > /dev/null; \
-	  if grep -q '^HOLD PASS CLEAN' $(TOP)/logs/14_hold_$$pass.log; then \
-	    echo "hold passes: clean at pass $$pass"; cp $$output $@; exit 0; \
-	  fi; \
-	  input=$$output; \
-	done; \
-	echo "hold passes: endpoints under the clean margin after $(HOLD_PASSES_MAX) passes ($(TOP)/logs)"; exit 1
+	$(call hold_passes,$(TOP)/13_eco.odb,$(TOP)/hold,$(TOP)/logs/14_hold,$(TOP_ENV) HOLD_CLEAN_MARGIN=$(HOLD_CLEAN_MARGIN),$(HOLD_PASSES_MAX),hold passes)
 
 $(eval $(call top_stage,final,14_hold,flow/common/finish.tcl,$(TOP_SDC)))
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb
