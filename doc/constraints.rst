@@ -201,6 +201,14 @@ shift paths from each flop to the next one's scan input. While it is free,
 program never changes it within a shift period of a clock edge. The flow
 recognizes sign-off by the ``SIGNOFF_MODE`` variable that sign-off sets.
 
+The slice's shift-mode hold pass (the slice floorplan notes, Routing) reads
+the shift-mode SDC without its case analysis on ``scan_en``, for the same
+reason: with ``SE`` held at 1, OpenSTA passes no clock edge through a clock
+gate, so the gated registers would be left out of the repair and of the
+mean clock arrival from which the port budgets count, where sign-off times
+them. The file is written from ``constraints/mrg_slice_shift.sdc`` when the
+pass runs, and the pass fails if the case analysis line is not there once.
+
 Top constraints
 ---------------
 

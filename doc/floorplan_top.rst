@@ -241,8 +241,9 @@ each pass's own buffers takes 1 to 2.5 ps back from the endpoints that it
 repaired: judged against 5 ps, t14's passes crept up by about 1 ps each and
 took five passes (+2.46 to +5.05 ps at FF). Nothing is routed after the
 last pass, and 2 ps covers the 1.5 ps by which the flow and sign-off can
-differ at FF (below). The slice has no hold pass: its ECO leaves hold at
-+2.3 ps at FF with nothing uncovered (s17).
+differ at FF (below). The slice's only hold pass is in shift mode (the
+slice floorplan notes, Routing): its ECO leaves functional hold at +2.3 ps
+at FF with nothing uncovered (s17).
 
 The flow times both corners in one session, and sign-off one corner at a
 time. The SDC's port budgets count from the register nearest the mean
