@@ -350,15 +350,19 @@ proc move_late_sinks {block max_distance} {
   foreach node $nodes {
     if {$node eq "root" || [llength $sinks($node)] == 0} continue
     set inside 1
+    set earliest ""
+    set latest ""
     foreach pin $sinks($node) {
       if {![info exists arrival($pin)]} continue
       lassign $window($pin) low high
       if {$arrival($pin) < $low || $arrival($pin) > $high - 10} {
         set inside 0
       }
+      if {$earliest eq "" || $arrival($pin) < $earliest} { set earliest $arrival($pin) }
+      if {$latest eq "" || $arrival($pin) > $latest} { set latest $arrival($pin) }
     }
-    if {$inside} {
-      lappend leaves [list $node [clock_gates_above $node]]
+    if {$inside && $earliest ne ""} {
+      lappend leaves [list $node [clock_gates_above $node] $earliest $latest]
     }
   }
 
@@ -377,8 +381,13 @@ proc move_late_sinks {block max_distance} {
       set best ""
       set best_distance 0
       foreach leaf $leaves {
-        lassign $leaf candidate candidate_gates
+        lassign $leaf candidate candidate_gates earliest latest
         if {$candidate eq $node || $candidate_gates ne $gates} continue
+        # The leaf must sit inside the moved pin's own window. A leaf of
+        # slice clock pins is inside theirs, 200 ps before the top's: on
+        # t16, five of the top's registers joined one and came 345.7 ps
+        # after the clock pin, which made the flat skew 303.6 ps at SS.
+        if {$earliest < $low || $latest > $high - 10} continue
         lassign [$candidate getLocation] leaf_x leaf_y
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$best eq "" || $distance < $best_distance} {
