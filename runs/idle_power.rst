@@ -113,3 +113,26 @@ top's own cells 1.594 mW. The design passes the 15% limit by 0.01 of a
 point (s13 and t9 read 14.9% at three digits: 7.346 of 49.2 mW). Any
 change that adds leakage or ungated clock load must be measured against
 this figure.
+
+Runs s19, t15, s20 and t16
+--------------------------
+
+``make idle-power`` on s19 and t15 read 15.04% (7.403 of 49.207 mW),
+against 15%. Read per cell with the top bench's idle activity on s19's
+routed slice, a slice's idle power was mostly its clock tree: BUFx12 SLVT
+buffers 0.665 mW, BUFx8 0.271 mW, the flops' clock pins 0.371 mW (637 of
+4,831 flops clocked in idle: 263 in the watermark unit, 176 in the lane
+receivers, 105 in the ring node, 70 in the output stage), and among the
+BUFx12 the nineteen delay buffers of the tree, 0.22 mW. The slice's tree
+stage now resizes those delay buffers (the slice floorplan notes, Clock
+tree). On s20 and t16:
+
+=====================  ==============  ==============  ==========
+level                  idle, mW        full load, mW   share
+=====================  ==============  ==============  ==========
+slice alone            1.354           11.984          11.30%
+design (top bench)     7.114           48.927          14.54%
+=====================  ==============  ==============  ==========
+
+Each slice instance takes 1.350 to 1.402 mW idle in the top bench (1.423
+to 1.475 mW on s19), and the top's own cells 1.586 mW.

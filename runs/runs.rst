@@ -45,6 +45,8 @@ t13  mrg_top    two hold passes           routed        +9.7    0        +3.7   
 t14  mrg_top    split slice views, ring   ECO route     +12.3   0        -0.5     --   0           --
 s19  mrg_slice  root key marker RTL       routed        +0.9    0        -2.5     0    0           --
 t15  mrg_top    on s19, 2 ps hold clean   routed        +6.7    0        +5.0     0    0           --
+s20  mrg_slice  shift hold pass, pads      routed        +1.9    0        +3.4     0    0           4887 (65%)
+t16  mrg_top    on s20                    routed        +6.8    0        +2.6     0    0           44115 (45%)
 ===  =========  ========================  ============  ======  =======  =======  ===  ==========  ===============
 
 Top areas include the four slices and seven SRAMs, and the top's timing rests
@@ -137,8 +139,7 @@ own routing had changed. t13 is t12's ECO result taken through the two
 new hold passes by ``make NUM_CORES=8 -j2 -k signoff`` in the same build,
 with everything before them kept by its stamps (the top run record). That
 make run exited 0: both sign-off runs ended SIGNOFF PASS (28 and 29 checks),
-the own checks passed and make built the hand-off views. The layout pictures in this
-folder show s17 and t13.
+the own checks passed and make built the hand-off views.
 
 t14 is the top built again from its floorplan on slice views with the
 derate split, on s17, with the ring clock balanced in the tree stage and
@@ -165,9 +166,25 @@ final database, with the two restarts). The make run was then stopped in
 stamps were unchanged: the checkout's files had been written again
 (same content, new dates) during the run, the split slice Liberty views
 follow their scripts by date and were written again at 14:20, and the top's
-floorplan stage follows those views by date. The layout pictures in
-this folder are still those of s17 and t13.
+floorplan stage follows those views by date.
+
+s20 and t16 are both levels built from an empty ``build/`` by ``make
+NUM_CORES=12 TOP_SIGNOFF_CORES=14 -j2 -k signoff`` at commit ``bbf197b``,
+which adds the slice's shift-mode hold pass and the resizing of its clock
+delay buffers (``slice_route.rst``, s19 and s20). The stages ran from
+17:18 (synthesis) to 19:32 (the top's final database). s20's first
+sign-off run failed on the pending row that s19 had left; run again by
+hand without it, it gave SIGNOFF PASS with 28 checks. The top's own
+clock balance had moved five of t16's registers onto a leaf of slice clock
+pins, and the clock insertion check failed on them (``top_route.rst``, t15
+and t16). The own checks on s20 and t16 were started by hand with ``make
+NUM_CORES=4 -k own-checks`` on the same build while the top's sign-off
+ran; make's own run of them was stopped once the top's sign-off ended, as
+was the hand-off, since t16's tree is to be replaced. Its area is the signed-off cell and macro area; earlier rows
+give the flow's own report. The layout pictures in this folder show s20
+and t16, drawn with ``scripts/layout_picture.py`` from s20's and t16's
+placed databases and GDS.
 
 Records: ``slice_placement.rst`` (s1 to s4), ``top_placement.rst`` (t1 to
-t4), ``slice_route.rst`` (s6 to s18), ``top_route.rst`` (t6 to t14),
+t4), ``slice_route.rst`` (s6 to s20), ``top_route.rst`` (t6 to t16),
 ``flat_timing.rst`` (s9 with t6 and t7, s11 with t8), ``idle_power.rst``.

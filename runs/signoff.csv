@@ -7,19 +7,19 @@ mrg_slice,bench_slice_hits_per_kcycle,1000
 mrg_slice,bench_slice_latency_cycles,12
 mrg_slice,bench_workload_end_ns,7531
 mrg_slice,bench_workload_start_ns,419
-mrg_slice,cell_area_um2,4359.74
+mrg_slice,cell_area_um2,4324.88
 mrg_slice,core_area_um2,7574.02
 mrg_slice,die_area_um2,8258.7
 mrg_slice,excepted_endpoints,344
 mrg_slice,exceptions,18
-mrg_slice,hold_slack_ns,0.002275
+mrg_slice,hold_slack_ns,0.003369
 mrg_slice,max_delays_ns,15.189
 mrg_slice,period_ns,0.889
-mrg_slice,power_mw,29.0018
-mrg_slice,setup_slack_ns,0.007417
-mrg_slice,synth_cells,26479
-mrg_slice,timed_endpoints,19896
-mrg_slice,wire_length_um,163566
+mrg_slice,power_mw,28.8867
+mrg_slice,setup_slack_ns,0.001876
+mrg_slice,synth_cells,26163
+mrg_slice,timed_endpoints,19900
+mrg_slice,wire_length_um,164415
 mrg_top,bench_cycles,10267
 mrg_top,bench_idle_end_ns,3772
 mrg_top,bench_idle_start_ns,64
@@ -27,16 +27,16 @@ mrg_top,bench_lane_latency_cycles,23
 mrg_top,bench_load_end_ns,7489
 mrg_top,bench_load_start_ns,2099
 mrg_top,bench_results_per_kcycle,1000
-mrg_top,cell_area_um2,4278.57
+mrg_top,cell_area_um2,4322.01
 mrg_top,core_area_um2,97521.4
 mrg_top,die_area_um2,100450
 mrg_top,excepted_endpoints,360
 mrg_top,exceptions,18
-mrg_top,hold_slack_ns,0.005047
+mrg_top,hold_slack_ns,0.002628
 mrg_top,max_delays_ns,14.889
 mrg_top,period_ns,0.889
-mrg_top,power_mw,183.974
-mrg_top,setup_slack_ns,0.006716
+mrg_top,power_mw,183.691
+mrg_top,setup_slack_ns,0.00684
 mrg_top,synth_cells,23508
 mrg_top,timed_endpoints,25814
-mrg_top,wire_length_um,236757
+mrg_top,wire_length_um,237150

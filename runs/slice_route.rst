@@ -455,3 +455,60 @@ checks passed: setup +6.23 ps at SS, hold +0.64 ps at FF (s17 +7.42 and
 +2.28 ps), mean clock arrival 251.6 ps at SS. The two
 changes are not in the flow yet, because they change the slice and the top
 would have to be built on it again.
+
+s19 and s20: shift-mode hold of rst_n, delay pads
+-------------------------------------------------
+
+s19 (the slice on the RTL whose markers bound the hits waiting in its
+merge tree) ended SIGNOFF FAIL on one endpoint, in shift mode at FF::
+
+  Startpoint: rst_n (input port clocked by clk)
+  Endpoint: u_core_reset/meta$_DFF_P_
+     0.1463 ^ u_out/out_event[45]$_SDFFE_PN0P_/CLK (SDFHx1_ASAP7_75t_L)
+     0.0000    0.1463   v input external delay
+     0.1826   data arrival time
+     0.1851   data required time
+    -0.0025   slack (VIOLATED)
+
+The functional mode gives ``rst_n`` no hold check, and the flow timed that
+mode alone. Read on s19's ECO database with the shift-mode SDC and both
+corners loaded, the same path had +6.9 ps: the budget counted from
+``g_lane[3].u_lane_rx/state[4]``, 9.3 ps later at FF than sign-off's
+reference register. Two things made the difference. With both corners
+loaded the reference is the register nearest the mean at both, where
+sign-off picks it at one corner; and with ``scan_en`` held at 1 OpenSTA
+passes no clock edge through the clock gates, so their registers dropped
+out of the mean, where sign-off times them. With the fast corner alone and
+the SDC less that case analysis, the flow read -2.50 ps from
+``u_out/out_event[45]``, as sign-off did. The new stage ``14_shift_hold``
+does that: on s19's ECO database it added eight hold buffers (shift hold
++5.02 ps at FF) and passed clean on its first pass.
+
+The same run's idle power read 15.04% of full load against 15%. Read with
+the top bench's idle activity on s19's tree stage, the nineteen delay
+buffers of a slice, all BUFx12 SLVT, drew 0.20 of the slice's 1.43 mW.
+The tree stage now gives each the smallest SLVT buffer that keeps every
+clock pin below its chain's feeding net within 1.5 ps of its arrival, at
+SS (latest) and FF (earliest): on s19's tree 14 of 19 changed, no register
+moved by more than 1.8 ps, and the pads fell to 0.14 mW. A first version
+of that step judged each choice before the changed nets' parasitics were
+estimated again and read errors of up to 35 ps; the step now estimates
+the pad's two nets after each trial.
+
+s20 is the slice built from an empty ``build/`` by ``make NUM_CORES=12
+TOP_SIGNOFF_CORES=14 -j2 -k signoff`` at commit ``bbf197b`` (17:18 to
+18:09 from synthesis to the final database). The tree stage resized 15
+of 19 pads (worst arrival change 1.46 ps). The ECO stage ended at +2.54 ps
+of setup at SS and +3.75 ps of hold at FF, and the shift-mode pass found
+1.72 ps of hold at FF, added seven buffers and ended at +5.01 ps. The first
+sign-off run failed only on the pending row that s19 had left::
+
+  FAIL  slack        36 of 37 items passed, 57 s
+        fail pending/*: nothing fails under the pending row mrg_slice:slack: remove the row
+
+With the row removed from that checkout, sign-off was run again by hand on
+the same build and gave SIGNOFF PASS with 28 checks: setup +1.9 ps at SS,
+hold +3.4 ps at FF in functional mode and +5.0 ps in shift mode, clock
+latency 254.2 ps mean at SS, skew 54.8 ps, port skew 21.7 ps, clock-pin
+slew 45.8 ps at TT, static IR drop 0.386%. ``make idle-power`` on the
+slice alone read 11.30% (1.354 of 11.984 mW), against s19's 11.84%.

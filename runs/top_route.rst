@@ -762,3 +762,38 @@ the views without the split read them 32 to 38 ps optimistic
 (``slice_ports_views_t13.rst``, written by ``make slice-port-slack``); the
 integration notes say where the rest comes from. The same table on t14
 needs its final databases.
+
+t15 and t16: a register moved to a slice leaf
+---------------------------------------------
+
+t15 is the top on s19 (the README's figures of that run). t16 is the top
+on s20, from the same make run as s20 (floorplan 18:11, final database
+19:32). Its ECO stage ended at +6.84 ps of setup at SS and +2.63 ps of
+hold at FF, and its first hold pass found nothing under the 2 ps clean
+margin and wrote the database unchanged.
+
+Flat timing on s20 and t16 passed (functional SS WNS +7.4 ps, hold +2.9
+ps at FF; shift mode passes), but the clock insertion check failed::
+
+  clk SS: 23777 registers, insertion 596.7 ps at g_link[1].u_link_rx/hop_valid$_SDFF_PN0_/CLK, earliest 293.0 ps at g_link[1].u_link_rx/event_landed$_SDFF_PN0_/CLK, skew 303.6 ps
+  FAIL: clk insertion 596.7 ps over 595 ps
+  FAIL: clk skew 303.6 ps over 100 ps
+
+The tree stage's log shows where the early registers came from. Its
+second balance round moved six late registers to a nearer leaf, and the
+next round read five of the top's registers early::
+
+  balance round 2: 1 delay buffers removed, 6 late pins moved, 2 leaves repaired
+  clk window before: top registers 345.7 to 661.8 ps, slice pins 342.2 to 356.1 ps, 5 early, 9 late of 4875
+
+A leaf qualified as a target when every sink on it lay inside its own
+window. A leaf of slice clock pins lies inside the slice window (330 to
+355 ps), about 220 ps before the top's (560 to 625 ps), so registers of
+``g_link[1]``'s receiver joined one. On t15 the moves had found leaves of
+top registers. The balance now takes a leaf only where its sinks lie
+inside the moved register's own window (commit ``ef5c302``), and t17, the
+top from t16's tree stage with that change, was started in a build copied
+from t16's; its results are not part of this record. The other own checks
+on s20 and t16: SLVT share 24.0% (slice 24.2%, top 23.1%), idle power
+14.54% of full load (7.114 of 48.927 mW), scan shift through all chains,
+latency 21 cycles to the bank write.

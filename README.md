@@ -11,7 +11,7 @@ built in ASAP7 for 889 ps at SS, 0.63 V, 100 C.
 
 ![routed top](runs/mrg_top_routed.png)
 
-The routed top (run t13; metal layers M2 to M9): the four slices stand in a row under the north edge, where the lanes
+The routed top (run t16; metal layers M2 to M9): the four slices stand in a row under the north edge, where the lanes
 enter, the result banks and the rule table's SRAMs sit along the south edge,
 and the clock, reset, ring and scan pins are on the west edge.
 
@@ -25,71 +25,84 @@ The RTL freeze is reopened at commit `5c2bc32` for one change: a slice's
 marker also bounds the hits that wait in its merge tree, so that a hit
 parked in one slice's tree no longer holds back a lower hit of another
 slice without bound (the specification, Watermark path; bench case
-`latency/parked`, whose lower hit now leaves in 22 cycles). The design was
-laid out again on it in one run of `make NUM_CORES=12 TOP_SIGNOFF_CORES=14
--j2 -k signoff` from an empty `build/`: slice s19 and top t15, with the
-slice tree stage's leaf repair, the ECO stage's changes and the hold
-passes' clean margin of this flow (`runs/runs.rst`).
+`latency/parked`, whose lower hit now leaves in 22 cycles).
 
-The design is not signed off. On s19 and t15:
+The design was laid out on it again in one run of `make NUM_CORES=12
+TOP_SIGNOFF_CORES=14 -j2 -k signoff` from an empty `build/` at commit
+`bbf197b`: slice s20 and top t16 (`runs/runs.rst`). That flow adds a
+shift-mode hold pass to the slice and gives the slice's clock delay
+buffers the smallest size that keeps every clock arrival within 1.5 ps
+(`doc/floorplan.rst`). No ECO script or patch of an earlier layout is
+needed or kept outside the flow: every repair is a stage of `make`.
 
-- The slice's sign-off ends SIGNOFF FAIL with 27 checks passed: hold is
-  -2.5 ps at FF in shift mode on `rst_n` into the core reset synchronizer.
-  The top's ends SIGNOFF FAIL only on `levels`, which follows the slice's
-  verdict; its other 28 checks pass.
-- Idle standard-cell power is 15.04% of full load against 15%.
-- Every other target in the table below is met, `ring_clk` included
-  (skew 49.4 ps flat at SS after the top's ring balance).
+The design is not signed off. On s20 and t16:
 
-Each miss stands in `signoff/pending` with its figure. The make run was
-stopped after the own checks, while `make handoff` was rebuilding the top
-from its floorplan, so the hand-off views of s19 and t15 were not built.
+- Both levels end SIGNOFF PASS: the slice with 28 checks, the top with 29.
+  The slice's first sign-off run in that make run failed only because
+  `signoff/pending` still held s19's row for the shift-mode hold that s20
+  mends; the row was removed and the slice's sign-off was run again by
+  hand on the same build. The top's run followed it.
+- `make clock-insertion` fails: `clk` reaches five registers of
+  `g_link[1]`'s receiver 293 ps after the pin, against 596.7 ps at the
+  latest, so insertion is 596.7 ps (595) and skew 303.6 ps (100) at SS. The
+  top tree stage's balance had moved them onto a leaf of slice clock pins.
+  Commit `ef5c302` mends the balance, and its tree stage, rerun on t16's
+  placement, keeps every top register between 559.9 and 655.9 ps on its
+  estimate; that run (t17) had not reached sign-off at this record.
+- Every other target in the table below is met, idle power included
+  (14.54% of full load).
 
-Open besides those misses: the hand-off views and `make handoff-check` of
-s19 and t15; the layout pictures, which still show s17 and t13; the split
-slice Liberty views and the top stages that read them follow those views
-and their scripts by date, not by content, so a checkout whose files are
-written again reruns the top; the ring clock's windows are fixed numbers
-that suit this placement; the top's `scan_out` keeps 50 ps of outside
-delay in functional mode (`doc/floorplan_top.rst`); the flat port table
-takes each pin's slack figure, which on a few ring, scan and link pins
-differs from the path reports by up to 18 ps; and the mutant survivors rest
-on arguments (`doc/verification.rst`).
+The miss stands in `signoff/pending` with its figure. The make run was
+stopped after the top's sign-off and the own checks, so the hand-off views
+of s20 and t16 were not built.
+
+Open besides that miss: t17's sign-off, own checks and hand-off views; the
+flow's stages load both corners, so their port budgets count from a
+register picked over both, where sign-off picks one at each corner (on
+s19 the two were 9.3 ps apart at FF for `rst_n` in shift mode; the
+slice's shift-mode pass loads FF alone for that reason); the slice port
+budget table still rests on t13's flat run (`BUDGET_RUN`); the ring
+clock's windows are fixed numbers that suit this placement; the top's
+`scan_out` keeps 50 ps of outside delay in functional mode
+(`doc/floorplan_top.rst`); the flat port table takes each pin's slack
+figure, which on a few ring, scan and link pins differs from the path
+reports by up to 18 ps; and the mutant survivors rest on arguments
+(`doc/verification.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| slice sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks passed, `slack` failed (pending) | s19, sign-off |
-| core clock at SS, slice routed | 889 ps, WNS >= 0 | WNS +0.9 ps | s19, sign-off |
-| hold, slice routed | >= 0 | func +3.2 ps at FF; shift -2.5 ps at FF on `rst_n` (missed, pending) | s19, sign-off |
-| slice clock latency and skew | 230 ps planned inside the slice (the flat insertion below is what the requirements bound) | 252.5 ps mean at SS; skew 51.5 ps, port skew 21.5 ps | s19, sign-off |
-| slice clock-pin slew at TT | <= 60 ps | 46.2 ps | s19, sign-off |
-| slice static IR drop | <= 0.5% | 0.386% | s19, sign-off |
-| slice DRC, LVS, routing | clean | passed | s19, sign-off |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed, `levels` failed on the slice's verdict (pending) | t15, sign-off |
-| core clock at SS, top routed | 889 ps, WNS >= 0 | WNS +6.7 ps (slices as views) | t15, sign-off |
-| hold, top routed | >= 0 | +5.0 ps at FF; shift mode passes | t15, sign-off |
-| top static IR drop | <= 1.5% | 0.83% | t15, sign-off |
-| top DRC, LVS, routing | clean | passed | t15, sign-off |
-| top clock-pin slew at TT, port skew | <= 60 ps, within 44.5 ps of the mean | 46.4 ps; port skew 34.8 ps at SS | t15, sign-off |
-| flat timing, both levels | WNS >= 0, hold >= 0 | func SS WNS +7.1 ps, hold +4.2 ps at FF; shift passes | `make flat-timing` on s19 and t15 |
-| clock insertion, skew (flat, SS) | <= 595 ps, <= 100 ps | 581.6 ps, 98.6 ps | `make clock-insertion` on s19 and t15 |
-| `ring_clk` insertion, skew (flat, SS) | <= 595 ps, <= 100 ps | 352.5 ps, 49.4 ps | `make clock-insertion` on s19 and t15 |
-| SLVT share | <= 28% | slice 24.1%, top 22.9%, design 23.9% | `make slvt-share` on s19 and t15 |
-| idle standard-cell power | <= 15% of full load | slice 11.84%, design 15.04% (7.403 of 49.207 mW): missed (pending) | `make idle-power` on s19 and t15 |
-| scan shift through every chain | all chains | slice 9 chains, top 14 chains (24,292 flops), no mismatch | `make scan-shift-slice`, `scan-shift-top` on s19 and t15 |
-| results per 1000 cycles, `result_ready` high | 1000 | 1000 | `mrg_top:workload`, t15 sign-off |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (run again by hand once s19's pending row was removed) | s20, sign-off |
+| core clock at SS, slice routed | 889 ps, WNS >= 0 | WNS +1.9 ps | s20, sign-off |
+| hold, slice routed | >= 0 | func +3.4 ps at FF; shift +5.0 ps at FF | s20, sign-off |
+| slice clock latency and skew | 230 ps planned inside the slice (the flat insertion below is what the requirements bound) | 254.2 ps mean at SS; skew 54.8 ps, port skew 21.7 ps | s20, sign-off |
+| slice clock-pin slew at TT | <= 60 ps | 45.8 ps | s20, sign-off |
+| slice static IR drop | <= 0.5% | 0.386% | s20, sign-off |
+| slice DRC, LVS, routing | clean | passed | s20, sign-off |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | t16, sign-off |
+| core clock at SS, top routed | 889 ps, WNS >= 0 | WNS +6.8 ps (slices as views) | t16, sign-off |
+| hold, top routed | >= 0 | +2.6 ps at FF, in both modes | t16, sign-off |
+| top static IR drop | <= 1.5% | 0.82% | t16, sign-off |
+| top DRC, LVS, routing | clean | passed | t16, sign-off |
+| top clock-pin slew at TT, port skew | <= 60 ps, within 44.5 ps of the mean | 50.8 ps; port skew 31.1 ps at SS | t16, sign-off |
+| flat timing, both levels | WNS >= 0, hold >= 0 | func SS WNS +7.4 ps, hold +2.9 ps at FF; shift passes | `make flat-timing` on s20 and t16 |
+| clock insertion, skew (flat, SS) | <= 595 ps, <= 100 ps | 596.7 ps, 303.6 ps: missed (pending; five registers of `g_link[1]` at 293 ps) | `make clock-insertion` on s20 and t16 |
+| `ring_clk` insertion, skew (flat, SS) | <= 595 ps, <= 100 ps | 359.4 ps, 54.5 ps | `make clock-insertion` on s20 and t16 |
+| SLVT share | <= 28% | slice 24.2%, top 23.1%, design 24.0% | `make slvt-share` on s20 and t16 |
+| idle standard-cell power | <= 15% of full load | slice 11.30%, design 14.54% (7.114 of 48.927 mW) | `make idle-power` on s20 and t16 |
+| scan shift through every chain | all chains | slice 9 chains (4,831 flops), top 14 chains (24,292 flops), no mismatch | `make scan-shift-slice`, `scan-shift-top` on s20 and t16 |
+| results per 1000 cycles, `result_ready` high | 1000 | 1000 | `mrg_top:workload`, t16 sign-off |
 | lane port to bank write | <= 24 cycles | 21 (23 to `result_event`); parked case 22 to `result_event` | `make latency`; `mrg_top:latency` |
-| die area | slice <= 8,260 um2, top <= 100,500 um2 | 8,258.7 um2, 100,450 um2 | s19 and t15 |
-| slice cells at synthesis | about 22,000 (plan estimate) | 26,163 (DUP_DEPTH 4), 19% over the estimate | s19 |
-| top cells at synthesis (slices aside) | about 17,000 (plan estimate) | 23,508, 38% over the estimate | t15 |
-| mutants caught, slice | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | s19 sign-off; CI runs it too |
-| mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | t15 sign-off |
+| die area | slice <= 8,260 um2, top <= 100,500 um2 | 8,258.7 um2, 100,450 um2 | s20 and t16 |
+| slice cells at synthesis | about 22,000 (plan estimate) | 26,163 (DUP_DEPTH 4), 19% over the estimate | s20 |
+| top cells at synthesis (slices aside) | about 17,000 (plan estimate) | 23,508, 38% over the estimate | t16 |
+| mutants caught, slice | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | s20 sign-off; CI runs it too |
+| mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | t16 sign-off |
 | line and branch coverage | 90% | slice 99.5%, 99.5%; top 99.7%, 99.7% | signoff coverage, in CI |
 | no unknown control output after reset | none | none at either level | `make four-state` |
 
-The routed figures come from s19 and t15, built from the RTL of commit
-`5c2bc32` and the flow of commit `02ef9ae` in one make run on 12 threads
-(signoff 1.6d); the own checks ran in the same run. Figures that rest on
+The routed figures come from s20 and t16, built from the RTL of commit
+`5c2bc32` and the flow of commit `bbf197b` in one make run on 12 threads
+(signoff 1.6d); the own checks ran on the same build. Figures that rest on
 the slice's Liberty views or on the SRAMs' typical-only views are
 estimates. The earlier runs and their figures are in `runs/`, and the
 mutant survivors are argued, not proved, in `doc/verification.rst`.
@@ -132,8 +145,8 @@ its own checks, the floorplan and scan check, top synthesis, and
 
     make -j2 -k signoff
 
-This builds the slice to GDS, through its ECO stage on the routed database,
-and its views: the LEF, and Liberty at slow, fast and typical, each written
+This builds the slice to GDS, through its ECO stage on the routed database
+and a hold pass in shift mode, and its views: the LEF, and Liberty at slow, fast and typical, each written
 in a session of its own and then given the early and late derate split over
 the slice's own tree. The top is then built to GDS the same way on those
 views, with hold passes after its ECO stage until one finds nothing under
