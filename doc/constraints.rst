@@ -47,12 +47,12 @@ instance in the tables below, and not on the order of the clock arrivals.
 Before the tree is built, the budgets stand in as ideal latency (230 ps in the
 slice's SDC, 560 ps in the top's).
 
-The slice's routed tree is longer than its budget: 252.4 ps mean at SS on
-s17, 22 ps over. Once the tree is built, nothing rests on the 230 ps. Every
+The slice's routed tree is longer than its budget: 254.2 ps mean at SS on
+s20, 24 ps over. Once the tree is built, nothing rests on the 230 ps. Every
 port budget counts from the mean arrival at the slice's registers, and the
 requirements bound the insertion from the top's clock pin to any register,
 which the top meets by driving the slice pins earlier than planned (flat
-insertion 570.3 ps against 595 ps on s17 under t13). The same bound holds
+insertion 566.2 ps against 595 ps on s20 under t17). The same bound holds
 for ``ring_clk``, which also enters at a top pin.
 
 Port budgets
@@ -112,12 +112,12 @@ under the routed top t7 (``make flat-timing``, recorded in the flat timing
 run record). The tables give every functional-mode budget before and after,
 beside the flat slack of the port group in each instance: the worst setup
 slack at SS and the worst hold slack at SS or FF, in ps. The first is from
-s9 under t7, which the rebudget was made from, and the second from s17 under
-t13, the latest closed pair. Both are written by ``scripts/budget_table.py``
+s9 under t7, which the rebudget was made from, and the second from s20 under
+t17, the latest closed pair. Both are written by ``scripts/budget_table.py``
 (``make budget-table``) from the per-port tables that ``make flat-timing``
 writes, kept as ``runs/flat_slice_ports_t7.tsv`` and
-``runs/flat_slice_ports_t13.tsv`` (the t9 and t10 tables hold s13 under t9
-and s16 under t10). ``BUDGET_RUN`` names the second pair, and
+``runs/flat_slice_ports_t17.tsv`` (the t9, t10 and t13 tables hold s13
+under t9, s16 under t10 and s17 under t13). ``BUDGET_RUN`` names the second pair, and
 ``make budget-table-check`` fails when its kept table differs from the flat
 timing run in ``build/``.
 

@@ -219,9 +219,9 @@ table.
 Standard-cell idle power must stay under 15% of full
 load, so the chip must not hold ``scan_en`` high in mission mode, since that
 opens every clock gate. Idle means no hits and a marker on each lane every
-256 cycles at a random phase. On s20 and t16 (``make idle-power``, gate-level
-activity at TT) the design's cells take 7.114 mW idle against 48.927 mW under
-the top bench's workload, 14.54%.
+256 cycles at a random phase. On s20 and t17 (``make idle-power``, gate-level
+activity at TT) the design's cells take 7.114 mW idle against 48.905 mW under
+the top bench's workload, 14.55%.
 
 Hand-off views
 --------------

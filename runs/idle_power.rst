@@ -136,3 +136,19 @@ design (top bench)     7.114           48.927          14.54%
 
 Each slice instance takes 1.350 to 1.402 mW idle in the top bench (1.423
 to 1.475 mW on s19), and the top's own cells 1.586 mW.
+
+Run t17
+-------
+
+t17 keeps s20 and t16's placement and replaces the top's tree from its
+tree stage on. ``make idle-power`` on s20 and t17:
+
+=====================  ==============  ==============  ==========
+level                  idle, mW        full load, mW   share
+=====================  ==============  ==============  ==========
+slice alone            1.354           11.984          11.30%
+design (top bench)     7.114           48.905          14.55%
+=====================  ==============  ==============  ==========
+
+Each slice instance takes 1.350 to 1.402 mW idle in the top bench, and the
+top's own cells 1.587 mW.

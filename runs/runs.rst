@@ -47,6 +47,7 @@ s19  mrg_slice  root key marker RTL       routed        +0.9    0        -2.5   
 t15  mrg_top    on s19, 2 ps hold clean   routed        +6.7    0        +5.0     0    0           --
 s20  mrg_slice  shift hold pass, pads      routed        +1.9    0        +3.4     0    0           4887 (65%)
 t16  mrg_top    on s20                    routed        +6.8    0        +2.6     0    0           44115 (45%)
+t17  mrg_top    balance in own window     routed        +12.6   0        +2.3     0    0           44110 (45%)
 ===  =========  ========================  ============  ======  =======  =======  ===  ==========  ===============
 
 Top areas include the four slices and seven SRAMs, and the top's timing rests
@@ -181,10 +182,30 @@ and t16). The own checks on s20 and t16 were started by hand with ``make
 NUM_CORES=4 -k own-checks`` on the same build while the top's sign-off
 ran; make's own run of them was stopped once the top's sign-off ended, as
 was the hand-off, since t16's tree is to be replaced. Its area is the signed-off cell and macro area; earlier rows
-give the flow's own report. The layout pictures in this folder show s20
-and t16, drawn with ``scripts/layout_picture.py`` from s20's and t16's
-placed databases and GDS.
+give the flow's own report.
+
+t17 is the top on s20 from t16's placement, with the clock balance that
+moves a late register only to a leaf inside its own window (commit
+``ef5c302``), in a build copied from s20 and t16's. ``make NUM_CORES=8
+TOP_SIGNOFF_CORES=14 -j2 -k signoff`` ran from the top's tree stage
+(20:10) and stopped in the top's ECO stage, when the machine's run ended.
+The same command, from a checkout of ``7ce3e3e`` (records only beyond
+``ef5c302``), went on from the routed database (21:57 to 00:01) and
+exited 0. The
+slice's sign-off ran again in it, unchanged (SIGNOFF PASS, 28 checks, the
+same figures as s20's first record). t17 ended SIGNOFF PASS with 29
+checks (setup +12.6 ps at SS, hold +2.3 ps at FF). Every own check passed:
+flat functional WNS +12.3 ps at SS and hold +2.3 ps at FF, clock insertion
+566.2 ps with 87.6 ps of skew at SS (``ring_clk`` 355.6 ps, 50.7 ps), SLVT
+share 24.1%, idle power 14.55%, scan shift through all 23 chains, 21
+cycles from lane port to bank write. make built the hand-off views, and
+``make handoff-check`` afterwards passed (flat read-back +12.3 ps and +2.3
+ps; Liberty 12 of 12 and 17 of 17 figures within 5 ps). Its area is the
+signed-off cell and macro area. The layout pictures in this folder show
+s20 and t17, drawn with ``scripts/layout_picture.py`` from s20's placed
+database and GDS, t17's GDS, and the top's placed database, which t16 and
+t17 share.
 
 Records: ``slice_placement.rst`` (s1 to s4), ``top_placement.rst`` (t1 to
-t4), ``slice_route.rst`` (s6 to s20), ``top_route.rst`` (t6 to t16),
+t4), ``slice_route.rst`` (s6 to s20), ``top_route.rst`` (t6 to t17),
 ``flat_timing.rst`` (s9 with t6 and t7, s11 with t8), ``idle_power.rst``.

@@ -27,16 +27,16 @@ mrg_top,bench_lane_latency_cycles,23
 mrg_top,bench_load_end_ns,7489
 mrg_top,bench_load_start_ns,2099
 mrg_top,bench_results_per_kcycle,1000
-mrg_top,cell_area_um2,4322.01
+mrg_top,cell_area_um2,4317.18
 mrg_top,core_area_um2,97521.4
 mrg_top,die_area_um2,100450
 mrg_top,excepted_endpoints,360
 mrg_top,exceptions,18
-mrg_top,hold_slack_ns,0.002628
+mrg_top,hold_slack_ns,0.002284
 mrg_top,max_delays_ns,14.889
 mrg_top,period_ns,0.889
-mrg_top,power_mw,183.691
-mrg_top,setup_slack_ns,0.00684
+mrg_top,power_mw,183.676
+mrg_top,setup_slack_ns,0.012559
 mrg_top,synth_cells,23508
 mrg_top,timed_endpoints,25814
-mrg_top,wire_length_um,237150
+mrg_top,wire_length_um,237006

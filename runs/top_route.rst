@@ -791,9 +791,46 @@ window. A leaf of slice clock pins lies inside the slice window (330 to
 355 ps), about 220 ps before the top's (560 to 625 ps), so registers of
 ``g_link[1]``'s receiver joined one. On t15 the moves had found leaves of
 top registers. The balance now takes a leaf only where its sinks lie
-inside the moved register's own window (commit ``ef5c302``), and t17, the
-top from t16's tree stage with that change, was started in a build copied
-from t16's; its results are not part of this record. The other own checks
+inside the moved register's own window (commit ``ef5c302``); t17 below is
+the top built on that change. The other own checks
 on s20 and t16: SLVT share 24.0% (slice 24.2%, top 23.1%), idle power
 14.54% of full load (7.114 of 48.927 mW), scan shift through all chains,
 latency 21 cycles to the bank write.
+
+t17: the balance inside each register's window
+----------------------------------------------
+
+t17 is the top on s20 from t16's placement (the stages up to placement
+kept by their stamps in a build copied from t16's), with the tree stage's
+balance taking a leaf only inside the moved register's own window. The
+tree stage's log::
+
+  balance round 2: 1 delay buffers removed, 3 late pins moved, 3 leaves repaired
+  clk window before: top registers 559.9 to 655.9 ps, slice pins 337.1 to 356.1 ps, 1 early, 7 late of 4875
+  balance round 5: 0 delay buffers removed, 0 late pins moved, 0 leaves repaired
+
+Four registers stay late on the estimate, with no leaf inside their
+window within 40 um (``g_link[1]``'s ``hop_valid``, the core reset
+synchronizer), and none is moved early. The ECO stage read -22.3 ps of
+setup and -11.9 ps of hold before its repairs and +12.6 ps and +2.3 ps at
+FF after them; the first hold pass found nothing under its 2 ps clean
+margin. Sign-off: SIGNOFF PASS with 29 checks, setup +12.6 ps at SS, hold
++2.3 ps at FF, clock-pin slew 51.3 ps at TT, port skew 26.6 ps at SS
+(within 44.5 ps of the mean), IR drop 0.82%.
+
+Timed flat with s20 (``make flat-timing``): functional WNS +12.3 ps at SS
+(``lane_valid[3]`` into ``u_slice1``), hold +2.3 ps at FF, shift mode
+passes. The clock insertion check::
+
+  clk SS: 23777 registers, insertion 566.2 ps at g_link[3].u_link_rx/event_landed$_SDFF_PN0_/CLK, earliest 478.6 ps at u_result_queue/g_bank[3].u_bank/u_mem/clk, skew 87.6 ps
+    top       4869 registers, 478.6 to 566.2 ps
+    u_slice0  4727 registers, 494.6 to 553.7 ps
+    u_slice1  4727 registers, 486.4 to 545.5 ps
+    u_slice2  4727 registers, 504.2 to 563.3 ps
+    u_slice3  4727 registers, 501.0 to 560.1 ps
+  ring_clk SS: 530 registers, insertion 355.6 ps at u_slice0/u_ring_node/ring_out[8]$_SDFF_PN0_/CLK, earliest 304.9 ps at u_ring_node/ring_out[1]$_SDFF_PN0_/CLK, skew 50.7 ps
+
+SLVT share 24.1% (slice 24.2%, top 23.7%), idle power 14.55% of full load
+(7.114 of 48.905 mW), scan shift through all chains and 21 cycles from
+lane port to bank write passed too. The per-port flat table of this run
+is kept as ``flat_slice_ports_t17.tsv``, which the budget table now reads.

@@ -228,7 +228,7 @@ handoff-liberty-check: $(HANDOFF_LIBERTY_FILES)
 # make budget-table-check fails when the committed table of BUDGET_RUN
 # differs from the flat timing run in build/.
 BUDGET_BEFORE ?= 9da65c1^
-BUDGET_RUN ?= t13
+BUDGET_RUN ?= t17
 BUDGET_RUN_PORTS := runs/flat_slice_ports_$(BUDGET_RUN).tsv
 BUDGET_FLAT_PORTS ?= runs/flat_slice_ports_t7.tsv $(BUDGET_RUN_PORTS)
 
