@@ -206,6 +206,15 @@ s20 and t17, drawn with ``scripts/layout_picture.py`` from s20's placed
 database and GDS, t17's GDS, and the top's placed database, which t16 and
 t17 share.
 
+A clean ``make NUM_CORES=12 TOP_SIGNOFF_CORES=14 -j2 -k signoff`` from an
+empty ``build/`` at commit ``bc3ecf3`` (00:33 to 02:22 for the stages) gave
+s20 and t17 again byte for byte: every stage's database of the slice, and
+the top's from placement on, the final netlists, DEF and SPEF (date lines
+aside) and the GDS of both levels (record dates aside, by
+``scripts/gds_digest.py``). The top's tree stage and everything after it,
+run on 8 threads for t17, came out the same on 12. Its sign-off runs and
+own checks had not ended at the time of this record.
+
 Records: ``slice_placement.rst`` (s1 to s4), ``top_placement.rst`` (t1 to
 t4), ``slice_route.rst`` (s6 to s20), ``top_route.rst`` (t6 to t17),
 ``flat_timing.rst`` (s9 with t6 and t7, s11 with t8), ``idle_power.rst``.

@@ -36,15 +36,15 @@ runs, the own checks and the hand-off views by `make NUM_CORES=8
 TOP_SIGNOFF_CORES=14 -j2 -k signoff` at commit `ef5c302` (the flow
 differs from `bbf197b` only in the top's clock balance, which takes a leaf
 only inside the moved register's own window). `make handoff-check` passes
-on that build. No ECO script or patch of an earlier layout is needed or
+on that build. One `make NUM_CORES=12 TOP_SIGNOFF_CORES=14 -j2 -k signoff`
+from an empty `build/` at commit `bc3ecf3` gave both levels again byte for
+byte through their final databases, netlists, DEF, SPEF and GDS (date lines
+and record dates aside); its sign-off runs and own checks had not ended at
+this record. No ECO script or patch of an earlier layout is needed or
 kept outside the flow: every repair is a stage of `make`.
 
 Open:
 
-- The pair has not been built in one make run from an empty `build/` at
-  one thread count: the top's stages up to placement ran on 12 threads
-  and the rest on 8, so a clean run repeats t17 only where placement
-  repeats across those counts, which has not been checked.
 - Thin margins: slice setup +1.9 ps at SS, top hold +2.3 ps at FF, idle
   power 14.55% against 15%.
 - The flow's stages load both corners, so their port budgets count from a
