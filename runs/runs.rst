@@ -208,9 +208,10 @@ t17 share.
 
 A clean ``make NUM_CORES=12 TOP_SIGNOFF_CORES=14 -j2 -k signoff`` from an
 empty ``build/`` at commit ``bc3ecf3`` (00:33 to 02:22 for the stages) gave
-s20 and t17 again byte for byte: every stage's database of the slice, and
-the top's from placement on, the final netlists, DEF and SPEF (date lines
-aside) and the GDS of both levels (record dates aside, by
+s20 and t17 again byte for byte: every stage's database of both levels
+but the slice's global route (64 bytes shorter; the detailed route read
+from it is the same), the final netlists, DEF and SPEF (date lines aside)
+and the GDS of both levels (record dates aside, by
 ``scripts/gds_digest.py``). The top's tree stage and everything after it,
 run on 8 threads for t17, came out the same on 12. Its sign-off runs and
 own checks had not ended at the time of this record.

@@ -38,9 +38,9 @@ differs from `bbf197b` only in the top's clock balance, which takes a leaf
 only inside the moved register's own window). `make handoff-check` passes
 on that build. One `make NUM_CORES=12 TOP_SIGNOFF_CORES=14 -j2 -k signoff`
 from an empty `build/` at commit `bc3ecf3` gave both levels again byte for
-byte through their final databases, netlists, DEF, SPEF and GDS (date lines
-and record dates aside); its sign-off runs and own checks had not ended at
-this record. No ECO script or patch of an earlier layout is needed or
+byte in their final databases, netlists, DEF, SPEF and GDS (date lines and
+record dates aside); its sign-off runs and own checks had not ended at this
+record. No ECO script or patch of an earlier layout is needed or
 kept outside the flow: every repair is a stage of `make`.
 
 Open:
