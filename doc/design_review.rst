@@ -156,7 +156,8 @@ Second review
      - serious
      - Window entries have valid bits, cleared once the watermark has passed
        their flow, also while the pipeline clock is stopped.
-     - ``mrg_top:wrap/tag_wrap``; ``mrg_slice:dup_wrap``
+     - ``mrg_top:wrap/tag_wrap``; ``mrg_slice:dup_wrap``; ``mrg_top:rules/overlap_slice_behind``
+       (no entry expires while one slice's head is still in its flow)
    * - S6
      - Found later by reasoning about the gate terms. A hit dropped as a
        duplicate after the slice's last hit has left restarts no gate

@@ -126,6 +126,20 @@ one more. The case depends on that equal path, so a change that delays only
 writes inside the slice will fail it, and its expected figure must then follow
 the new latency.
 
+``rules/overlap_slice_behind`` holds the overlap filter's expiry minimum to
+all four slice heads. For each slice in turn, one lane of it sends an
+overlap pair in a flow while every other lane is already at the start of the
+next flow, and a marker of the pair's lane lands between the two hits, so the
+minimum is taken with only that slice's head in the pair's flow. A minimum
+that leaves that slice out expires the first hit's entry, and the second hit
+passes instead of being dropped. The case also fails if the model predicts
+anything but the first hit alone. Two copies of the RTL, made outside the
+repository and run with ``signoff run --only design,bench``, fail it: with
+``left_key`` of the second pair read from slice 3 instead of slice 2, only
+this case fails (at slice 2); with ``right_key`` read from the left slice,
+it fails at slice 1, and ``random`` with seed 1 fails too. Before the case,
+the first copy passed every run of the bench.
+
 Checks that no bench can hold
 -----------------------------
 

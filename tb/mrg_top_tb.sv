@@ -2018,6 +2018,41 @@ module mrg_top_tb;
       note("rules/windows", "duplicate and overlap windows at 7 and 8 hits back");
     endtask
 
+    // An overlap pair in one slice while every other lane is already in the
+    // next flow. Between the two hits, a marker of the pair's lane lands
+    // with every slice head valid and the merge empty, so the minimum of the
+    // four heads is taken with this slice's head alone in the pair's flow.
+    // The second hit must still meet the first in the window and be dropped.
+    task case_overlap_slice_behind();
+      logic [19:0] flow;
+      int lane;
+      int rule;
+      expect_t expected [$];
+      for (int slice = 0; slice < SLICES; slice++) begin
+        lane = slice * LANES_PER_SLICE + (slice + 3) % LANES_PER_SLICE;
+        rule = 12'h668 + slice;
+        flow = jump_flow(1) >> 16;
+        for (int other = 0; other < LANES; other++) begin
+          queue_marker(other, {(other == lane) ? flow : flow + 20'd1, 16'd0}, cycle + 1);
+        end
+        queue_hit(lane, {flow, 16'd50}, rule, 4, cycle + 40);
+        queue_marker(lane, {flow, 16'd55}, cycle + 140);
+        queue_hit(lane, {flow, 16'd60}, rule, 11, cycle + 240);
+        wait_lanes_drained();
+        cursor = {flow + 20'd1, 16'd0};
+        queue_end_markers(jump_flow(1), cycle + 1);
+        wait_lanes_drained();
+        predict_epoch(expected);
+        if (expected.size() != 1) begin
+          fail($sformatf("rules/overlap_slice_behind: the model expects %0d results, not 1", expected.size()));
+        end
+        wait_results(expected.size(), 40);
+        check_taken($sformatf("rules/overlap_slice_behind %0d", slice), expected);
+      end
+      reg_check(0, ADDR_OVERLAP_DROPS, "rules/overlap_slice_behind");
+      note("rules/overlap_slice_behind", "overlap pair in each slice with the other slices a flow ahead");
+    endtask
+
     // INIT clear and fill, with hits held while a fill runs.
     task case_init();
       key_t start;
@@ -2219,6 +2254,7 @@ module mrg_top_tb;
       case_secded();
       case_enables();
       case_windows();
+      case_overlap_slice_behind();
       bound_table_access = 1'b0;
       case_init();
       bound_table_access = 1'b1;
